@@ -1,0 +1,137 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= iqc_tile
+THREADS ?= 8
+
+include flow/asap7.mk
+include flow/$(LEVEL).mk
+
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+
+export FLOW_HOME LEVEL THREADS BUILD DESIGN
+export TECH_LEF SC_LEF_FILES SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES DFF_LIB_FILE
+export DONT_USE_CELLS SYNTH_DONT_USE_CELLS TIE_HI_CELL TIE_LO_CELL TAP_CELL HOLD_BUFFER_CELL
+export SITE ROW_HEIGHT SITE_WIDTH MAKE_TRACKS_TCL SET_RC_TCL PLATFORM_DIR
+export RTL_FILES SDC_FILE CLOCK_PORT CLOCK_PERIOD
+export SYNTH_ABC_SCRIPT SYNTH_ABC_LIB_FILES
+export TARGET_UTILIZATION AREA_GROWTH OUTLINE_ASPECT CORE_MARGIN TAP_DISTANCE
+export PIN_LAYER PIN_LAYERS PIN_DEPTH SOUTH_PINS NORTH_PINS WEST_PINS EAST_PINS SUPPLY_PIN_LAYER
+export POWER_RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_SPACING M5_STRAP_PITCH M5_STRAP_OFFSET
+export M6_STRAP_WIDTH M6_STRAP_SPACING M6_STRAP_PITCH M6_STRAP_OFFSET
+export SIGNAL_LAYERS CLOCK_LAYERS TOP_LAYER MACRO_ORIENTATION REGISTER_GROUPS PLACE_DENSITY
+export SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_NOT_LAST
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys -c
+
+# Each stage's hash covers its inputs, its scripts and the settings. The hash
+# file is rewritten only when the hash changes, so a stage reruns when its
+# inputs' content changes, never because of a newer date.
+SETTINGS := flow/asap7.mk flow/$(LEVEL).mk
+define stage_hash
+	@mkdir -p $(LOGS)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   grep -hv '^\s*\(#\|$$\)' $(SETTINGS); \
+	   echo '$(filter-out LEVEL=%,$(MAKEOVERRIDES))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan scan pdn registers gpl chains place report views check early clean shell FORCE
+all: place
+
+# synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.hash: flow/synth.tcl $(SYNTH_ABC_SCRIPT) $(RTL_FILES) FORCE
+	$(stage_hash)
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(YOSYS) flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(BUILD)/reports/synth_cells.txt
+
+# floorplan, pins and taps
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+# scan flops
+scan: $(BUILD)/scan.odb
+$(BUILD)/scan.hash: $(BUILD)/floorplan.odb flow/scan_replace.tcl flow/common.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/scan.odb: $(BUILD)/scan.hash
+	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(LOGS)/scan.log
+
+# power grid
+pdn: $(BUILD)/pdn.odb
+$(BUILD)/pdn.hash: $(BUILD)/scan.odb flow/pdn.tcl flow/common.tcl FORCE
+	$(stage_hash)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.hash
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+
+# pipeline register columns
+registers: $(BUILD)/registers.odb
+$(BUILD)/registers.hash: $(BUILD)/pdn.odb flow/place_registers.tcl FORCE
+	$(stage_hash)
+$(BUILD)/registers.odb: $(BUILD)/registers.hash
+	$(OPENROAD) flow/place_registers.tcl 2>&1 | tee $(LOGS)/registers.log
+
+# global placement, with the checks that CI relies on
+gpl: $(BUILD)/gpl.odb
+$(BUILD)/gpl.hash: $(BUILD)/registers.odb flow/global_place.tcl flow/common.tcl scripts/check_floorplan.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/gpl.odb: $(BUILD)/gpl.hash
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/gpl.log
+	CHECK_ODB=$@ $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_gpl.log
+
+# scan chains by location
+chains: $(BUILD)/chains.odb
+$(BUILD)/chains.hash: $(BUILD)/gpl.odb flow/scan_stitch.tcl FORCE
+	$(stage_hash)
+$(BUILD)/chains.odb: $(BUILD)/chains.hash
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/chains.log
+
+# detailed placement and timing repair
+place: $(BUILD)/placed.odb report
+$(BUILD)/placed.hash: $(BUILD)/chains.odb flow/detail_place.tcl flow/common.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/placed.odb: $(BUILD)/placed.hash
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# register sites, threshold mix, utilization and slack of the placed tile
+report: $(BUILD)/placed.odb
+	$(OPENROAD) scripts/register_sites.tcl 2>&1 | tee $(LOGS)/register_sites.log
+	$(OPENROAD) scripts/report_placement.tcl 2>&1 | tee $(LOGS)/report_placement.log
+
+# abstract and timing views for the level above, one corner a session
+views: $(BUILD)/views/$(DESIGN).lef
+$(BUILD)/views.hash: $(BUILD)/placed.odb flow/views.tcl flow/common.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
+	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
+	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
+
+# floorplan and scan targets, on the latest placed database
+check: $(BUILD)/gpl.odb
+	CHECK_ODB=$(lastword $(wildcard $(BUILD)/gpl.odb $(BUILD)/placed.odb)) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# sign-off constraint check before routing
+early: $(BUILD)/gpl.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/gpl.odb
+
+clean:
+	rm -rf $(BUILD)
+
+# level shortcuts, such as tile-gpl or top-synth
+tile-%:
+	$(MAKE) LEVEL=iqc_tile $*
+top-%:
+	$(MAKE) LEVEL=jizera_iqc $*
+
+# an OpenROAD session with the level's settings, optionally running SCRIPT
+shell:
+	openroad -no_init -threads $(THREADS) $(if $(SCRIPT),-exit $(SCRIPT))

@@ -1,0 +1,195 @@
+source flow/common.tcl
+read_db $::env(BUILD)/pdn.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# slices
+# Every pipeline register belongs to one datapath slice: a Farrow unit (rail
+# j, lag t), a FIR product (output rail i, input rail j, lag t) or the adder
+# tree of output rail i. A slice owns a box of the core, given in fractions
+# of the core's width and height. Its registers stand in bit-ordered
+# columns, bit 0 at the south end, in levels that follow the slice's stages.
+#
+# Quarter q of the width belongs to rail q, as on the pins. In the south
+# band, the Farrow units of rail j sit under that rail's sample pins, lag 1
+# (window samples 0 to 3) to the west of lag 0 (samples 1 to 4). The FIR
+# products of output rail i fill the middle of quarter i, one row of slices
+# for each input rail j, so the taps come down from the coefficient register
+# along the north edge and each rail's u runs across the die once. The adder
+# tree of output rail i sits at the foot of its products, from where the sum
+# returns south to the output register at the pins.
+set farrow_band {0.04 0.34}
+set sum_band {0.345 0.375}
+set product_band {0.385 0.85}
+
+set levels(farrow) {
+    {0.00 pipe_sample_b pipe_term_1 pipe_term_2 pipe_term_3}
+    {0.40 pipe_product_low pipe_product_high}
+    {0.72 pipe_product}
+    {0.88 pipe_u}
+}
+set levels(product) {
+    {0.00 pipe_fir_partial_low pipe_fir_partial_high}
+    {0.55 pipe_fir_product}
+}
+set levels(sum) {
+    {0.00 pipe_sum}
+}
+
+proc slice_box {kind indices} {
+    global farrow_band sum_band product_band
+    switch $kind {
+        farrow {
+            lassign $indices rail lag
+            set x0 [expr {($rail + ($lag == 0 ? 0.5 : 0.0)) / 4.0}]
+            return [list $x0 [expr {$x0 + 0.125}] {*}$farrow_band]
+        }
+        product {
+            lassign $indices out in lag
+            set x0 [expr {($out + ($lag == 0 ? 0.5 : 0.0)) / 4.0}]
+            lassign $product_band y0 y1
+            set step [expr {($y1 - $y0) / 4.0}]
+            return [list $x0 [expr {$x0 + 0.125}] [expr {$y0 + $in * $step}] [expr {$y0 + ($in + 1) * $step}]]
+        }
+        sum {
+            set x0 [expr {[lindex $indices 0] / 4.0}]
+            return [list $x0 [expr {$x0 + 0.25}] {*}$sum_band]
+        }
+    }
+}
+
+# pipeline registers by query
+set patterns {
+    farrow  {^g_rail\[(\d+)\]\.g_lag\[(\d+)\]\.u_farrow\.(pipe_\w+)\[(\d+)\]}
+    product {^g_out\[(\d+)\]\.g_in\[(\d+)\]\.g_lag\[(\d+)\]\.u_product\.(pipe_\w+)\[(\d+)\]}
+    sum     {^g_sum\[(\d+)\]\.u_sum\.(pipe_\w+)\[(\d+)\]}
+}
+set registers [get_cells -hierarchical *pipe_*]
+set columns [dict create]
+foreach cell $registers {
+    set name [get_full_name $cell]
+    set found 0
+    foreach {kind pattern} $patterns {
+        set groups [lrange [regexp -inline $pattern [string map {\\ {}} $name]] 1 end]
+        if {![llength $groups]} continue
+        set bit [lindex $groups end]
+        set register [lindex $groups end-1]
+        set indices [lrange $groups 0 end-2]
+        dict set columns [list $kind $indices $register] $bit $name
+        set found 1
+        break
+    }
+    if {!$found} {
+        error "pipeline register $name belongs to no slice"
+    }
+}
+puts "[llength $registers] pipeline registers in [dict size $columns] columns"
+foreach key [dict keys $columns] {
+    lassign $key kind indices register
+    if {[lsearch -exact [concat {*}$levels($kind)] $register] < 0} {
+        error "register $register of a $kind slice has no level"
+    }
+}
+
+# legal sites
+# Each row keeps the site ranges already taken (taps, end caps and placed
+# registers). A register goes to the free range nearest its column.
+set rows [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set rows $y [list $x [$row getSiteCount] [[$row getSite] getWidth] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    foreach y $row_ys {
+        if {$y < [$box yMin] || $y >= [$box yMax]} continue
+        lassign [dict get $rows $y] x0 count width
+        dict lappend taken $y [list [expr {([$box xMin] - $x0) / $width}] [expr {([$box xMax] - $x0 + $width - 1) / $width}]]
+    }
+}
+
+proc free_site {y first sites} {
+    global taken
+    if {![dict exists $taken $y]} {
+        return 1
+    }
+    foreach range [dict get $taken $y] {
+        lassign $range from to
+        if {$first < $to && $from < $first + $sites} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc place_register {name x y} {
+    global block rows row_ys taken dbu
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set row_y [lindex $row_ys 0]
+    foreach candidate $row_ys {
+        if {abs($candidate - $y) < abs($row_y - $y)} {
+            set row_y $candidate
+        }
+    }
+    lassign [dict get $rows $row_y] x0 count width orient
+    set sites [expr {([$master getWidth] + $width - 1) / $width}]
+    set wanted [expr {int(round(($x - $x0) / double($width)))}]
+    for {set step 0} {$step < $count} {incr step} {
+        foreach first [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
+            if {$first < 0 || $first + $sites > $count} continue
+            if {[free_site $row_y $first $sites]} {
+                dict lappend taken $row_y [list $first [expr {$first + $sites}]]
+                $inst setOrient $orient
+                $inst setLocation [expr {$x0 + $first * $width}] $row_y
+                $inst setPlacementStatus FIRM
+                return [list [expr {($x0 + $first * $width) / double($dbu)}] [expr {$row_y / double($dbu)}]]
+            }
+        }
+    }
+    error "no free site for $name in the row at [expr {$row_y / double($dbu)}] um"
+}
+
+# columns, level by level, spread across each slice
+set sites_file [open $::env(BUILD)/register_sites.tsv w]
+set slices [lsort -unique [lmap key [dict keys $columns] {lrange $key 0 1}]]
+foreach slice $slices {
+    lassign $slice kind indices
+    lassign [slice_box $kind $indices] fx0 fx1 fy0 fy1
+    set x0 [expr {$core_x + $fx0 * $core_width}]
+    set x1 [expr {$core_x + $fx1 * $core_width}]
+    set y0 [expr {$core_y + $fy0 * $core_height}]
+    set y1 [expr {$core_y + $fy1 * $core_height}]
+    foreach level $levels($kind) {
+        set names [lassign $level height]
+        set present [lmap register $names {
+            if {![dict exists $columns [list $kind $indices $register]]} continue
+            set register
+        }]
+        set step [expr {($x1 - $x0) / max(1, [llength $present])}]
+        set index 0
+        foreach register $present {
+            set bits [dict get $columns [list $kind $indices $register]]
+            set x [expr {$x0 + ($index + 0.5) * $step - 0.7}]
+            foreach bit [lsort -integer [dict keys $bits]] {
+                set y [expr {$y0 + $height * ($y1 - $y0) + $bit * $::env(ROW_HEIGHT)}]
+                set name [dict get $bits $bit]
+                lassign [place_register $name [expr {$x * $dbu}] [expr {$y * $dbu}]] site_x site_y
+                puts $sites_file [format "%s\t%.3f\t%.3f" $name $site_x $site_y]
+            }
+            incr index
+        }
+    }
+}
+close $sites_file
+
+write_db $::env(BUILD)/registers.odb
