@@ -107,16 +107,16 @@ testbench.
      - The top's logic is about 30,000 cells, not 18,000, and did not fit a
        56 um spine together with the five SRAMs, which also need two columns.
      - serious
-     - The spine is 80 um wide and the die 624 x 156 um, derived in *Jizera-IQC
-       floorplan, clocking and power*. The top's planned size is corrected
-       after synthesis.
+     - The spine is 84 um wide and the die 628.5 x 157.1 um, derived in
+       *Jizera-IQC floorplan, clocking and power*. The top's planned size is
+       corrected after synthesis.
      - cell counts in ``runs/``, placed-floorplan check
    * - R10
      - An average tile cell of 0.13 um2 cannot be reached with about 4,500
        scan flip-flops of 0.36 um2, so a 56 x 112 um core would run at 67%
        instead of 58%.
      - serious
-     - The tile core is 60.5 x 121 um, from an average of 0.15 um2, and is
+     - The tile core is 60.5 x 122.0 um, from an average of 0.15 um2, and is
        derived again from the first synthesis.
      - placed-floorplan check (utilization)
    * - R11

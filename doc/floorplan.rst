@@ -35,27 +35,26 @@ stage, with an outline of 1:2 (width to height).
    * - other cells
      - 23,500 x 0.11 um2 = 2,585 um2
      - average of an adder and XOR mix (estimate)
-   * - cell area
+   * - routed cell area
      - 4,225 um2, 0.151 um2 a cell
      -
    * - core area at 58%
      - 7,284 um2
      -
-   * - core at 1:2
-     - 60.35 x 120.7 um
-     -
    * - core on the placement grid
-     - 60.48 x 120.96 um
-     - 1,120 sites of 0.054 um, 448 rows of 0.270 um
+     - 60.48 x 122.04 um
+     - 1,120 sites of 0.054 um, 452 rows of 0.270 um
    * - outline
-     - 61.5 x 122.0 um
-     - core plus about 0.5 um on each side for the edge pins
+     - 61.56 x 123.12 um
+     - core plus 0.54 um margins, exactly 1:2
 
-The first synthesis gives the flip-flop count and the average cell area of
-the scan netlist, and the first trial run gives the growth from there to the
-routed design (clock tree, hold buffers and repair). The outline is derived
-again from those figures, which are recorded in ``runs/``, and the top's
-dimensions below follow the new outline.
+The flow sizes the core from the cell area of the scan netlist, grown by 12%
+for the clock tree, hold buffers and repair (estimate), at 58%. It takes whole
+sites across and whole rows up. The 0.54 um margins keep the rows on the
+track pattern and the outline at exactly 1:2. The first synthesis gives the
+flip-flop count and the area of the scan netlist, and the first trial run
+gives the real growth. Both are recorded in ``runs/``, and the top's
+dimensions below follow the outline that results.
 
 Samples enter at the south edge, where the four Farrow units sit. The FIR
 products lie in the middle and the coefficient registers along the north
@@ -70,8 +69,9 @@ way in the spine.
 Top outline
 ===========
 
-The top is 624 x 156 um (4:1). The width is set by the row, and the height by
-the tile and the two bands.
+The top is 628.48 x 157.12 um (4:1). The height is set by the tile and the
+two bands, and the width follows at 4:1. The spine takes the width that the
+tiles, channels and edge columns leave.
 
 .. list-table::
    :header-rows: 1
@@ -81,19 +81,19 @@ the tile and the two bands.
    * - west column (input registers)
      - 10
    * - T0 to T3
-     - 4 x 61.5 = 246
+     - 4 x 61.56 = 246.24
    * - channels west of the spine
      - 4 x 4 = 16
    * - spine
-     - 80
+     - 84
    * - channels east of the spine
      - 4 x 4 = 16
    * - T4 to T7
-     - 4 x 61.5 = 246
+     - 4 x 61.56 = 246.24
    * - east column (output registers)
      - 10
    * - die width
-     - 624
+     - 628.48
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@ the tile and the two bands.
    * - north band
      - 13
    * - tiles and spine
-     - 122
+     - 123.12
    * - south band
      - 21
    * - die height
-     - 156 = 624 / 4
+     - 157.12 = 628.48 / 4
 
 .. list-table:: Placed positions (lower left corner, um)
    :header-rows: 1
@@ -116,14 +116,14 @@ the tile and the two bands.
      - x
      - y
    * - T0, T1, T2, T3
-     - 10.0, 75.5, 141.0, 206.5
-     - 21.0
+     - 10.00, 75.56, 141.12, 206.68
+     - 21.00
    * - spine
-     - 272.0 to 352.0
-     - 21.0 to 143.0
+     - 272.24 to 356.24
+     - 21.00 to 144.12
    * - T4, T5, T6, T7
-     - 356.0, 421.5, 487.0, 552.5
-     - 21.0
+     - 360.24, 425.80, 491.36, 556.92
+     - 21.00
 
 The 10 um columns at the west and east edges hold the input and output
 registers beside their pins, so that the port paths stay short. The plain
@@ -212,10 +212,10 @@ again.
 Spine
 -----
 
-The spine is 80 x 122 um between the innermost channels and the two bands. It
-holds the link, the tap and skew units, the error unit and regressor, the log
-and register file, and the five SRAMs. The SRAMs stand in two columns at the
-west and east sides of the spine with their pin edges facing the logic
+The spine is 84 x 123.12 um between the innermost channels and the two bands.
+It holds the link, the tap and skew units, the error unit and regressor, the
+log and register file, and the five SRAMs. The SRAMs stand in two columns at
+the west and east sides of the spine with their pin edges facing the logic
 between them. Every signal pin of a fakeregfile is on M4 at its west edge in
 R0, so the west column is mirrored (MY) and the east column stays R0. The log
 sits at the south end of the west column, nearer the register port.
@@ -253,15 +253,15 @@ hold buffers at every corner, and these are placed just outside the halo.
    * - quantity
      - value
    * - spine area
-     - 80 x 122 = 9,760 um2
+     - 84 x 123.12 = 10,342 um2
    * - SRAMs with halo
      - 4 x 12.36 x 32.0 + 12.36 x 37.6 = 2,047 um2
    * - free for cells
-     - 7,713 um2
+     - 8,295 um2
    * - top cells
      - about 30,000 at 0.144 um2, 4,300 um2 (estimate)
    * - spine utilization
-     - at most 56% (estimate)
+     - at most 52% (estimate)
 
 The top's planned size is corrected from the first synthesis, whose figures
 are recorded in ``runs/``.
@@ -383,7 +383,7 @@ Clocking
 ``core_clk`` enters at the south edge below the spine. A placed trunk runs
 west and east in the south band on M6, at double width and spacing, and
 reaches each tile's clock pin at the middle of its south edge. The farthest
-clock pins (T0 and T7) are 271 um from the clock pin. The tree is balanced to
+clock pins (T0 and T7) are 273 um from the clock pin. The tree is balanced to
 the internal latency of the tile, read from its Liberty view, so that the
 tile registers and the top's registers clock together. The main tree arrives
 at about 350 ps at SS (estimate).
@@ -454,7 +454,7 @@ which give 510 to 610 ps/mm.
    :header-rows: 1
 
    * - ps at SS
-     - ``in_*``, ``rst_n``
+     - ``in_*``
      - ``out_*``
      - ``coef_*``
    * - route
@@ -499,7 +499,9 @@ which give 510 to 610 ps/mm.
      - 470
 
 The margin of 100 ps or more covers detours, the branches of each bus to
-several tiles and repeaters displaced in a crowded band. The budgets are
+several tiles and repeaters displaced in a crowded band. ``rst_n`` and the
+functional timing of ``scan_*`` take the 600 ps of the south edge, and their
+routes from the spine are shorter. The budgets are
 derived again from the wire lengths of the placed top.
 
 Checks
