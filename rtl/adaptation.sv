@@ -114,9 +114,11 @@ module adaptation
   );
 
   // tap update
+  // A reset edge makes no update even where master_active is still high in
+  // the first reset cycle.
   logic update;
 
-  assign update = valid_gradient & master_active & adapt;
+  assign update = valid_gradient & master_active & adapt & rst_n;
 
   tap_unit u_tap_unit (
     .clk            (core_clk),
@@ -133,7 +135,8 @@ module adaptation
   );
 
   // skew step
-  // An update that loses to a load is not counted toward the 256.
+  // An update that loses to a load of the accumulators still counts toward
+  // the 256.
   skew_unit u_skew_unit (
     .clk           (core_clk),
     .rst_n         (rst_n),
@@ -141,7 +144,7 @@ module adaptation
     .master_active (master_active),
     .skew_enable   (skew_enable),
     .skew_shift    (skew_shift),
-    .update        (update & ~load_master),
+    .update        (update),
     .taps          (master_taps),
     .load          (load_master),
     .load_delays   (load_delays),

@@ -113,7 +113,10 @@ module delay_lines
 
   always_ff @(posedge read_clk) begin
     read_position <= read_words[0][WORD_USED-1:POSITION_LSB];
-    for (int j = 0; j < RAILS; j++) begin
+  end
+
+  for (genvar j = 0; j < RAILS; j++) begin : g_read
+    always_ff @(posedge read_clk) begin
       read_windows[j] <= read_words[j][WINDOW_WIDTH-1:0];
       read_delays[j] <= read_words[j][VALID_BIT-1:WINDOW_WIDTH];
     end

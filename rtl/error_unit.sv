@@ -57,8 +57,8 @@ module error_unit
   // output position p
   logic [RAILS-1:0][SAMPLE_WIDTH-1:0] selected;
 
-  always_ff @(posedge select_clk) begin
-    for (int i = 0; i < RAILS; i++) begin
+  for (genvar i = 0; i < RAILS; i++) begin : g_select
+    always_ff @(posedge select_clk) begin
       selected[i] <= outputs[i][position*SAMPLE_WIDTH +: SAMPLE_WIDTH];
     end
   end

@@ -35,6 +35,7 @@ module skew_unit
   localparam int SLOT_RESULT = SLOT_DIVIDE_LAST + 1;
   localparam logic [6:0] CYCLE_DONE = 7'd126;
   localparam logic [6:0] CYCLE_LAST = 7'd127;
+  localparam logic [DELAY_WIDTH-1:0] PASS_THROUGH_DELAY = 8'd128;
 
   // update count
   logic [7:0] update_count;
@@ -72,7 +73,7 @@ module skew_unit
   logic       cycle_clk;
 
   assign start = latch_request & master_active;
-  assign step_write = step_active & master_active & (step_cycle == CYCLE_LAST);
+  assign step_write = step_active & master_active & rst_n & (step_cycle == CYCLE_LAST);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,8 +87,9 @@ module skew_unit
     end
   end
 
-  // step_done drops with master_active, because the step is then abandoned at the next edge
-  assign step_done = step_done_q & master_active;
+  // step_done drops with master_active or rst_n, because the step is then
+  // abandoned at the next edge
+  assign step_done = step_done_q & master_active & rst_n;
 
   clock_gate u_cycle_gate (
     .clk         (clk),
@@ -125,13 +127,13 @@ module skew_unit
     latched_taps <= taps;
   end
 
-  // tap select
-  logic [RAILS-1:0][RAIL_TAPS-1:0][TAP_WIDTH-1:0] rail_taps;
+  // taps regrouped by input rail, k = i*TAPS + t
+  logic [RAILS*RAIL_TAPS*TAP_WIDTH-1:0] rail_taps;
 
   for (genvar j = 0; j < RAILS; j++) begin : g_rail
     for (genvar i = 0; i < RAILS; i++) begin : g_out
       for (genvar t = 0; t < TAPS; t++) begin : g_lag
-        assign rail_taps[j][i*TAPS + t] = latched_taps[((RAILS*i + j)*TAPS + t)*TAP_WIDTH +: TAP_WIDTH];
+        assign rail_taps[(j*RAIL_TAPS + i*TAPS + t)*TAP_WIDTH +: TAP_WIDTH] = latched_taps[((RAILS*i + j)*TAPS + t)*TAP_WIDTH +: TAP_WIDTH];
       end
     end
   end
@@ -142,11 +144,11 @@ module skew_unit
   logic signed [2:0]    selected_weight;
 
   always_comb begin
-    selected_tap = rail_taps[rail][0];
+    selected_tap = rail_taps[rail*RAIL_TAPS*TAP_WIDTH +: TAP_WIDTH];
     selected_weight = 3'(1 - TAPS);
     for (int k = 1; k < RAIL_TAPS; k++) begin
       if (slot == k) begin
-        selected_tap = rail_taps[rail][k];
+        selected_tap = rail_taps[(rail*RAIL_TAPS + k)*TAP_WIDTH +: TAP_WIDTH];
         selected_weight = 3'(2*(k % TAPS) + 1 - TAPS);
       end
     end
@@ -275,12 +277,19 @@ module skew_unit
   logic [RAILS-1:0]                     rail_negative;
   logic [RAILS-1:0]                     rail_skip;
 
+  logic result_slot;
+
+  assign result_slot = step_active & (slot == SLOT_RESULT);
+
   for (genvar j = 0; j < RAILS; j++) begin : g_result
+    logic result_enable;
     logic result_clk;
+
+    assign result_enable = result_slot & (rail == j);
 
     clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (step_active & (rail == j) & (slot == SLOT_RESULT)),
+      .enable      (result_enable),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
@@ -332,13 +341,17 @@ module skew_unit
 
   clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (load | (step_write & skew_enable)),
+    .enable      (load | (step_write & skew_enable) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 
   always_ff @(posedge delay_clk) begin
-    delays <= delays_next;
+    if (!rst_n) begin
+      delays <= {RAILS{PASS_THROUGH_DELAY}};
+    end else begin
+      delays <= delays_next;
+    end
   end
 
   // logged copy of D
