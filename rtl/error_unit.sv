@@ -87,8 +87,8 @@ module error_unit
   end
 
   // error and quantization
-  logic [1:0][Q_WIDTH-1:0]            q;
-  logic [1:0][Q_WIDTH-1:0]            q_q;
+  logic [1:0][Q_WIDTH-1:0]            quantized;
+  logic [1:0][Q_WIDTH-1:0]            quantized_q;
   logic [RAILS-1:0][SAMPLE_WIDTH-1:0] selected_error;
 
   for (genvar pol = 0; pol < 2; pol++) begin : g_error
@@ -100,17 +100,17 @@ module error_unit
 
     always_comb begin
       if (error_shifted > Q_MAX) begin
-        q[pol] = Q_MAX[Q_WIDTH-1:0];
+        quantized[pol] = Q_MAX[Q_WIDTH-1:0];
       end else if (error_shifted < Q_MIN) begin
-        q[pol] = Q_MIN[Q_WIDTH-1:0];
+        quantized[pol] = Q_MIN[Q_WIDTH-1:0];
       end else begin
-        q[pol] = error_shifted[Q_WIDTH-1:0];
+        quantized[pol] = error_shifted[Q_WIDTH-1:0];
       end
     end
   end
 
   always_ff @(posedge error_clk) begin
-    q_q <= q;
+    quantized_q <= quantized;
     selected_error <= selected_square;
   end
 
@@ -123,7 +123,7 @@ module error_unit
     logic signed [SAMPLE_WIDTH-1:0] sample;
     logic signed [QY_WIDTH-1:0]     weighted;
 
-    assign error_pol = q_q[i/2];
+    assign error_pol = quantized_q[i/2];
     assign sample = selected_error[i];
     assign weighted = error_pol * sample;
     assign product[i] = weighted;

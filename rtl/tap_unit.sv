@@ -20,7 +20,6 @@ module tap_unit
   localparam logic signed [UPDATE_WIDTH-1:0] ACC_MAX = 2**(ACC_WIDTH-1) - 1;
   localparam logic signed [UPDATE_WIDTH-1:0] ACC_MIN = -(2**(ACC_WIDTH-1));
 
-  // a load of the accumulators wins over an update
   logic acc_enable;
 
   assign acc_enable = update | load;
@@ -44,14 +43,14 @@ module tap_unit
         );
 
         // saturating accumulate
-        logic signed [ACC_WIDTH-1:0] tap_acc;
-        logic signed [UPDATE_WIDTH-1:0] step;
+        logic signed [ACC_WIDTH-1:0]    tap_acc;
+        logic signed [UPDATE_WIDTH-1:0] increment;
         logic signed [UPDATE_WIDTH-1:0] sum;
-        logic signed [ACC_WIDTH-1:0] saturated;
-        logic signed [ACC_WIDTH-1:0] acc_next;
+        logic signed [ACC_WIDTH-1:0]    saturated;
+        logic signed [ACC_WIDTH-1:0]    acc_next;
 
-        assign step = gradient >>> step_shift;
-        assign sum = tap_acc + step;
+        assign increment = gradient >>> step_shift;
+        assign sum = tap_acc + increment;
 
         always_comb begin
           if (sum > ACC_MAX) begin
@@ -63,6 +62,7 @@ module tap_unit
           end
         end
 
+        // a load wins over the update of the same edge
         assign acc_next = load ? {load_taps[N*TAP_WIDTH +: TAP_WIDTH], {(ACC_WIDTH-TAP_WIDTH){1'b0}}} : saturated;
 
         logic acc_clk;
