@@ -18,10 +18,12 @@ module log_unit (
 
   // snapshot writes
   logic writing;
+  logic write_enable;
   logic [2:0] write_word;
   logic [6:0] write_address;
   logic last_word;
 
+  assign write_enable = writing & rst_n;
   assign write_address = {log_slot, write_word};
   assign last_word = writing & (write_word == 3'd7);
 
@@ -70,12 +72,12 @@ module log_unit (
   // one cycle later
   logic read_enable;
 
-  assign read_conflict = writing & (write_address == read_address);
+  assign read_conflict = write_enable & (write_address == read_address);
   assign read_enable = read_request & ~read_conflict;
 
   sram_2p_128x64 u_log_memory (
     .clk           (core_clk),
-    .write         (writing),
+    .write         (write_enable),
     .write_address (write_address),
     .write_data    (step_snapshot[write_word*64 +: 64]),
     .read          (read_enable),

@@ -90,12 +90,15 @@ module tap_broadcast
     end
   end
 
-  assign snapshot_applied = rst_n & snapshot_apply & ~apply_initial;
+  assign snapshot_applied = rst_n & snapshot_apply;
 
   // master state loads
-  assign load_master = rst_n & (entering | (apply_initial & master_active));
-  assign load_taps = apply_initial ? initial_taps : applied_taps;
-  assign load_delays = apply_initial ? initial_delays : applied_delays;
+  logic load_initial;
+
+  assign load_initial = apply_initial & master_active;
+  assign load_master = rst_n & (entering | load_initial);
+  assign load_taps = load_initial ? initial_taps : applied_taps;
+  assign load_delays = load_initial ? initial_delays : applied_delays;
 
   // broadcast source
   assign source_taps = master_active ? master_taps : applied_taps;
