@@ -112,7 +112,8 @@ Top ports
        the top's core-domain chains, bit 39 its cfg-domain chain
 
 ``link_in_index`` and ``link_out_index`` carry the word index in bits
-``[2:0]``; bit 3 is 0 when sent and ignored when received.
+``[2:0]``. Bit 3 of ``link_in_index`` is ignored, and bit 3 of
+``link_out_index`` is always 0, in forwarded words too.
 
 Samples
 -------
@@ -143,7 +144,8 @@ incremented by 1 modulo 8 at every edge):
 - If the source for the next word is own (the new flag when ``c`` = 7, else
   the flag), ``link_out`` loads valid 1, index ``c+1`` modulo 8 and that word
   of the latched snapshot.
-- Otherwise ``link_out`` loads ``link_in_*`` as sampled at that edge.
+- Otherwise ``link_out`` loads ``link_in_*`` as sampled at that edge, with
+  index bit 3 cleared.
 - During a core reset ``link_out_valid``, ``link_out_index`` and
   ``link_out_data`` are 0.
 

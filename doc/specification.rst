@@ -351,8 +351,8 @@ A word counter ``link_count`` runs 0 to 7 every cycle from reset. When it
 wraps to 0 the slice decides its link source for the next 8 cycles: own
 (``master_active`` set) or forwarding. An own source latches a snapshot of the
 broadcast source at that edge and sends word ``link_count`` with
-``link_out_valid`` high. Forwarding sends ``link_in_*`` one cycle later,
-unchanged. So ``link_out`` changes source only at a snapshot boundary.
+``link_out_valid`` high. Forwarding sends ``link_in_*`` one cycle later, with index bit 3
+cleared. So ``link_out`` changes source only at a snapshot boundary.
 
 Every slice registers ``link_in_*``. A slave that is not master applies a
 snapshot only after 8 valid words with indices 0 to 7 in 8 consecutive

@@ -5,7 +5,6 @@ module input_capture
 ) (
   input  logic                  core_clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
 
   input  logic                  in_valid,
   input  logic [WORD_WIDTH-1:0] in_xi,
@@ -20,16 +19,8 @@ module input_capture
   output logic [WORD_WIDTH-1:0] capture_yq
 );
 
-  logic capture_clk;
-
-  clock_gate u_capture_gate (
-    .clk         (core_clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
+  // no port drives a gate enable, so the sample register loads every cycle
+  always_ff @(posedge core_clk) begin
     capture_xi <= in_xi;
     capture_xq <= in_xq;
     capture_yi <= in_yi;

@@ -205,7 +205,6 @@ module jizera_iqc
   input_capture u_input_capture (
     .core_clk      (core_clk),
     .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_xi         (in_xi),
     .in_xq         (in_xq),
