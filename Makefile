@@ -17,7 +17,7 @@ export TECH_LEF SC_LEF_FILES SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES DFF_LIB_FILE
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS TIE_HI_CELL TIE_LO_CELL TAP_CELL HOLD_BUFFER_CELL
 export SITE ROW_HEIGHT SITE_WIDTH MAKE_TRACKS_TCL SET_RC_TCL PLATFORM_DIR
 export RTL_FILES SDC_FILE CLOCK_PORT CLOCK_PERIOD
-export SYNTH_ABC_SCRIPT SYNTH_ABC_LIB_FILES
+export SYNTH_OPTIONS SYNTH_ABC_SCRIPT SYNTH_ABC_LIB_FILES
 export TARGET_UTILIZATION AREA_GROWTH OUTLINE_ASPECT CORE_MARGIN TAP_DISTANCE
 export PIN_LAYER PIN_LAYERS PIN_DEPTH SOUTH_PINS NORTH_PINS WEST_PINS EAST_PINS SUPPLY_PIN_LAYER
 export POWER_RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_SPACING M5_STRAP_PITCH M5_STRAP_OFFSET
@@ -81,11 +81,11 @@ $(BUILD)/registers.odb: $(BUILD)/registers.hash
 
 # global placement, with the checks that CI relies on
 gpl: $(BUILD)/gpl.odb
-$(BUILD)/gpl.hash: $(BUILD)/registers.odb flow/global_place.tcl flow/common.tcl scripts/check_floorplan.tcl $(SDC_FILE) FORCE
+	CHECK_ODB=$< CHECK_STAGE=gpl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_gpl.log
+$(BUILD)/gpl.hash: $(BUILD)/registers.odb flow/global_place.tcl flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/gpl.odb: $(BUILD)/gpl.hash
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/gpl.log
-	CHECK_ODB=$@ $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_gpl.log
 
 # scan chains by location
 chains: $(BUILD)/chains.odb
@@ -114,10 +114,9 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
 	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
 
-# floorplan and scan targets, on the latest placed database
-check: $(BUILD)/gpl.odb
-	CHECK_ODB=$(lastword $(wildcard $(BUILD)/gpl.odb $(BUILD)/placed.odb)) \
-	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+# floorplan and scan targets on the placed database
+check: $(BUILD)/placed.odb
+	CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
 
 # sign-off constraint check before routing
 early: $(BUILD)/gpl.odb

@@ -37,7 +37,8 @@ proc check_constraints {} {
 }
 
 # every supply pin of every instance on its net, and both grids whole
-proc check_supplies {} {
+# Until the cells are legal on their rows only the grid itself is checked.
+proc check_supplies {{legal 1}} {
     set open 0
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -54,7 +55,11 @@ proc check_supplies {} {
         error "$open supply pins are not connected"
     }
     foreach net {VDD VSS} {
-        check_power_grid -net $net
+        if {$legal} {
+            check_power_grid -net $net
+        } else {
+            check_power_grid -net $net -floorplanning
+        }
     }
 }
 

@@ -21,10 +21,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
 check_constraints
+check_supplies
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

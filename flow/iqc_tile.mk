@@ -7,6 +7,7 @@ CLOCK_PORT := core_clk
 CLOCK_PERIOD := 1000
 
 # synthesis
+SYNTH_OPTIONS :=
 SYNTH_ABC_SCRIPT := flow/abc_delay.script
 SYNTH_ABC_LIB_FILES := $(call vt_libs,SS)
 

@@ -29,13 +29,13 @@ set sum_band {0.345 0.375}
 set product_band {0.385 0.85}
 
 set levels(farrow) {
-    {0.00 pipe_sample_b pipe_term_1 pipe_term_2 pipe_term_3}
-    {0.40 pipe_product_low pipe_product_high}
+    {0.00 pipe_sample_b pipe_term_*}
+    {0.40 pipe_product_?*}
     {0.72 pipe_product}
     {0.88 pipe_u}
 }
 set levels(product) {
-    {0.00 pipe_fir_partial_low pipe_fir_partial_high}
+    {0.00 pipe_fir_partial_*}
     {0.55 pipe_fir_product}
 }
 set levels(sum) {
@@ -73,10 +73,10 @@ set patterns {
 set registers [get_cells -hierarchical *pipe_*]
 set columns [dict create]
 foreach cell $registers {
-    set name [get_full_name $cell]
+    set name [[sta::sta_to_db_inst $cell] getName]
     set found 0
     foreach {kind pattern} $patterns {
-        set groups [lrange [regexp -inline $pattern [string map {\\ {}} $name]] 1 end]
+        set groups [lrange [regexp -inline $pattern [get_full_name $cell]] 1 end]
         if {![llength $groups]} continue
         set bit [lindex $groups end]
         set register [lindex $groups end-1]
@@ -90,11 +90,16 @@ foreach cell $registers {
     }
 }
 puts "[llength $registers] pipeline registers in [dict size $columns] columns"
-foreach key [dict keys $columns] {
-    lassign $key kind indices register
-    if {[lsearch -exact [concat {*}$levels($kind)] $register] < 0} {
-        error "register $register of a $kind slice has no level"
+proc level_of {kind register} {
+    global levels
+    foreach level $levels($kind) {
+        foreach pattern [lrange $level 1 end] {
+            if {[string match $pattern $register]} {
+                return [lindex $level 0]
+            }
+        }
     }
+    error "register $register of a $kind slice has no level"
 }
 
 # legal sites
@@ -170,11 +175,12 @@ foreach slice $slices {
     set y0 [expr {$core_y + $fy0 * $core_height}]
     set y1 [expr {$core_y + $fy1 * $core_height}]
     foreach level $levels($kind) {
-        set names [lassign $level height]
-        set present [lmap register $names {
-            if {![dict exists $columns [list $kind $indices $register]]} continue
+        set height [lindex $level 0]
+        set present [lsort [lmap key [dict keys $columns [list $kind $indices *]] {
+            set register [lindex $key 2]
+            if {[level_of $kind $register] != $height} continue
             set register
-        }]
+        }]]
         set step [expr {($x1 - $x0) / max(1, [llength $present])}]
         set index 0
         foreach register $present {

@@ -25,7 +25,7 @@ hierarchy -check -top $top
 setattr -set keep 1 t:ICG*
 
 # generic synthesis
-synth -flatten -top $top -noabc
+synth -flatten -top $top -noabc {*}$::env(SYNTH_OPTIONS)
 opt -purge
 
 # flops keep the names of their registers, so that the placement script and
@@ -56,10 +56,10 @@ write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
 
 # cell count with the flops apart
 set report [read [open $build/reports/synth_stat.txt]]
-regexp {(\d+) +cells} $report -> cells
-regexp {Chip area for (?:top )?module[^:]*: +([0-9.]+)} $report -> area
+regexp -line {^\s*(\d+)\s+\S+\s+cells$} $report -> cells
+regexp {Chip area for module [^:]*: ([0-9.]+)} $report -> area
 set flops 0
-foreach {line count} [regexp -all -inline {(\d+) +DFFHQN\S*} $report] {
+foreach {line count} [regexp -all -inline -line {^\s*(\d+)\s+\S+\s+DFFHQN\S*$} $report] {
     incr flops $count
 }
 set summary [open $build/reports/synth_cells.txt w]

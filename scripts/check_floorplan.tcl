@@ -53,11 +53,20 @@ if {$routed} {
 }
 
 # keep-outs: every cell inside the core, none in the margins or on a macro
+# Global placement is not legal yet, so there only cell centres are held.
+set legal [expr {$::env(CHECK_STAGE) ne "gpl"}]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    if {$legal} {
+        set outside [expr {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}]
+    } else {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set outside [expr {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]}]
+    }
+    if {$outside} {
         fail "[$inst getName] lies outside the core"
     }
 }
@@ -184,6 +193,42 @@ foreach name {VDD VSS} {
 }
 
 # scan: every flop a scan flop with SE on scan_en, chains whole if stitched
+# Repair may have buffered any of these nets, so each is traced back through
+# buffers to the net that feeds them.
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# the next flop of a chain: the one whose SI is fed, through buffers, by net
+proc next_in_chain {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+            return $inst
+        }
+        if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+            set next [next_in_chain [[$inst findITerm Y] getNet]]
+            if {$next ne ""} {
+                return $next
+            }
+        }
+    }
+    return ""
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -198,11 +243,11 @@ set scan_en [$block findNet scan_en]
 set loose 0
 set stitched 0
 foreach flop $flops {
-    set se [[$flop findITerm SE] getNet]
+    set se [source_net [[$flop findITerm SE] getNet]]
     if {$se ne $scan_en} {
         fail "[$flop getName] has SE on [expr {$se eq "NULL" ? "nothing" : [$se getName]}]"
     }
-    set si [[$flop findITerm SI] getNet]
+    set si [source_net [[$flop findITerm SI] getNet]]
     set qn [[$flop findITerm QN] getNet]
     if {$si ne "NULL" && $si eq $qn} {
         incr loose
@@ -218,12 +263,7 @@ if {$stitched} {
         set length 0
         set last ""
         while {1} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set next [$iterm getInst]
-                }
-            }
+            set next [next_in_chain $net]
             if {$next eq ""} break
             incr length
             set last $next
@@ -234,7 +274,7 @@ if {$stitched} {
             }
         }
         set out [$block findBTerm "scan_out\[$chain\]"]
-        if {[$out getNet] ne $net} {
+        if {[source_net [$out getNet]] ne $net} {
             fail "chain $chain does not end on scan_out\[$chain\]"
         }
         foreach pattern $::env(SCAN_NOT_LAST) {
