@@ -186,10 +186,12 @@ register-level structure, so its timing is exact.
        ``reg_ack``, lower the internal request, go to DONE
    * - DONE
      - if the core domain is in reset: lower ``reg_ack``, go to WAIT_LOW;
-       else if ``reg_req`` is low: lower ``reg_ack``, go to WAIT_LOW
+       else if ``reg_req`` is low: lower ``reg_ack``, go to DRAIN
    * - WAIT_LOW
-     - if ``reg_req`` is low, the synchronized acknowledge is low and the core
-       domain is not in reset: go to IDLE
+     - if ``reg_req`` is low: go to DRAIN
+   * - DRAIN
+     - if the synchronized acknowledge is low and the core domain is not in
+       reset: go to IDLE
 
 .. list-table:: core-domain controller (every ``core_clk`` edge)
    :header-rows: 1
@@ -228,6 +230,9 @@ Requests and resets
   the second time is the one that holds after the reset.
 - An acknowledged request is never executed again: after a core reset the
   controller waits in WAIT_LOW until ``reg_req`` has been low.
+- A host may raise its next request in the cycle after ``reg_ack`` falls. The
+  controller holds it in DRAIN until the core's acknowledge has returned low,
+  then takes it.
 - A cfg reset clears both halves. The host must then start again with
   ``reg_req`` low.
 

@@ -519,13 +519,14 @@ module jizera_iqc_model (
 
   // register port, cfg side
 
-  localparam logic [1:0] CFG_IDLE = 2'd0;
-  localparam logic [1:0] CFG_BUSY = 2'd1;
-  localparam logic [1:0] CFG_DONE = 2'd2;
-  localparam logic [1:0] CFG_WAIT_LOW = 2'd3;
+  localparam logic [2:0] CFG_IDLE = 3'd0;
+  localparam logic [2:0] CFG_BUSY = 3'd1;
+  localparam logic [2:0] CFG_DONE = 3'd2;
+  localparam logic [2:0] CFG_WAIT_LOW = 3'd3;
+  localparam logic [2:0] CFG_DRAIN = 3'd4;
 
   logic [1:0] ack_in_cfg;
-  logic [1:0] cfg_state;
+  logic [2:0] cfg_state;
 
   // low while reg_rdata carries a log word that was never written
   logic       reg_rdata_defined;
@@ -560,14 +561,24 @@ module jizera_iqc_model (
           end
 
         CFG_DONE:
-          if (core_in_reset || !reg_req) begin
+          if (core_in_reset) begin
             reg_ack <= 1'b0;
             cfg_state <= CFG_WAIT_LOW;
+          end else if (!reg_req) begin
+            reg_ack <= 1'b0;
+            cfg_state <= CFG_DRAIN;
           end
 
         CFG_WAIT_LOW:
-          if (!reg_req && !ack_in_cfg[1] && !core_in_reset)
+          if (!reg_req)
+            cfg_state <= CFG_DRAIN;
+
+        CFG_DRAIN:
+          if (!ack_in_cfg[1] && !core_in_reset)
             cfg_state <= CFG_IDLE;
+
+        default:
+          cfg_state <= CFG_IDLE;
       endcase
     end
   end

@@ -19,11 +19,12 @@ module register_port_cfg (
   input  logic [31:0] read_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     BUSY,
     DONE,
-    WAIT_LOW
+    WAIT_LOW,
+    DRAIN
   } state_t;
 
   state_t state;
@@ -55,15 +56,26 @@ module register_port_cfg (
           end
         end
         DONE: begin
-          if (!core_rst_n || !reg_req) begin
+          if (!core_rst_n) begin
             reg_ack <= 1'b0;
             state <= WAIT_LOW;
+          end else if (!reg_req) begin
+            reg_ack <= 1'b0;
+            state <= DRAIN;
+          end
+        end
+        WAIT_LOW: begin
+          if (!reg_req) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!acknowledge && core_rst_n) begin
+            state <= IDLE;
           end
         end
         default: begin
-          if (!reg_req && !acknowledge && core_rst_n) begin
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
       endcase
     end
