@@ -15,7 +15,7 @@ LOGS := $(BUILD)/logs
 export FLOW_HOME LEVEL THREADS BUILD DESIGN
 export TECH_LEF SC_LEF_FILES SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES DFF_LIB_FILE
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS TIE_HI_CELL TIE_LO_CELL TAP_CELL HOLD_BUFFER_CELL
-export SITE ROW_HEIGHT SITE_WIDTH MAKE_TRACKS_TCL SET_RC_TCL PLATFORM_DIR
+export SITE ROW_HEIGHT SITE_WIDTH MAKE_TRACKS_TCL SET_RC_TCL PLATFORM_DIR GDS_FILES KLAYOUT_PROPERTIES
 export RTL_FILES SDC_FILE CLOCK_PORT CLOCK_PERIOD
 export SYNTH_OPTIONS SYNTH_ABC_SCRIPT SYNTH_ABC_LIB_FILES
 export TARGET_UTILIZATION AREA_GROWTH OUTLINE_ASPECT CORE_MARGIN TAP_DISTANCE
@@ -40,7 +40,7 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan scan pdn registers gpl chains place report views check early clean shell FORCE
+.PHONY: all synth floorplan scan pdn registers gpl chains place report views check picture early clean shell FORCE
 all: place
 
 # synthesis
@@ -117,6 +117,10 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 # floorplan and scan targets on the placed database
 check: $(BUILD)/placed.odb
 	CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
+
+# layout picture of the placed database
+picture: $(BUILD)/placed.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/placed.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
 
 # sign-off constraint check before routing
 early: $(BUILD)/gpl.odb

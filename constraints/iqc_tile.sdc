@@ -71,9 +71,12 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# scan_en changes only between shift and capture, at the shift clock, so the
-# flow gives it the whole functional cycle.
+# scan_en changes only between shift and capture, and only on the shift
+# clock, so the flow times it over the ten functional cycles of a shift
+# cycle. Each mode of sign-off holds it constant instead.
 if {$mode eq "flow"} {
     set_input_delay {*}$outside -max 0 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
 }

@@ -34,9 +34,9 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 puts [format "cells %d (%d scan flops, %d buffers), cell and tap area %.0f um2" $cells $flops $buffers $area]
 puts [format "utilization %.1f%% of a %.0f um2 core" [expr {100.0 * $area / $core_area}] $core_area]
 puts [format "slvt share %.1f%% of cells (%d)" [expr {100.0 * $slvt / $cells}] $slvt]
-puts [format "setup at ss: wns %.1f ps, tns %.1f ps" \
-    [sta::worst_negative_slack -max -scene ss] [sta::total_negative_slack -max -scene ss]]
-puts [format "hold at ff: wns %.1f ps; at ss: wns %.1f ps" \
-    [sta::worst_negative_slack -min -scene ff] [sta::worst_negative_slack -min -scene ss]]
+puts [format "setup at ss: worst slack %.1f ps, tns %.1f ps" \
+    [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss]]
+puts [format "hold: worst slack %.1f ps at ff, %.1f ps at ss" \
+    [sta::worst_slack -min -scene ff] [sta::worst_slack -min -scene ss]]
 report_checks -path_delay max -scenes ss -group_path_count 5 -format end
 report_checks -path_delay max -scenes ss -fields {fanout} -digits 1
