@@ -3,23 +3,54 @@
   "files": [
     "rtl/iqc_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/sync_2ff.sv",
     "rtl/farrow_weights.sv",
     "rtl/farrow.sv",
     "rtl/fir_product.sv",
-    "rtl/fir_round.sv",
     "rtl/fir_sum.sv",
+    "rtl/fir_round.sv",
     "rtl/iqc_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "jizera_iqc_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/sram_2p_64x64.sv",
+      "rtl/sram_2p_128x64.sv",
+      "rtl/delay_lines.sv",
+      "rtl/regressor.sv",
+      "rtl/error_unit.sv",
+      "rtl/gradient_product.sv",
+      "rtl/tap_unit.sv",
+      "rtl/skew_unit.sv",
+      "rtl/adaptation.sv",
+      "rtl/log_unit.sv",
+      "rtl/coefficient_link.sv",
+      "rtl/tap_broadcast.sv",
+      "rtl/register_file.sv",
+      "rtl/register_port_cfg.sv",
+      "rtl/register_port_core.sv",
+      "rtl/input_capture.sv",
+      "rtl/output_capture.sv",
+      "rtl/jizera_iqc.sv",
+      "model/iqc_model_pkg.sv",
+      "model/jizera_iqc_model.sv",
+      "tb/jizera_iqc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_tile_0",
+    "plusargs": ["+test=workload"]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/jizera_iqc_model.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {"config": "flow/iqc_tile.mk", "sdc": ["constraints/iqc_tile.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
+  "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,64 @@
+include = "signoff/jizera_iqc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/jizera_iqc/synth.v"
+odb = "build/jizera_iqc/final.odb"
+gds = "build/jizera_iqc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jizera_iqc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jizera_iqc.sdc"]
+
+[[macro]]
+name = "iqc_tile"
+lef = "build/iqc_tile/views/iqc_tile.lef"
+gds = "build/iqc_tile/final.gds"
+lib = { slow = "build/iqc_tile/views/iqc_tile_ss.lib", fast = "build/iqc_tile/views/iqc_tile_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched on the placed database, after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "reset pins are asynchronous and each passes a two-flip-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_n", "cfg_reset_n"]
+reason = "each synchronized reset is synchronized again by two flip-flops into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_request", "core_acknowledge"]
+reason = "register handshake: the request and the acknowledge each cross through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_write", "held_address", "held_wdata"]
+reason = "request fields are held in the cfg domain from the request until the acknowledge returns low, and the core copies them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data"]
+reason = "core read data is held from the core acknowledge until the next request, and the cfg domain loads reg_rdata only after the synchronized acknowledge"
+
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
