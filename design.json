@@ -40,7 +40,7 @@
   ],
   "bench": {
     "top": "jizera_iqc_tb",
-    "files": ["model/iqc_model_pkg.sv", "model/jizera_iqc_model.sv", "tb/jizera_iqc_tb.sv"],
+    "files": ["model/iqc_model_pkg.sv", "model/jizera_iqc_model.sv", "tb/jizera_iqc_tb_pkg.sv", "tb/jizera_iqc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 12,
@@ -60,6 +60,7 @@
   "spec": "doc/specification.rst",
   "model": "model/jizera_iqc_model.sv",
   "macros": [
+    {"name": "iqc_tile"},
     {"name": "fakeregfile_64x64", "model": "sim/fakeregfile_64x64.v"},
     {"name": "fakeregfile_128x64", "model": "sim/fakeregfile_128x64.v"}
   ],

@@ -39,6 +39,7 @@
       "rtl/jizera_iqc.sv",
       "model/iqc_model_pkg.sv",
       "model/jizera_iqc_model.sv",
+      "tb/jizera_iqc_tb_pkg.sv",
       "tb/jizera_iqc_tb.sv"
     ],
     "inc": [],

@@ -1,32 +1,12 @@
 module jizera_iqc_tb;
 
   import iqc_pkg::TAPS;
+  import jizera_iqc_tb_pkg::*;
 
-  localparam int TAP_COUNT = 16 * TAPS;
-  localparam int DELAY_BASE = 160 * TAPS;
   localparam int LATENCY = 11;
   localparam int SLICE = 3;
   localparam int MAX_PRINTED = 40;
   localparam int MAX_ERRORS = 400;
-  localparam real PI = 3.14159265358979;
-
-  // register map
-  localparam logic [15:0] CONTROL = 16'h0000;
-  localparam logic [15:0] COMMAND = 16'h0001;
-  localparam logic [15:0] RADIUS = 16'h0002;
-  localparam logic [15:0] SHIFTS = 16'h0003;
-  localparam logic [15:0] STATUS = 16'h0004;
-  localparam logic [15:0] LOG_POINTER = 16'h0005;
-  localparam logic [15:0] CURRENT_DELAY = 16'h0008;
-  localparam logic [15:0] INITIAL_DELAY = 16'h0010;
-  localparam logic [15:0] INITIAL_TAP = 16'h0020;
-  localparam logic [15:0] LOG = 16'h0100;
-
-  localparam logic [31:0] MASTER = 32'h1;
-  localparam logic [31:0] ADAPT = 32'h2;
-  localparam logic [31:0] SKEW = 32'h4;
-  localparam logic [31:0] LOG_FREEZE = 32'h8;
-  localparam logic [31:0] APPLY_INITIAL = 32'h1;
 
   // sample content
   localparam int CONTENT_WORKLOAD = 0;
@@ -168,27 +148,9 @@ module jizera_iqc_tb;
   logic [31:0] host_state;
   logic [31:0] symbol_seed;
 
-  function automatic logic [31:0] mix(input logic [31:0] value);
-    /* verilator no_inline_task */
-    logic [31:0] x;
-    x = value;
-    x = x ^ (x >> 16);
-    x = x * 32'h7feb352d;
-    x = x ^ (x >> 15);
-    x = x * 32'h846ca68b;
-    x = x ^ (x >> 16);
-    return x;
-  endfunction
-
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
-    /* verilator no_inline_task */
-    state = state + 32'h9e3779b9;
-    return mix(state);
-  endfunction
-
   function automatic logic [31:0] main_random();
     main_state = main_state + 32'h9e3779b9;
-    return mix(main_state);
+    return arithmetic::mix(main_state);
   endfunction
 
   function automatic int main_range(input int low, input int high);
@@ -199,7 +161,7 @@ module jizera_iqc_tb;
 
   function automatic logic [31:0] sample_random();
     sample_state = sample_state + 32'h9e3779b9;
-    return mix(sample_state);
+    return arithmetic::mix(sample_state);
   endfunction
 
   function automatic int sample_range(input int low, input int high);
@@ -210,12 +172,12 @@ module jizera_iqc_tb;
 
   function automatic logic [31:0] link_random();
     link_state = link_state + 32'h9e3779b9;
-    return mix(link_state);
+    return arithmetic::mix(link_state);
   endfunction
 
   function automatic logic [31:0] host_random();
     host_state = host_state + 32'h9e3779b9;
-    return mix(host_state);
+    return arithmetic::mix(host_state);
   endfunction
 
   function automatic int host_range(input int low, input int high);
@@ -342,21 +304,6 @@ module jizera_iqc_tb;
   real    direct_gain [4];
   real    cross_gain [4];
 
-  function automatic real raised_cosine(input real x);
-    /* verilator no_inline_task */
-    real arc;
-    real shape;
-    real denominator;
-    real value;
-    arc = PI * x / 2.0;
-    if (arc > -1.0e-9 && arc < 1.0e-9) value = 1.0;
-    else value = $sin(arc) / arc;
-    denominator = 1.0 - (0.35 * x) * (0.35 * x);
-    if (denominator > -1.0e-3 && denominator < 1.0e-3) denominator = 1.0e-3;
-    shape = $cos(PI * 0.35 * x / 2.0) / denominator;
-    return value * shape * 0.5 * (1.0 + $cos(PI * x / 9.0));
-  endfunction
-
   // Two samples a symbol, a fractional skew, gain and quadrature error per rail.
   task automatic set_impairments(input real skew_ps0, input real skew_ps1, input real skew_ps2, input real skew_ps3);
     real skew [4];
@@ -378,14 +325,14 @@ module jizera_iqc_tb;
     cross_gain[3] = 0.93 * $sin(phase_y);
     for (int rail = 0; rail < 4; rail++) begin
       for (int m = -8; m <= 8; m++) begin
-        pulse[rail][m + 8] = raised_cosine(real'(m) - skew[rail]);
+        pulse[rail][m + 8] = arithmetic::raised_cosine(real'(m) - skew[rail]);
       end
     end
   endtask
 
   function automatic real symbol(input int polarization, input int component, input int index);
     logic [31:0] hash;
-    hash = mix(symbol_seed ^ mix(32'(index) * 4 + 32'(polarization * 2 + component)));
+    hash = arithmetic::mix(symbol_seed ^ arithmetic::mix(32'(index) * 4 + 32'(polarization * 2 + component)));
     return hash[7] ? 1.0 : -1.0;
   endfunction
 
@@ -400,13 +347,6 @@ module jizera_iqc_tb;
     return sum;
   endfunction
 
-  function automatic logic [7:0] clamp_sample(input int value);
-    /* verilator no_inline_task */
-    if (value > 127) return 8'd127;
-    if (value < -128) return 8'h80;
-    return value[7:0];
-  endfunction
-
   function automatic logic [7:0] workload_sample(input int rail, input int at);
     real own;
     real other;
@@ -415,9 +355,9 @@ module jizera_iqc_tb;
     own = baseband(rail, rail % 2, at);
     other = baseband(rail, 1 - rail % 2, at);
     value = amplitude * (direct_gain[rail] * own + cross_gain[rail] * other);
-    noise = mix(symbol_seed ^ 32'h5bd1e995 ^ (32'(at) * 4 + 32'(rail)));
+    noise = arithmetic::mix(symbol_seed ^ 32'h5bd1e995 ^ (32'(at) * 4 + 32'(rail)));
     value = value + real'(int'(noise % 3) - 1);
-    return clamp_sample($rtoi($floor(value + 0.5)));
+    return arithmetic::clamp_sample($rtoi($floor(value + 0.5)));
   endfunction
 
   function automatic logic [7:0] full_scale_sample();
@@ -436,7 +376,7 @@ module jizera_iqc_tb;
     case (source_content)
       CONTENT_WORKLOAD: return workload_sample(rail, 64 * number + 8 * SLICE - 5 + position);
       CONTENT_FULL_SCALE: return full_scale_sample();
-      CONTENT_SMALL: return clamp_sample(sample_range(-small_amplitude, small_amplitude));
+      CONTENT_SMALL: return arithmetic::clamp_sample(sample_range(-small_amplitude, small_amplitude));
       default: return sample_random() >> 24;
     endcase
   endfunction
@@ -489,146 +429,10 @@ module jizera_iqc_tb;
   end
 
   // coefficient sets, in the link's snapshot layout
-  function automatic int tap_index(input int output_rail, input int input_rail, input int lag);
-    /* verilator no_inline_task */
-    return (4 * output_rail + input_rail) * TAPS + lag;
-  endfunction
-
-  function automatic int tap_of(input logic [511:0] set, input int index);
-    /* verilator no_inline_task */
-    logic [9:0] field;
-    field = set[10 * index +: 10];
-    return int'($signed(field));
-  endfunction
-
-  function automatic int delay_of(input logic [511:0] set, input int rail);
-    /* verilator no_inline_task */
-    return int'(set[DELAY_BASE + 8 * rail +: 8]);
-  endfunction
-
-  function automatic logic [511:0] with_tap(input logic [511:0] set, input int index, input int value);
-    /* verilator no_inline_task */
-    logic [511:0] result;
-    result = set;
-    result[10 * index +: 10] = 10'(value);
-    return result;
-  endfunction
-
-  function automatic logic [511:0] with_delay(input logic [511:0] set, input int rail, input int value);
-    /* verilator no_inline_task */
-    logic [511:0] result;
-    result = set;
-    result[DELAY_BASE + 8 * rail +: 8] = 8'(value);
-    return result;
-  endfunction
-
-  function automatic logic [511:0] with_delays(input logic [511:0] set, input int d0, input int d1, input int d2, input int d3);
-    /* verilator no_inline_task */
-    return with_delay(with_delay(with_delay(with_delay(set, 0, d0), 1, d1), 2, d2), 3, d3);
-  endfunction
-
-  function automatic logic [511:0] pass_through();
-    /* verilator no_inline_task */
-    logic [511:0] set;
-    set = '0;
-    for (int rail = 0; rail < 4; rail++) begin
-      set = with_tap(set, tap_index(rail, rail, 0), 256);
-      set = with_delay(set, rail, 128);
-    end
-    return set;
-  endfunction
-
-  function automatic logic [511:0] diagonal_set(input int lead, input int trail, input int cross_spread, inout logic [31:0] state);
-    /* verilator no_inline_task */
-    logic [511:0] set;
-    set = '0;
-    for (int output_rail = 0; output_rail < 4; output_rail++) begin
-      for (int input_rail = 0; input_rail < 4; input_rail++) begin
-        for (int lag = 0; lag < TAPS; lag++) begin
-          int value;
-          if (output_rail == input_rail) value = lag == 0 ? lead : (lag == 1 ? trail : 0);
-          else value = int'(next_random(state) % 32'(2 * cross_spread + 1)) - cross_spread;
-          set = with_tap(set, tap_index(output_rail, input_rail, lag), value);
-        end
-      end
-    end
-    return with_delays(set, 128, 128, 128, 128);
-  endfunction
-
-  function automatic logic [511:0] random_set(input int spread, inout logic [31:0] state);
-    /* verilator no_inline_task */
-    logic [511:0] set;
-    int lead;
-    int trail;
-    lead = 120 + int'(next_random(state) % 181);
-    trail = int'(next_random(state) % 161) - 80;
-    set = diagonal_set(lead, trail, spread, state);
-    for (int rail = 0; rail < 4; rail++) begin
-      set = with_delay(set, rail, int'(next_random(state) % 256));
-    end
-    return set;
-  endfunction
-
   // sample path reference
   // It is used only while the bench knows the coefficients in use (a slave
   // with a known applied set), and checks the arithmetic of the documents
   // independently of the model.
-  function automatic int farrow_output(input int a, input int b, input int c, input int d, input int code);
-    /* verilator no_inline_task */
-    longint c1;
-    longint c2;
-    longint c3;
-    longint m1;
-    longint m2;
-    longint m3;
-    longint f;
-    longint p;
-    f = longint'(code);
-    c1 = -2 * a - 3 * b + 6 * c - d;
-    c2 = 3 * a - 6 * b + 3 * c;
-    c3 = -a + 3 * b - 3 * c + d;
-    m1 = (f * 16384 + 768) / 1536;
-    m2 = (f * f * 16384 + 196608) / 393216;
-    m3 = (f * f * f * 16384 + 50331648) / 100663296;
-    p = c1 * m1 + c2 * m2 + c3 * m3;
-    return 4 * b + int'((p + 2048) >>> 12);
-  endfunction
-
-  function automatic logic [255:0] reference_output(input logic [103:0] xi, input logic [103:0] xq, input logic [103:0] yi, input logic [103:0] yq, input logic [511:0] set);
-    /* verilator no_inline_task */
-    logic [103:0] rail_word [4];
-    int sample [4][13];
-    int u [4][13];
-    logic [255:0] result;
-    rail_word[0] = xi;
-    rail_word[1] = xq;
-    rail_word[2] = yi;
-    rail_word[3] = yq;
-    for (int rail = 0; rail < 4; rail++) begin
-      for (int position = 0; position < 13; position++) begin
-        sample[rail][position] = int'($signed(rail_word[rail][8 * position +: 8]));
-      end
-      for (int position = 3; position < 13; position++) begin
-        u[rail][position] = farrow_output(sample[rail][position], sample[rail][position - 1], sample[rail][position - 2], sample[rail][position - 3], delay_of(set, rail));
-      end
-    end
-    for (int output_rail = 0; output_rail < 4; output_rail++) begin
-      for (int k = 0; k < 8; k++) begin
-        longint sum;
-        longint rounded;
-        sum = 0;
-        for (int input_rail = 0; input_rail < 4; input_rail++) begin
-          for (int lag = 0; lag < TAPS; lag++) begin
-            sum = sum + longint'(tap_of(set, tap_index(output_rail, input_rail, lag))) * longint'(u[input_rail][k + 5 - lag]);
-          end
-        end
-        rounded = (sum + 512) >>> 10;
-        result[64 * output_rail + 8 * k +: 8] = clamp_sample(int'(rounded));
-      end
-    end
-    return result;
-  endfunction
-
   logic [511:0] reference_set;
   bit           reference_known;
   int           reference_epoch;
@@ -672,7 +476,7 @@ module jizera_iqc_tb;
       capture_edges.push_back(core_edge);
       capture_checked.push_back(checked);
       capture_epochs.push_back(reference_epoch);
-      capture_expected.push_back(checked ? reference_output(in_xi, in_xq, in_yi, in_yq, reference_set) : '0);
+      capture_expected.push_back(checked ? arithmetic::reference_output(in_xi, in_xq, in_yi, in_yq, reference_set) : '0);
     end
     if (!core_rst_n) begin
       capture_edges.delete();
@@ -822,14 +626,9 @@ module jizera_iqc_tb;
   bit          link_stream;
   logic [511:0] link_stream_set;
 
-  function automatic logic [68:0] link_word(input logic [511:0] set, input int word, input logic [3:0] index);
-    /* verilator no_inline_task */
-    return {1'b1, index, set[64 * word +: 64]};
-  endfunction
-
   function automatic void queue_words(input logic [511:0] set, input int first, input int last);
     for (int word = first; word <= last; word++) begin
-      link_words.push_back(link_word(set, word, 4'(word)));
+      link_words.push_back(arithmetic::link_word(set, word, 4'(word)));
     end
   endfunction
 
@@ -1031,26 +830,6 @@ module jizera_iqc_tb;
   logic [31:0] shadow [int];
   bit          shadow_known [int];
 
-  function automatic logic [31:0] register_mask(input logic [15:0] address);
-    /* verilator no_inline_task */
-    if (address == CONTROL) return 32'hf;
-    if (address == RADIUS) return 32'hffff;
-    if (address == SHIFTS) return 32'h7ff;
-    if (address >= INITIAL_DELAY && address < INITIAL_DELAY + 4) return 32'hff;
-    if (address >= INITIAL_TAP && address < INITIAL_TAP + TAP_COUNT) return 32'h3ff;
-    return 32'h0;
-  endfunction
-
-  function automatic bit is_unlisted(input logic [15:0] address);
-    /* verilator no_inline_task */
-    if (address <= LOG_POINTER) return 0;
-    if (address >= CURRENT_DELAY && address < CURRENT_DELAY + 4) return 0;
-    if (address >= INITIAL_DELAY && address < INITIAL_DELAY + 4) return 0;
-    if (address >= INITIAL_TAP && address < INITIAL_TAP + TAP_COUNT) return 0;
-    if (address >= LOG && address < LOG + 256) return 0;
-    return 1;
-  endfunction
-
   function automatic void shadow_reset();
     shadow.delete();
     shadow_known.delete();
@@ -1070,8 +849,8 @@ module jizera_iqc_tb;
     core_before = core_resets;
     cfg_before = cfg_resets;
     host_access(1, address, data, unused, done);
-    if (register_mask(address) != 0) begin
-      shadow[int'(address)] = data & register_mask(address);
+    if (arithmetic::register_mask(address) != 0) begin
+      shadow[int'(address)] = data & arithmetic::register_mask(address);
       shadow_known[int'(address)] = done && core_before == core_resets && cfg_before == cfg_resets;
     end
   endtask
@@ -1084,11 +863,11 @@ module jizera_iqc_tb;
     cfg_before = cfg_resets;
     host_access(0, address, 0, data, done);
     if (!done || core_before != core_resets || cfg_before != cfg_resets) return;
-    if (register_mask(address) != 0) begin
+    if (arithmetic::register_mask(address) != 0) begin
       if (shadow_known[int'(address)] && data !== shadow[int'(address)]) begin
         fail($sformatf("register %h reads %h, written %h", address, data, shadow[int'(address)]));
       end
-    end else if (address == COMMAND || is_unlisted(address)) begin
+    end else if (address == COMMAND || arithmetic::is_unlisted(address)) begin
       if (data !== '0) fail($sformatf("register %h reads %h, expected 0", address, data));
     end
   endtask
@@ -1103,16 +882,16 @@ module jizera_iqc_tb;
 
   task automatic expect_delays(input logic [511:0] set, input string what);
     for (int rail = 0; rail < 4; rail++) begin
-      expect_register(CURRENT_DELAY + 16'(rail), 32'hffffffff, 32'(delay_of(set, rail)), what);
+      expect_register(CURRENT_DELAY + 16'(rail), 32'hffffffff, 32'(arithmetic::delay_of(set, rail)), what);
     end
   endtask
 
   task automatic load_initial(input logic [511:0] set);
     for (int index = 0; index < TAP_COUNT; index++) begin
-      write_register(INITIAL_TAP + 16'(index), 32'(tap_of(set, index)) & 32'h3ff);
+      write_register(INITIAL_TAP + 16'(index), 32'(arithmetic::tap_of(set, index)) & 32'h3ff);
     end
     for (int rail = 0; rail < 4; rail++) begin
-      write_register(INITIAL_DELAY + 16'(rail), 32'(delay_of(set, rail)));
+      write_register(INITIAL_DELAY + 16'(rail), 32'(arithmetic::delay_of(set, rail)));
     end
   endtask
 
@@ -1238,16 +1017,6 @@ module jizera_iqc_tb;
     wait_core(LATENCY + 8);
   endtask
 
-  function automatic int taps_moved(input logic [511:0] earlier, input logic [511:0] later);
-    /* verilator no_inline_task */
-    int moved;
-    moved = 0;
-    for (int index = 0; index < TAP_COUNT; index++) begin
-      if (tap_of(earlier, index) != tap_of(later, index)) moved = moved + 1;
-    end
-    return moved;
-  endfunction
-
   task automatic wait_own_set();
     own_set_valid = 0;
     wait (own_set_valid);
@@ -1261,7 +1030,7 @@ module jizera_iqc_tb;
     real rail_samples;
     set_impairments(0.0, 0.35, 0.12, -0.22);
     amplitude = 44.0;
-    start = diagonal_set(128, 128, 6, main_state);
+    start = arithmetic::diagonal_set(128, 128, 6, main_state);
     load_initial(start);
     write_register(COMMAND, APPLY_INITIAL);
     set_adaptation(3500, 9, 8, 1);
@@ -1288,10 +1057,10 @@ module jizera_iqc_tb;
     wait_own_set();
     finish = own_set;
     note($sformatf("adaptation moved %0d of %0d taps, delays %0d %0d %0d %0d to %0d %0d %0d %0d, %0d skew steps",
-      taps_moved(start, finish), TAP_COUNT,
-      delay_of(start, 0), delay_of(start, 1), delay_of(start, 2), delay_of(start, 3),
-      delay_of(finish, 0), delay_of(finish, 1), delay_of(finish, 2), delay_of(finish, 3), status[15:8]));
-    if (taps_moved(start, finish) < TAP_COUNT / 2) fail("the workload hardly moves the taps");
+      arithmetic::taps_moved(start, finish), TAP_COUNT,
+      arithmetic::delay_of(start, 0), arithmetic::delay_of(start, 1), arithmetic::delay_of(start, 2), arithmetic::delay_of(start, 3),
+      arithmetic::delay_of(finish, 0), arithmetic::delay_of(finish, 1), arithmetic::delay_of(finish, 2), arithmetic::delay_of(finish, 3), status[15:8]));
+    if (arithmetic::taps_moved(start, finish) < TAP_COUNT / 2) fail("the workload hardly moves the taps");
     if (status[15:8] < 8) fail("the workload made fewer than 8 skew steps");
     wait_drained();
     $display("FIGURE rail_samples_per_cycle %0.3f", rail_samples);
@@ -1302,10 +1071,10 @@ module jizera_iqc_tb;
   // test: valid gaps, bursts, full-scale and saturating inputs
   task automatic test_gaps();
     logic [511:0] loud;
-    loud = diagonal_set(480, -260, 160, main_state);
-    for (int rail = 0; rail < 4; rail++) loud = with_delay(loud, rail, main_range(0, 255));
-    loud = with_tap(loud, tap_index(0, 1, 0), -511);
-    loud = with_tap(loud, tap_index(2, 3, 1), 511);
+    loud = arithmetic::diagonal_set(480, -260, 160, main_state);
+    for (int rail = 0; rail < 4; rail++) loud = arithmetic::with_delay(loud, rail, main_range(0, 255));
+    loud = arithmetic::with_tap(loud, arithmetic::tap_index(0, 1, 0), -511);
+    loud = arithmetic::with_tap(loud, arithmetic::tap_index(2, 3, 1), 511);
     load_initial(loud);
     write_register(COMMAND, APPLY_INITIAL);
     wait_core(12);
@@ -1359,13 +1128,13 @@ module jizera_iqc_tb;
     // master, error forced to 0 so the taps stay: rail 0 all energy at lag 0,
     // rail 1 at lag 1, rail 2 without energy, rail 3 balanced
     set = '0;
-    set = with_tap(set, tap_index(0, 0, 0), 256);
-    set = with_tap(set, tap_index(1, 1, TAPS - 1), 256);
-    set = with_tap(set, tap_index(2, 3, 0), 90);
-    set = with_tap(set, tap_index(2, 3, TAPS - 1), 90);
-    set = with_tap(set, tap_index(3, 3, 0), 181);
-    set = with_tap(set, tap_index(3, 3, TAPS - 1), 181);
-    set = with_delays(set, 100, 200, 77, 140);
+    set = arithmetic::with_tap(set, arithmetic::tap_index(0, 0, 0), 256);
+    set = arithmetic::with_tap(set, arithmetic::tap_index(1, 1, TAPS - 1), 256);
+    set = arithmetic::with_tap(set, arithmetic::tap_index(2, 3, 0), 90);
+    set = arithmetic::with_tap(set, arithmetic::tap_index(2, 3, TAPS - 1), 90);
+    set = arithmetic::with_tap(set, arithmetic::tap_index(3, 3, 0), 181);
+    set = arithmetic::with_tap(set, arithmetic::tap_index(3, 3, TAPS - 1), 181);
+    set = arithmetic::with_delays(set, 100, 200, 77, 140);
     load_initial(set);
     write_register(COMMAND, APPLY_INITIAL);
     set_adaptation(32767, 15, 0, 0);
@@ -1373,10 +1142,10 @@ module jizera_iqc_tb;
     start_source(CONTENT_SMALL, 100);
     write_register(CONTROL, MASTER | ADAPT | SKEW);
     wait_core(3 * 256 + 200);
-    expect_delays(with_delays(set, 0, 255, 77, 140), "clamped delays");
+    expect_delays(arithmetic::with_delays(set, 0, 255, 77, 140), "clamped delays");
 
     // skew disabled: the delays stay while the log still records
-    set = with_delays(set, 30, 220, 5, 250);
+    set = arithmetic::with_delays(set, 30, 220, 5, 250);
     load_initial(set);
     read_register(LOG_POINTER, pointer_before);
     write_register(CONTROL, MASTER | ADAPT);
@@ -1391,32 +1160,32 @@ module jizera_iqc_tb;
     amplitude = 40.0;
     set = '0;
     for (int rail = 0; rail < 4; rail++) begin
-      set = with_tap(set, tap_index(rail, rail, rail < 2 ? 0 : TAPS - 1), 256);
+      set = arithmetic::with_tap(set, arithmetic::tap_index(rail, rail, rail < 2 ? 0 : TAPS - 1), 256);
     end
-    set = with_delays(set, 60, 40, 200, 230);
+    set = arithmetic::with_delays(set, 60, 40, 200, 230);
     load_initial(set);
     write_register(COMMAND, APPLY_INITIAL);
     set_adaptation(3200, 9, 11, 0);
     source_content = CONTENT_WORKLOAD;
     write_register(CONTROL, MASTER | ADAPT | SKEW);
     wait_core(3 * 256 + 200);
-    expect_delays(with_delays(set, 0, 0, 255, 255), "clamped delays while adapting");
+    expect_delays(arithmetic::with_delays(set, 0, 0, 255, 255), "clamped delays while adapting");
 
     // slave fed by link words, delay switches at the clamps and a rail without energy
     write_register(CONTROL, 0);
     source_content = CONTENT_RANDOM;
     for (int step = 0; step < 6; step++) begin
-      slave_set = random_set(60, main_state);
+      slave_set = arithmetic::random_set(60, main_state);
       case (step)
-        0: slave_set = with_delays(slave_set, 0, 255, 128, 3);
-        1: slave_set = with_delays(slave_set, 255, 0, 1, 254);
-        2: slave_set = with_delays(slave_set, 0, 0, 255, 255);
-        3: slave_set = with_delays(slave_set, 255, 255, 0, 0);
+        0: slave_set = arithmetic::with_delays(slave_set, 0, 255, 128, 3);
+        1: slave_set = arithmetic::with_delays(slave_set, 255, 0, 1, 254);
+        2: slave_set = arithmetic::with_delays(slave_set, 0, 0, 255, 255);
+        3: slave_set = arithmetic::with_delays(slave_set, 255, 255, 0, 0);
         default: ;
       endcase
       for (int output_rail = 0; output_rail < 4; output_rail++) begin
         for (int lag = 0; lag < TAPS; lag++) begin
-          slave_set = with_tap(slave_set, tap_index(output_rail, step % 4, lag), 0);
+          slave_set = arithmetic::with_tap(slave_set, arithmetic::tap_index(output_rail, step % 4, lag), 0);
         end
       end
       drop_reference();
@@ -1436,12 +1205,12 @@ module jizera_iqc_tb;
     logic [511:0] spliced;
     logic [31:0] status;
     start_source(CONTENT_RANDOM, 100);
-    set_reference(pass_through());
+    set_reference(arithmetic::pass_through());
     expect_register(STATUS, 32'h4, 32'h0, "no snapshot applied after reset");
     wait_core(20);
 
     // complete
-    applied = random_set(40, main_state);
+    applied = arithmetic::random_set(40, main_state);
     drop_reference();
     send_set(applied);
     set_reference(applied);
@@ -1450,7 +1219,7 @@ module jizera_iqc_tb;
     expect_register(STATUS, 32'h7, 32'h4, "snapshot applied as slave");
 
     // interrupted by a gap
-    other = random_set(40, main_state);
+    other = arithmetic::random_set(40, main_state);
     queue_words(other, 0, 4);
     queue_idle(2);
     queue_words(other, 5, 7);
@@ -1473,7 +1242,7 @@ module jizera_iqc_tb;
     expect_delays(applied, "snapshots out of order");
 
     // index 0 restarts a snapshot
-    applied = random_set(40, main_state);
+    applied = arithmetic::random_set(40, main_state);
     drop_reference();
     queue_words(other, 0, 3);
     queue_words(applied, 0, 7);
@@ -1484,10 +1253,10 @@ module jizera_iqc_tb;
     expect_delays(applied, "snapshot restarted by index 0");
 
     // bit 3 of the index is ignored on receipt
-    applied = random_set(40, main_state);
+    applied = arithmetic::random_set(40, main_state);
     drop_reference();
     for (int word = 0; word < 8; word++) begin
-      link_words.push_back(link_word(applied, word, 4'(word) | (word % 3 == 0 ? 4'd8 : 4'd0)));
+      link_words.push_back(arithmetic::link_word(applied, word, 4'(word) | (word % 3 == 0 ? 4'd8 : 4'd0)));
     end
     wait (link_words.size() == 0);
     wait_core(2);
@@ -1496,8 +1265,8 @@ module jizera_iqc_tb;
     expect_delays(applied, "snapshot with index bit 3 set");
 
     // a splice whose indices break off is dropped, the next whole one applies
-    other = random_set(40, main_state);
-    spliced = random_set(40, main_state);
+    other = arithmetic::random_set(40, main_state);
+    spliced = arithmetic::random_set(40, main_state);
     queue_words(other, 0, 3);
     queue_words(spliced, 6, 7);
     wait (link_words.size() == 0);
@@ -1511,8 +1280,8 @@ module jizera_iqc_tb;
     expect_delays(applied, "whole snapshot after a splice");
 
     // a splice with consecutive indices cannot be told apart and applies
-    other = random_set(40, main_state);
-    spliced = random_set(40, main_state);
+    other = arithmetic::random_set(40, main_state);
+    spliced = arithmetic::random_set(40, main_state);
     drop_reference();
     queue_words(other, 0, 3);
     queue_words(spliced, 4, 7);
@@ -1525,7 +1294,7 @@ module jizera_iqc_tb;
     expect_delays(applied, "splice with consecutive indices");
 
     // a stream of snapshots at a random phase, started in mid-snapshot
-    applied = random_set(40, main_state);
+    applied = arithmetic::random_set(40, main_state);
     drop_reference();
     queue_idle(main_range(1, 7));
     queue_words(applied, main_range(1, 7), 7);
@@ -1541,7 +1310,7 @@ module jizera_iqc_tb;
     // gaps in the sample stream while snapshots arrive
     source_bursts = 1;
     for (int round = 0; round < 4; round++) begin
-      applied = random_set(60, main_state);
+      applied = arithmetic::random_set(60, main_state);
       drop_reference();
       queue_idle(main_range(0, 9));
       send_set(applied);
@@ -1567,20 +1336,20 @@ module jizera_iqc_tb;
     start_source(CONTENT_WORKLOAD, 100);
 
     // first master after reset, from host-written taps
-    initial_set = diagonal_set(150, 106, 10, main_state);
-    initial_set = with_delays(initial_set, 110, 150, 97, 170);
+    initial_set = arithmetic::diagonal_set(150, 106, 10, main_state);
+    initial_set = arithmetic::with_delays(initial_set, 110, 150, 97, 170);
     load_initial(initial_set);
     write_register(COMMAND, APPLY_INITIAL);
     write_register(CONTROL, MASTER | ADAPT | SKEW);
     wait_own_set();
     seen = own_set;
     for (int rail = 0; rail < 4; rail++) begin
-      if (delay_of(seen, rail) != delay_of(initial_set, rail)) fail($sformatf("first master sends delay %0d on rail %0d, initial %0d", delay_of(seen, rail), rail, delay_of(initial_set, rail)));
+      if (arithmetic::delay_of(seen, rail) != arithmetic::delay_of(initial_set, rail)) fail($sformatf("first master sends delay %0d on rail %0d, initial %0d", arithmetic::delay_of(seen, rail), rail, arithmetic::delay_of(initial_set, rail)));
     end
     for (int index = 0; index < TAP_COUNT; index++) begin
       int difference;
-      difference = tap_of(seen, index) - tap_of(initial_set, index);
-      if (difference > 3 || difference < -3) fail($sformatf("first master sends tap %0d as %0d, initial %0d", index, tap_of(seen, index), tap_of(initial_set, index)));
+      difference = arithmetic::tap_of(seen, index) - arithmetic::tap_of(initial_set, index);
+      if (difference > 3 || difference < -3) fail($sformatf("first master sends tap %0d as %0d, initial %0d", index, arithmetic::tap_of(seen, index), arithmetic::tap_of(initial_set, index)));
     end
 
     // master, slave and master again with the link quiet; the skew unit
@@ -1593,21 +1362,21 @@ module jizera_iqc_tb;
       write_register(CONTROL, ADAPT);
       for (int rail = 0; rail < 4; rail++) read_register(CURRENT_DELAY + 16'(rail), delays[rail]);
       for (int rail = 0; rail < 4; rail++) begin
-        if (delays[rail] != 32'(delay_of(seen, rail))) fail($sformatf("slave keeps delay %0d on rail %0d, the master used %0d", delays[rail], rail, delay_of(seen, rail)));
+        if (delays[rail] != 32'(arithmetic::delay_of(seen, rail))) fail($sformatf("slave keeps delay %0d on rail %0d, the master used %0d", delays[rail], rail, arithmetic::delay_of(seen, rail)));
       end
       wait_core(main_range(150, 300));
       write_register(CONTROL, MASTER | ADAPT);
       wait_own_set();
       seen = own_set;
       for (int rail = 0; rail < 4; rail++) begin
-        if (32'(delay_of(seen, rail)) != delays[rail]) fail($sformatf("master resumes with delay %0d on rail %0d, the slave used %0d", delay_of(seen, rail), rail, delays[rail]));
+        if (32'(arithmetic::delay_of(seen, rail)) != delays[rail]) fail($sformatf("master resumes with delay %0d on rail %0d, the slave used %0d", arithmetic::delay_of(seen, rail), rail, delays[rail]));
       end
       write_register(CONTROL, MASTER | ADAPT | SKEW);
     end
 
     // a snapshot on link_in does not apply while master
     write_register(CONTROL, MASTER | ADAPT);
-    other = random_set(30, main_state);
+    other = arithmetic::random_set(30, main_state);
     link_stream_set = other;
     link_stream = 1;
     wait_core(100);
@@ -1619,7 +1388,7 @@ module jizera_iqc_tb;
     expect_delays(seen, "slave after snapshots that came while master");
 
     // switches in mid-snapshot with a stream on link_in
-    link_stream_set = random_set(30, main_state);
+    link_stream_set = arithmetic::random_set(30, main_state);
     queue_idle(main_range(0, 7));
     link_stream = 1;
     for (int round = 0; round < 8; round++) begin
@@ -1632,20 +1401,20 @@ module jizera_iqc_tb;
     // APPLY_INITIAL in an adapting master
     write_register(CONTROL, MASTER | ADAPT);
     wait_core(300);
-    initial_set = diagonal_set(170, 90, 12, main_state);
-    initial_set = with_delays(initial_set, 64, 192, 128, 33);
+    initial_set = arithmetic::diagonal_set(170, 90, 12, main_state);
+    initial_set = arithmetic::with_delays(initial_set, 64, 192, 128, 33);
     load_initial(initial_set);
     write_register(COMMAND, APPLY_INITIAL);
     wait_own_set();
     wait_own_set();
     seen = own_set;
     for (int rail = 0; rail < 4; rail++) begin
-      if (delay_of(seen, rail) != delay_of(initial_set, rail)) fail($sformatf("master after APPLY_INITIAL sends delay %0d on rail %0d, initial %0d", delay_of(seen, rail), rail, delay_of(initial_set, rail)));
+      if (arithmetic::delay_of(seen, rail) != arithmetic::delay_of(initial_set, rail)) fail($sformatf("master after APPLY_INITIAL sends delay %0d on rail %0d, initial %0d", arithmetic::delay_of(seen, rail), rail, arithmetic::delay_of(initial_set, rail)));
     end
 
     // leaving master as a snapshot completes, at every phase
     for (int round = 0; round < 10; round++) begin
-      other = random_set(30, main_state);
+      other = arithmetic::random_set(30, main_state);
       write_register(CONTROL, MASTER | ADAPT | SKEW);
       wait_core(main_range(30, 60));
       @(negedge cfg_clk);
@@ -1658,8 +1427,8 @@ module jizera_iqc_tb;
     end
 
     // APPLY_INITIAL in a slave, then master from it
-    initial_set = diagonal_set(200, 60, 20, main_state);
-    initial_set = with_delays(initial_set, 10, 250, 128, 128);
+    initial_set = arithmetic::diagonal_set(200, 60, 20, main_state);
+    initial_set = arithmetic::with_delays(initial_set, 10, 250, 128, 128);
     load_initial(initial_set);
     write_register(COMMAND, APPLY_INITIAL);
     wait_core(12);
@@ -1683,7 +1452,7 @@ module jizera_iqc_tb;
     for (int index = 0; index < 6; index++) read_register(16'(index), data);
     expect_register(STATUS, 32'hffffffff, 32'h0, "STATUS after reset");
     expect_register(LOG_POINTER, 32'hffffffff, 32'h0, "LOG_POINTER after reset");
-    expect_delays(pass_through(), "CURRENT_DELAY after reset");
+    expect_delays(arithmetic::pass_through(), "CURRENT_DELAY after reset");
     for (int rail = 0; rail < 4; rail++) read_register(INITIAL_DELAY + 16'(rail), data);
     for (int index = 0; index < TAP_COUNT; index++) read_register(INITIAL_TAP + 16'(index), data);
 
@@ -1770,7 +1539,7 @@ module jizera_iqc_tb;
     set_impairments(0.0, 0.3, 0.1, -0.2);
     amplitude = 42.0;
     set_adaptation(3400, 9, 9, 1);
-    load_initial(diagonal_set(150, 110, 8, main_state));
+    load_initial(arithmetic::diagonal_set(150, 110, 8, main_state));
     write_register(COMMAND, APPLY_INITIAL);
     start_source(CONTENT_WORKLOAD, 100);
     wait_core(80);
@@ -1863,14 +1632,14 @@ module jizera_iqc_tb;
       real length;
       set_adaptation(3400, 9, main_range(6, 10), main_range(0, 3));
       if (main_random() % 2 == 1) begin
-        load_initial(random_set(30, main_state));
+        load_initial(arithmetic::random_set(30, main_state));
         write_register(COMMAND, APPLY_INITIAL);
       end
       write_register(CONTROL, main_random() & 32'h7 | (main_range(0, 3) != 0 ? MASTER | ADAPT : 0));
       source_content = main_range(0, 3) == 0 ? CONTENT_RANDOM : CONTENT_WORKLOAD;
       valid_percent = main_range(30, 100);
       if (main_random() % 2 == 1) begin
-        link_stream_set = random_set(30, main_state);
+        link_stream_set = arithmetic::random_set(30, main_state);
         queue_idle(main_range(0, 7));
         link_stream = 1;
       end
@@ -1983,11 +1752,11 @@ module jizera_iqc_tb;
     printed = 0;
     core_edge = 0;
     cfg_edge = 0;
-    main_state = mix(32'(seed) ^ 32'h1f2e3d4c);
-    sample_state = mix(32'(seed) ^ 32'h2b3c4d5e);
-    link_state = mix(32'(seed) ^ 32'h3c4d5e6f);
-    host_state = mix(32'(seed) ^ 32'h4d5e6f70);
-    symbol_seed = mix(32'(seed) ^ 32'h5e6f7081);
+    main_state = arithmetic::mix(32'(seed) ^ 32'h1f2e3d4c);
+    sample_state = arithmetic::mix(32'(seed) ^ 32'h2b3c4d5e);
+    link_state = arithmetic::mix(32'(seed) ^ 32'h3c4d5e6f);
+    host_state = arithmetic::mix(32'(seed) ^ 32'h4d5e6f70);
+    symbol_seed = arithmetic::mix(32'(seed) ^ 32'h5e6f7081);
 
     core_rst_n = 0;
     cfg_rst_n = 0;
