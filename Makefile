@@ -12,6 +12,12 @@ include flow/$(LEVEL).mk
 BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 
+# stage scripts that a level may replace
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+CHECK_TCL ?= scripts/check_floorplan.tcl
+REPORT_TCL ?= scripts/report_placement.tcl
+
 export FLOW_HOME LEVEL THREADS BUILD DESIGN
 export TECH_LEF SC_LEF_FILES SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES DFF_LIB_FILE
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS TIE_HI_CELL TIE_LO_CELL TAP_CELL HOLD_BUFFER_CELL
@@ -53,10 +59,10 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash
 
 # floorplan, pins and taps
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.hash: $(BUILD)/synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FILE) FORCE
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v $(FLOORPLAN_TCL) flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	$(OPENROAD) $(FLOORPLAN_TCL) 2>&1 | tee $(LOGS)/floorplan.log
 
 # scan flops
 scan: $(BUILD)/scan.odb
@@ -67,10 +73,10 @@ $(BUILD)/scan.odb: $(BUILD)/scan.hash
 
 # power grid
 pdn: $(BUILD)/pdn.odb
-$(BUILD)/pdn.hash: $(BUILD)/scan.odb flow/pdn.tcl flow/common.tcl FORCE
+$(BUILD)/pdn.hash: $(BUILD)/scan.odb $(PDN_TCL) flow/common.tcl FORCE
 	$(stage_hash)
 $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+	$(OPENROAD) $(PDN_TCL) 2>&1 | tee $(LOGS)/pdn.log
 
 # pipeline register columns
 registers: $(BUILD)/registers.odb
@@ -81,7 +87,7 @@ $(BUILD)/registers.odb: $(BUILD)/registers.hash
 
 # global placement, with the checks that CI relies on
 gpl: $(BUILD)/gpl.odb
-	CHECK_ODB=$< CHECK_STAGE=gpl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_gpl.log
+	CHECK_ODB=$< CHECK_STAGE=gpl $(OPENROAD) $(CHECK_TCL) 2>&1 | tee $(LOGS)/check_gpl.log
 $(BUILD)/gpl.hash: $(BUILD)/registers.odb flow/global_place.tcl flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/gpl.odb: $(BUILD)/gpl.hash
@@ -104,7 +110,7 @@ $(BUILD)/placed.odb: $(BUILD)/placed.hash
 # register sites, threshold mix, utilization and slack of the placed tile
 report: $(BUILD)/placed.odb
 	$(OPENROAD) scripts/register_sites.tcl 2>&1 | tee $(LOGS)/register_sites.log
-	$(OPENROAD) scripts/report_placement.tcl 2>&1 | tee $(LOGS)/report_placement.log
+	$(OPENROAD) $(REPORT_TCL) 2>&1 | tee $(LOGS)/report_placement.log
 
 # abstract and timing views for the level above, one corner a session
 views: $(BUILD)/views/$(DESIGN).lef
@@ -116,7 +122,7 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 
 # floorplan and scan targets on the placed database
 check: $(BUILD)/placed.odb
-	CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
+	CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) $(CHECK_TCL) 2>&1 | tee $(LOGS)/check_placed.log
 
 # layout picture of the placed database
 picture: $(BUILD)/placed.odb
