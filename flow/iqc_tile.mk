@@ -15,7 +15,7 @@ SYNTH_ABC_LIB_FILES := $(call vt_libs,SS)
 # The core is sized from the scan netlist's cell area, grown by the clock
 # tree, repair and hold buffers, at the routed utilization target.
 TARGET_UTILIZATION := 58
-AREA_GROWTH := 1.12
+AREA_GROWTH := 1.08
 OUTLINE_ASPECT := 2
 CORE_MARGIN := 0.54
 TAP_DISTANCE := 25

@@ -25,8 +25,8 @@ set core_height [expr {[$core dy] / double($dbu)}]
 # tree of output rail i sits at the foot of its products, from where the sum
 # returns south to the output register at the pins.
 set farrow_band {0.04 0.34}
-set sum_band {0.345 0.375}
-set product_band {0.385 0.85}
+set sum_band {0.35 0.39}
+set product_band {0.40 0.92}
 
 set levels(farrow) {
     {0.00 pipe_sample_b pipe_term_*}
