@@ -26,7 +26,7 @@ tree is built.
      - not repaired
      - not routed
      - not routed
-     - 7,480
+     - 7,967
    * - `tile_place_1 <tile_place_1.rst>`_
      - iqc_tile
      - detailed placement
