@@ -14,6 +14,27 @@ sdc = ["constraints/iqc_tile.sdc"]
 name = "shift"
 sdc = ["constraints/iqc_tile.sdc"]
 
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "coef_*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.6]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
