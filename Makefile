@@ -15,6 +15,7 @@ LOGS := $(BUILD)/logs
 # stage scripts that a level may replace
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
+REGISTERS_TCL ?= flow/place_registers.tcl
 CHECK_TCL ?= scripts/check_floorplan.tcl
 REPORT_TCL ?= scripts/report_placement.tcl
 
@@ -80,10 +81,10 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
 
 # pipeline register columns
 registers: $(BUILD)/registers.odb
-$(BUILD)/registers.hash: $(BUILD)/pdn.odb flow/place_registers.tcl FORCE
+$(BUILD)/registers.hash: $(BUILD)/pdn.odb $(REGISTERS_TCL) FORCE
 	$(stage_hash)
 $(BUILD)/registers.odb: $(BUILD)/registers.hash
-	$(OPENROAD) flow/place_registers.tcl 2>&1 | tee $(LOGS)/registers.log
+	$(OPENROAD) $(REGISTERS_TCL) 2>&1 | tee $(LOGS)/registers.log
 
 # global placement, with the checks that CI relies on
 gpl: $(BUILD)/gpl.odb
