@@ -62,6 +62,21 @@ budget, driver or load has a limit to be held to. With entries for
 other ports ([0, 0.6] ns), driver ``BUFx4_ASAP7_75t_L`` and 4 fF, a scratch
 copy of the configuration passed all 20 sdc items (SIGNOFF PARTIAL).
 
+The floorplan check passed on the global placement and on the placed
+database (four chains of 826 flip-flops). To see it fail, ``coef_load`` was
+moved to the south edge in a scratch copy of the global placement, and the
+check stopped with::
+
+    FAIL port coef_load is on the south edge, not the north edge
+    check_floorplan: 1 failures
+
+The abstract (``iqc_tile.lef``) and the Liberty models ``iqc_tile_ss.lib``
+and ``iqc_tile_ff.lib`` were written from this database into
+``build/iqc_tile/views``, one corner a session, from the functional mode
+without a driver on ``core_clk``. The clock to ``out_valid`` reads 246 ps at
+SS and 126 ps at FF (1.44 fF). They rest on ideal clocks and placement
+parasitics, so they are estimates until the routed tile replaces them.
+
 Run times on 8 threads: ``make tile-gpl`` from a clean build 7 min 29 s
 (synthesis about 1 min, global placement about 5 min), then chains,
 detailed placement and repair 1 min 47 s. The views (abstract LEF,
