@@ -54,13 +54,19 @@ The worst paths at SS are the output ports (``out_valid`` at +113 ps, its
 products (``g_rail[3].g_lag[0].u_farrow.pipe_product_sum[9]``), 25 gates
 deep behind two repair buffers on the weight bits' fanout of 11.
 
-The early sign-off run on this database passed lock, placement (taps),
-exceptions and constrained. Its sdc check failed only because the tile's
-sign-off configuration gives no ``[[timing.port]]`` entries, so no port
-budget, driver or load has a limit to be held to. With entries for
+The first early sign-off run on this database passed lock, placement
+(taps), exceptions and constrained. Its sdc check failed only because the
+tile's sign-off configuration then gave no ``[[timing.port]]`` entries, so
+no port budget, driver or load had a limit to be held to. With entries for
 ``coef_*`` (input [0, 0.5] ns), ``scan_*`` in shift ([0, 4.0] ns) and all
-other ports ([0, 0.6] ns), driver ``BUFx4_ASAP7_75t_L`` and 4 fF, a scratch
-copy of the configuration passed all 20 sdc items (SIGNOFF PARTIAL).
+other ports ([0, 0.6] ns), driver ``BUFx4_ASAP7_75t_L`` and 4 fF, the run
+passed all 20 sdc items. The configuration now carries such entries, and
+the early run on the global placement, as CI makes it, ends::
+
+    PASS  exceptions   3 of 3 items passed, 48 s
+    PASS  constrained  19 of 19 items passed, 48 s
+    PASS  sdc          20 of 20 items passed, 49 s
+    SIGNOFF PARTIAL iqc_tile (not signed off): 5 passed; ...
 
 The floorplan check passed on the global placement and on the placed
 database (four chains of 826 flip-flops). To see it fail, ``coef_load`` was
