@@ -39,7 +39,7 @@ Timing and the register sites hold. The area, though, grew only 3.6% from
 the scan netlist (7,762 um2, LEF areas) to the placed tile (8,038 um2 with
 taps, port buffers and hold buffers), against the 12% that sized the core.
 The clock tree is expected to add about 1.5% (some 200 buffers for 3,304
-flip-flops and 52 clock gates), hold repair against the real tree about 2%
+flip-flops and 103 clock gates), hold repair against the real tree about 2%
 and repair after routing about 1%, so this core would end near 56% routed,
 below the 58% target. The layout picture also shows an empty band above the
 last row of FIR products.

@@ -15,7 +15,7 @@ Sizing
    * - step
      - value
    * - synthesized cells (LVT and SLVT, SS)
-     - 63,309, of which 3,304 flip-flops and 52 clock gates
+     - 63,309, of which 3,304 flip-flops and 103 clock gates
    * - synthesized cell area (Liberty)
      - 7,521 um2
    * - scan netlist area (LEF, DFFHQNx1 counted as SDFHx1)
