@@ -1,4 +1,4 @@
-// The kit ships a Verilog model of the RVT clock gate only, so the project's
+// the kit ships a Verilog model of the RVT clock gate only, so the project's
 // own simulations use this one for the LVT cell: a latch that is open while
 // CLK is low, with ENA or SE as its data (latch_posedge_precontrol).
 module ICGx1_ASAP7_75t_L (

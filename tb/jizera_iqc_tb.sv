@@ -140,7 +140,7 @@ module jizera_iqc_tb;
   longint cfg_edge;
 
   // random streams
-  // Each process draws from its own stream, so the stimulus does not depend
+  // each process draws from its own stream, so the stimulus does not depend
   // on the order in which the simulator runs processes of one time step.
   logic [31:0] main_state;
   logic [31:0] sample_state;
@@ -241,7 +241,7 @@ module jizera_iqc_tb;
     repeat (cycles) @(posedge cfg_clk);
   endtask
 
-  // Reset pins move only well away from every clock edge, so that the DUT and
+  // reset pins move only well away from every clock edge, so that the DUT and
   // the model sample them alike.
   function automatic bit clear_of_edges(input real at);
     real half;
@@ -260,7 +260,7 @@ module jizera_iqc_tb;
   endtask
 
   // reset tracking
-  // The core outputs are compared with the model from the second core edge
+  // the core outputs are compared with the model from the second core edge
   // after core_rst_n rises, when the synchronized core reset has been
   // released. Before that they are held to their reset values (out_valid,
   // out_* and link_out_* at 0) from the third core edge after core_rst_n
@@ -304,7 +304,7 @@ module jizera_iqc_tb;
   real    direct_gain [4];
   real    cross_gain [4];
 
-  // Two samples a symbol, a fractional skew, gain and quadrature error per rail.
+  // two samples a symbol, a fractional skew, gain and quadrature error per rail.
   task automatic set_impairments(input real skew_ps0, input real skew_ps1, input real skew_ps2, input real skew_ps3);
     real skew [4];
     real phase_x;
@@ -428,11 +428,10 @@ module jizera_iqc_tb;
     in_yq = rail_word[3];
   end
 
-  // coefficient sets, in the link's snapshot layout
   // sample path reference
-  // It is used only while the bench knows the coefficients in use (a slave
-  // with a known applied set), and checks the arithmetic of the documents
-  // independently of the model.
+  // used only while the bench knows the coefficients in use (a slave with a
+  // known applied set), to check the documented arithmetic apart from the
+  // model
   logic [511:0] reference_set;
   bit           reference_known;
   int           reference_epoch;
@@ -563,7 +562,7 @@ module jizera_iqc_tb;
     end
   end
 
-  // Queue heads are read and then deleted, because pop_front of a wide
+  // queue heads are read and then deleted, because pop_front of a wide
   // element returns freed storage once the queue empties (Verilator 5.046).
   function automatic void drop_capture();
     capture_edges.delete(0);
@@ -572,7 +571,7 @@ module jizera_iqc_tb;
     capture_expected.delete(0);
   endfunction
 
-  // Outputs arrive once per word, LATENCY cycles after it: a word taken at
+  // outputs arrive once per word, LATENCY cycles after it: a word taken at
   // edge 1 is on the output ports after edge LATENCY. The outputs hold while
   // out_valid is low.
   task automatic check_outputs();
@@ -657,12 +656,12 @@ module jizera_iqc_tb;
   endtask
 
   // link_out monitor
-  // Every word on link_out is either the link_in word of the edge before,
-  // with index bit 3 cleared, or an own word with the index of the slice's word counter, and the source
-  // changes only where that counter wraps. The counter phase is learnt from
-  // the first own word after a reset. The first compared edge after a reset
-  // still shows link_out at its reset value, so the monitor starts one edge
-  // later.
+  // every word on link_out is either the link_in word of the edge before,
+  // with index bit 3 cleared, or an own word with the index of the word
+  // counter, and the source changes only where that counter wraps; the
+  // counter phase is learnt from the first own word after a reset, and the
+  // first compared edge after a reset still shows link_out at its reset
+  // value, so the monitor starts one edge later
   bit  link_armed;
   bit  link_phase_known;
   int  link_phase;
@@ -716,7 +715,7 @@ module jizera_iqc_tb;
   endtask
 
   // register host
-  // One process runs the handshake for the requests that the tests queue.
+  // one process runs the handshake for the requests that the tests queue.
   // It follows the model's reg_ack, and the DUT's is compared every cfg
   // cycle. A request queued at a cfg negedge is raised at that negedge, and
   // the fields are scrambled whenever reg_req is low. After reg_ack falls the
@@ -941,7 +940,7 @@ module jizera_iqc_tb;
     core_rst_n = 1;
   endtask
 
-  // The host holds reg_req low while cfg_rst_n is low.
+  // the host holds reg_req low while cfg_rst_n is low.
   task automatic cfg_reset_pulse(input real length_ns);
     wait_clear();
     cfg_rst_n = 0;
@@ -980,7 +979,7 @@ module jizera_iqc_tb;
     wait_cfg(2);
   endtask
 
-  // The first request after a reset is raised at the first cfg negedge after
+  // the first request after a reset is raised at the first cfg negedge after
   // the reset pin rises.
   task automatic access_after_reset(input int kind);
     logic [31:0] data;
@@ -1154,6 +1153,23 @@ module jizera_iqc_tb;
     expect_delays(set, "delays with CONTROL.SKEW clear");
     read_register(LOG_POINTER, pointer_after);
     if (pointer_after[3:0] == pointer_before[3:0]) fail("the log did not advance with CONTROL.SKEW clear");
+
+    // the update count stays at 0 while slave, so the first step after
+    // master mode is entered again needs 256 new updates
+    write_register(CONTROL, ADAPT);
+    set = arithmetic::with_delays(set, 200, 60, 5, 250);
+    load_initial(set);
+    write_register(COMMAND, APPLY_INITIAL);
+    set_adaptation(32767, 15, 0, 3);
+    write_register(CONTROL, MASTER | ADAPT | SKEW);
+    wait_core(150);
+    write_register(CONTROL, ADAPT | SKEW);
+    wait_core(20);
+    write_register(CONTROL, MASTER | ADAPT | SKEW);
+    wait_core(230);
+    expect_delays(set, "delays before 256 updates of the second master session");
+    wait_core(60);
+    expect_delays(arithmetic::with_delays(set, 184, 76, 5, 250), "delays after 256 updates of the second master session");
 
     // master adapting, steps of a full half sample into both clamps
     set_impairments(0.0, 0.25, -0.15, 0.1);
@@ -1734,6 +1750,22 @@ module jizera_iqc_tb;
       join
       expect_register(RADIUS, 32'hffffffff, value, "write made during a core reset");
     end
+
+    // a master that adapts from the first words after a core reset, whose
+    // delay-line reads follow the write only 8 cycles behind
+    valid_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      fork
+        core_reset_pulse(32.0 * period_ns);
+        begin
+          wait_core(4);
+          write_register(CONTROL, MASTER | ADAPT | SKEW);
+        end
+      join
+      wait_core(100);
+    end
+    write_register(CONTROL, 0);
+    valid_percent = 70;
 
     // an access in the first cycle after each reset
     for (int kind = 0; kind < 3; kind++) access_after_reset(kind);

@@ -24,7 +24,7 @@ package jizera_iqc_tb_pkg;
   localparam logic [31:0] LOG_FREEZE = 32'h8;
   localparam logic [31:0] APPLY_INITIAL = 32'h1;
 
-  // The documented arithmetic and the snapshot layout, as static methods so
+  // the documented arithmetic and the snapshot layout, as static methods so
   // that the simulator compiles them once instead of at every call.
   class arithmetic;
 

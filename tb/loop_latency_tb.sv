@@ -103,7 +103,7 @@ module loop_latency_tb;
     repeat (3) @(negedge cfg_clk);
   endtask
 
-  // One probe word is the only valid input, so the only tap update in the
+  // one probe word is the only valid input, so the only tap update in the
   // run is the one that this word causes.
   int  output_edge;
   int  change_edge [8];
