@@ -43,7 +43,16 @@ Parameters
      - 8
      - output positions of a slice, one tile each
 
-``TAPS`` is a constant in ``rtl/iqc_pkg.sv``. Rails 0 and 1 form polarization
+``TAPS`` is a constant in ``rtl/iqc_pkg.sv``. It was set from the first
+synthesis, where the tile came to 46,203 cells at 2 and 68,012 at 3, so 2 is
+nearest the planned 28,000.
+
+The planned sizes are corrected from that synthesis. With the project's
+delay-mapped synthesis the tile is 63,309 cells (3,304 flip-flops) and the top
+86,224 cells (7,226 flip-flops) besides its eight tiles, against the first
+estimates of 28,000 and 30,000. The multiplier arrays set both: eight Farrow
+interpolators and 32 FIR products in the tile, and the regressor's eight
+Farrow interpolators and 32 gradient products in the top. Rails 0 and 1 form polarization
 X, rails 2 and 3 polarization Y; ``pol(i)`` is ``i / 2``.
 
 Number formats
