@@ -6,7 +6,7 @@ estimate_parasitics -placement
 # The scripted registers are released so that repair may size them. Each is
 # legal where it stands, so the legalizer moves only those that grow.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *pipe_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
     }
 }

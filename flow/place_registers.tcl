@@ -70,13 +70,24 @@ set patterns {
     product {^g_out\[(\d+)\]\.g_in\[(\d+)\]\.g_lag\[(\d+)\]\.u_product\.(pipe_\w+)\[(\d+)\]}
     sum     {^g_sum\[(\d+)\]\.u_sum\.(pipe_\w+)\[(\d+)\]}
 }
-set registers [get_cells -hierarchical *pipe_*]
+set query *pipe_*
+proc register_name {name} {
+    return $name
+}
+
+# A level with registers of its own replaces the bands, levels, slices,
+# patterns and query above, and may map netlist names onto the patterns.
+if {[info exists ::env(REGISTER_SETTINGS)]} {
+    source $::env(REGISTER_SETTINGS)
+}
+
+set registers [get_cells -hierarchical $query]
 set columns [dict create]
 foreach cell $registers {
     set name [[sta::sta_to_db_inst $cell] getName]
     set found 0
     foreach {kind pattern} $patterns {
-        set groups [lrange [regexp -inline $pattern [get_full_name $cell]] 1 end]
+        set groups [lrange [regexp -inline $pattern [register_name [get_full_name $cell]]] 1 end]
         if {![llength $groups]} continue
         set bit [lindex $groups end]
         set register [lindex $groups end-1]
@@ -103,12 +114,13 @@ proc level_of {kind register} {
 }
 
 # legal sites
-# Each row keeps the site ranges already taken (taps, end caps and placed
-# registers). A register goes to the free range nearest its column.
+# Each row keeps the ranges already taken (taps, end caps and placed
+# registers), in database units. Macros cut a row into segments at one
+# height. A register goes to the free range nearest its column.
 set rows [dict create]
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
-    dict set rows $y [list $x [$row getSiteCount] [[$row getSite] getWidth] [$row getOrient]]
+    dict lappend rows $y [list $x [$row getSiteCount] [[$row getSite] getWidth] [$row getOrient]]
 }
 set row_ys [lsort -integer [dict keys $rows]]
 set taken [dict create]
@@ -117,19 +129,18 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach y $row_ys {
         if {$y < [$box yMin] || $y >= [$box yMax]} continue
-        lassign [dict get $rows $y] x0 count width
-        dict lappend taken $y [list [expr {([$box xMin] - $x0) / $width}] [expr {([$box xMax] - $x0 + $width - 1) / $width}]]
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
     }
 }
 
-proc free_site {y first sites} {
+proc free_site {y from to} {
     global taken
     if {![dict exists $taken $y]} {
         return 1
     }
     foreach range [dict get $taken $y] {
-        lassign $range from to
-        if {$first < $to && $from < $first + $sites} {
+        lassign $range taken_from taken_to
+        if {$from < $taken_to && $taken_from < $to} {
             return 0
         }
     }
@@ -146,22 +157,35 @@ proc place_register {name x y} {
             set row_y $candidate
         }
     }
-    lassign [dict get $rows $row_y] x0 count width orient
-    set sites [expr {([$master getWidth] + $width - 1) / $width}]
-    set wanted [expr {int(round(($x - $x0) / double($width)))}]
-    for {set step 0} {$step < $count} {incr step} {
-        foreach first [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
-            if {$first < 0 || $first + $sites > $count} continue
-            if {[free_site $row_y $first $sites]} {
-                dict lappend taken $row_y [list $first [expr {$first + $sites}]]
-                $inst setOrient $orient
-                $inst setLocation [expr {$x0 + $first * $width}] $row_y
-                $inst setPlacementStatus FIRM
-                return [list [expr {($x0 + $first * $width) / double($dbu)}] [expr {$row_y / double($dbu)}]]
+    set best {}
+    foreach segment [dict get $rows $row_y] {
+        lassign $segment x0 count width orient
+        set sites [expr {([$master getWidth] + $width - 1) / $width}]
+        set wanted [expr {int(round(($x - $x0) / double($width)))}]
+        set found 0
+        for {set step 0} {$step < $count && !$found} {incr step} {
+            foreach first [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
+                if {$first < 0 || $first + $sites > $count} continue
+                set from [expr {$x0 + $first * $width}]
+                if {[free_site $row_y $from [expr {$from + $sites * $width}]]} {
+                    if {![llength $best] || abs($from - $x) < abs([lindex $best 0] - $x)} {
+                        set best [list $from [expr {$from + $sites * $width}] $orient]
+                    }
+                    set found 1
+                    break
+                }
             }
         }
     }
-    error "no free site for $name in the row at [expr {$row_y / double($dbu)}] um"
+    if {![llength $best]} {
+        error "no free site for $name in the row at [expr {$row_y / double($dbu)}] um"
+    }
+    lassign $best from to orient
+    dict lappend taken $row_y [list $from $to]
+    $inst setOrient $orient
+    $inst setLocation $from $row_y
+    $inst setPlacementStatus FIRM
+    return [list [expr {$from / double($dbu)}] [expr {$row_y / double($dbu)}]]
 }
 
 # columns, level by level, spread across each slice

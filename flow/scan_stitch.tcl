@@ -30,49 +30,88 @@ proc serpentine {flops band upward} {
     return $order
 }
 
+# the clock port that a flop's clock comes from, through gates and buffers
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # chains by location
 # The scan flops are split into equal chains from west to east. Each chain
 # climbs through the western half of its share and comes back down through
 # the eastern half, so it starts and ends near its pins on the south edge.
-set flops [lmap inst [$block getInsts] {
+# Chains never mix clock domains: a level with several names each domain's
+# clock, chain count and first scan port (clock:chains:port).
+if {[info exists ::env(SCAN_DOMAINS)]} {
+    set domains $::env(SCAN_DOMAINS)
+} else {
+    set domains [list "*:$chains:0"]
+}
+set all_flops [lmap inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    list [lindex [centre $inst] 0] $inst
+    set inst
 }]
-set flops [lmap item [lsort -real -index 0 $flops] {lindex $item 1}]
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
 set listing [open $::env(BUILD)/scan_chains.tsv w]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set share [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set half [expr {[llength $share] / 2}]
-    set order [concat \
-        [serpentine [lrange $share 0 [expr {$half - 1}]] $band 1] \
-        [serpentine [lrange $share $half end] $band 0]]
+foreach domain $domains {
+    lassign [split $domain :] clock domain_chains first_port
+    set flops [lmap inst $all_flops {
+        if {$clock ne "*" && [clock_port $inst] ne $clock} continue
+        list [lindex [centre $inst] 0] $inst
+    }]
+    set flops [lmap item [lsort -real -index 0 $flops] {lindex $item 1}]
+    set per_chain [expr {([llength $flops] + $domain_chains - 1) / $domain_chains}]
+    for {set index 0} {$index < $domain_chains} {incr index} {
+        set chain [expr {$first_port + $index}]
+        set share [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+        set half [expr {[llength $share] / 2}]
+        set order [concat \
+            [serpentine [lrange $share 0 [expr {$half - 1}]] $band 1] \
+            [serpentine [lrange $share $half end] $band 0]]
 
-    # a chain must not end on the first stage of a synchronizer
-    set last [lindex $order end]
-    foreach pattern $::env(SCAN_NOT_LAST) {
-        if {[string match $pattern [$last getName]]} {
-            set order [lreplace $order end-1 end $last [lindex $order end-1]]
-            break
+        # a chain must not end on the first stage of a synchronizer
+        set last [lindex $order end]
+        foreach pattern $::env(SCAN_NOT_LAST) {
+            if {[string match $pattern [$last getName]]} {
+                set order [lreplace $order end-1 end $last [lindex $order end-1]]
+                break
+            }
         }
-    }
 
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set position 0
-    foreach flop $order {
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $net
-        set net [[$flop findITerm QN] getNet]
-        puts $listing "$chain\t$position\t[$flop getName]"
-        incr position
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set position 0
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $net
+            set net [[$flop findITerm QN] getNet]
+            puts $listing "$chain\t$position\t[$flop getName]"
+            incr position
+        }
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        set tie [$out getNet]
+        $out disconnect
+        $out connect $net
+        puts "chain $chain: [llength $order] flops"
     }
-    set out [$block findBTerm "scan_out\[$chain\]"]
-    set tie [$out getNet]
-    $out disconnect
-    $out connect $net
-    puts "chain $chain: [llength $order] flops"
 }
 close $listing
 
