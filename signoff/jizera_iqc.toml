@@ -62,3 +62,13 @@ reason = "core read data is held from the core acknowledge until the next reques
 [power]
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+[[coverage.exclude]]
+module = "register_port_cfg"
+text = ["default: begin"]
+reason = "the state register holds one of five codes after any reset, so no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "skew_unit"
+text = ["end else if (square_weight == 1 || square_weight == -1) begin"]
+reason = "at TAPS = 2 the centroid weight 2t - (TAPS - 1) is always 1 or -1; the other arms serve TAPS = 3"

@@ -1210,6 +1210,18 @@ module jizera_iqc_tb;
       wait_core(60);
       expect_delays(slave_set, "delays applied from the link");
     end
+
+    // every delay code through the interpolators, four rails a quarter apart
+    slave_set = arithmetic::random_set(60, main_state);
+    for (int code = 0; code < 64; code++) begin
+      slave_set = arithmetic::with_delays(slave_set, code, code + 64, code + 128, code + 192);
+      drop_reference();
+      send_set(slave_set);
+      set_reference(slave_set);
+      wait_core(6);
+    end
+    wait_core(20);
+    expect_delays(slave_set, "delays after the sweep of every code");
     wait_drained();
     note($sformatf("%0d words checked against the reference", reference_checks));
   endtask
