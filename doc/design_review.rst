@@ -90,7 +90,7 @@ testbench.
      - Four-phase handshake. Either reset clears both halves, ``reg_ack``
        stays low while either domain is in reset, the core read-data register
        has no reset, and each reset lasts at least 32 ns.
-     - ``test=resets``, ``test=registers``
+     - ``test=resets``, ``test=transfer_resets``, ``test=registers``
    * - R8
      - Link snapshots could be spliced. A master switched to slave in
        mid-snapshot forwards the new master's words, and with the right phase
@@ -199,5 +199,8 @@ testbench.
      - serious
      - The cfg-domain controller keeps its state through a core reset and
        takes a new request only after ``reg_req`` has been low (WAIT_LOW).
-       The host holds ``reg_req`` low during a cfg reset.
-     - ``test=resets``, core reset with ``reg_req`` held after ``reg_ack``
+       A normal completion waits only for the core's acknowledge to fall
+       (DRAIN), so a host may raise its next request at once. The host holds
+       ``reg_req`` low during a cfg reset.
+     - ``test=transfer_resets``, core reset with ``reg_req`` held after
+       ``reg_ack``
