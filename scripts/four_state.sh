@@ -33,6 +33,12 @@ iverilog -g2012 -s four_state_tb -o "$folder/four_state.vvp" "$@" \
   tests/four_state/four_state_tb.sv $sources tests/four_state/ICGx1_ASAP7_75t_L.v "$cell_models" \
   > "$folder/build.log" 2>&1 || { grep -m5 -i error "$folder/build.log"; fail "build"; }
 
+# Icarus before version 13 leaves the delayed signals of the kit's timing
+# checks undriven, so every cell model would read X. Such a build is refused.
+if grep -q "will not be driven" "$folder/build.log"; then
+  fail "$(command -v iverilog) does not drive the cell models' delayed signals"
+fi
+
 status=0
 timeout 600 vvp -n "$folder/four_state.vvp" > "$folder/run.log" 2>&1 || status=$?
 grep -v '^VCD\|\$finish' "$folder/run.log" || true

@@ -69,6 +69,12 @@ iverilog -g2012 -s scan_shift_tb -o "$folder/scan_shift.vvp" -I "$folder" \
   "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$models"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$models"/empty.v \
   > "$folder/build.log" 2>&1 || { grep -m5 -i error "$folder/build.log"; fail "build"; }
 
+# Icarus before version 13 leaves the delayed signals of the kit's timing
+# checks undriven, so every cell model would read X. Such a build is refused.
+if grep -q "will not be driven" "$folder/build.log"; then
+  fail "$(command -v iverilog) does not drive the cell models' delayed signals"
+fi
+
 status=0
 (cd "$folder" && timeout 3600 vvp -n scan_shift.vvp > run.log 2>&1) || status=$?
 grep -v '\$finish' "$folder/run.log" || true
