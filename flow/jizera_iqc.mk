@@ -1,0 +1,112 @@
+# design
+# The tile is hardened on its own, so synthesis reads its Liberty view as a
+# cell and none of its RTL.
+DESIGN := jizera_iqc
+TILE_RTL_FILES := rtl/iqc_tile.sv $(wildcard rtl/fir_*.sv)
+RTL_FILES := rtl/iqc_pkg.sv $(filter-out rtl/iqc_pkg.sv $(TILE_RTL_FILES),$(sort $(wildcard rtl/*.sv)))
+SDC_FILE := constraints/jizera_iqc.sdc
+CLOCK_PORT := core_clk
+CLOCK_PERIOD := 1000
+
+# hardened tile and SRAMs
+# The SRAMs have only a typical view, which stands in at both corners with
+# the derate that the SDC puts on it.
+export TILE_CELL := iqc_tile
+TILE_VIEWS := build/iqc_tile/views
+export SRAM_CELLS := fakeregfile_64x64 fakeregfile_128x64
+SRAM_LIB_FILES := $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
+export MACRO_LEF_FILES := $(TILE_VIEWS)/$(TILE_CELL).lef $(foreach cell,$(SRAM_CELLS),$(LEF_DIR)/$(cell).lef)
+SS_LIB_FILES := $(call vt_libs,SS) $(TILE_VIEWS)/$(TILE_CELL)_ss.lib $(SRAM_LIB_FILES)
+FF_LIB_FILES := $(call vt_libs,FF) $(TILE_VIEWS)/$(TILE_CELL)_ff.lib $(SRAM_LIB_FILES)
+build/jizera_iqc/floorplan.hash: $(MACRO_LEF_FILES) $(SS_LIB_FILES) $(FF_LIB_FILES)
+
+# wire parasitics, with M8 and M9 added for the grid checks
+SET_RC_TCL := flow/top_set_rc.tcl
+
+# synthesis
+SYNTH_OPTIONS :=
+SYNTH_ABC_SCRIPT := flow/abc_delay.script
+SYNTH_ABC_LIB_FILES := $(call vt_libs,SS)
+
+# floorplan
+# The spine is sized from the scan netlist's cell area, grown by the clock
+# tree, repair and hold buffers, at its utilization target. The bands, edge
+# columns and channels are derived in the floorplan document.
+FLOORPLAN_TCL := flow/top_floorplan.tcl
+export SPINE_UTILIZATION := 60
+AREA_GROWTH := 1.12
+OUTLINE_ASPECT := 0.25
+CORE_MARGIN := 0.54
+TAP_DISTANCE := 25
+export CHANNEL_WIDTH := 4
+export EDGE_COLUMN_WIDTH := 10
+export NORTH_BAND := 13
+export SOUTH_BAND := 21
+export SRAM_HALO := 2
+
+# fences by register name, clear of a strip for the port buffers
+export PORT_BUFFER_STRIP := 4
+export WEST_REGISTERS := capture_*
+export EAST_REGISTERS := out_*
+export NORTH_REGISTERS := link_out_* u_coefficient_link.received_*
+
+# pins
+export WEST_EAST_PIN_LAYER := M4
+export NORTH_SOUTH_PIN_LAYER := M5
+PIN_LAYERS := M4 M5
+PIN_DEPTH := 0.24
+WEST_PINS := in_*
+EAST_PINS := out_*
+NORTH_PINS := link_*
+SOUTH_PINS := core_clk cfg_clk core_rst_n cfg_rst_n reg_* scan_*
+
+# power grid
+PDN_TCL := flow/top_pdn.tcl
+POWER_RAIL_WIDTH := 0.018
+M5_STRAP_WIDTH := 0.12
+M5_STRAP_SPACING := 0.072
+M5_STRAP_PITCH := 5.4
+M5_STRAP_OFFSET := 0.3
+M6_STRAP_WIDTH := 0.288
+M6_STRAP_SPACING := 0.096
+M6_STRAP_PITCH := 5.4
+M6_STRAP_OFFSET := 0.513
+SUPPLY_PIN_LAYER := M9
+export M7_STRAP_WIDTH := 0.544
+export M7_STRAP_SPACING := 0.544
+export M7_STRAP_PITCH := 10.8
+export M7_STRAP_OFFSET := 2.7
+export MESH_STRAP_WIDTH := 1.6
+export MESH_STRAP_SPACING := 1.6
+export MESH_STRAP_PITCH := 21.6
+export MESH_STRAP_OFFSET := 5.4
+
+# routing layers
+# Top signals may use M7, which crosses the tiles upright. M8 and M9 carry
+# only the supply mesh.
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+TOP_LAYER := M7
+
+# floorplan checks and placement report of the top
+CHECK_TCL := scripts/check_top_floorplan.tcl
+REPORT_TCL := scripts/report_top_placement.tcl
+
+# tap accumulator columns
+export REGISTER_SETTINGS := flow/top_registers.tcl
+build/jizera_iqc/registers.hash: $(REGISTER_SETTINGS)
+
+# placement
+PLACE_DENSITY := 0.62
+
+# timing repair
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+MAX_UTILIZATION := 70
+
+# scan
+# Each tile chain is a chain of its own on ports 0 to 31. The top's flops
+# form seven core_clk chains on ports 32 to 38 and one cfg_clk chain on 39.
+SCAN_CHAINS := 8
+export SCAN_DOMAINS := core_clk:7:32 cfg_clk:1:39
+SCAN_NOT_LAST := u_sync_*.meta*
