@@ -18,6 +18,9 @@ PDN_TCL ?= flow/pdn.tcl
 REGISTERS_TCL ?= flow/place_registers.tcl
 CHECK_TCL ?= scripts/check_floorplan.tcl
 REPORT_TCL ?= scripts/report_placement.tcl
+CLOCK_TREE_TCL ?= flow/clock_tree.tcl
+GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
+ROUTED_REPORT_TCL ?= scripts/report_routed.tcl
 
 export FLOW_HOME LEVEL THREADS BUILD DESIGN
 export TECH_LEF SC_LEF_FILES SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES DFF_LIB_FILE
@@ -31,6 +34,8 @@ export POWER_RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_SPACING M5_STRAP_PITCH M5_STRAP_
 export M6_STRAP_WIDTH M6_STRAP_SPACING M6_STRAP_PITCH M6_STRAP_OFFSET
 export SIGNAL_LAYERS CLOCK_LAYERS TOP_LAYER MACRO_ORIENTATION REGISTER_GROUPS PLACE_DENSITY
 export SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_NOT_LAST
+export CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_BUFFER_DISTANCE CLOCK_CLUSTER_SIZE
+export CLOCK_CLUSTER_DIAMETER CLOCK_MAX_WIRE TREE_HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -c
@@ -48,6 +53,7 @@ define stage_hash
 endef
 
 .PHONY: all synth floorplan scan pdn registers gpl chains place report views check picture early clean shell FORCE
+.PHONY: cts grt route final gds spef routed-report routed-check routed-picture
 all: place
 
 # synthesis
@@ -113,9 +119,69 @@ report: $(BUILD)/placed.odb
 	$(OPENROAD) scripts/register_sites.tcl 2>&1 | tee $(LOGS)/register_sites.log
 	$(OPENROAD) $(REPORT_TCL) 2>&1 | tee $(LOGS)/report_placement.log
 
+# clock tree, then timing repair on the propagated clocks
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.hash: $(BUILD)/placed.odb $(CLOCK_TREE_TCL) flow/common.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(OPENROAD) $(CLOCK_TREE_TCL) 2>&1 | tee $(LOGS)/cts.log
+
+# global route, with repair on its parasitics
+grt: $(BUILD)/grt.odb
+$(BUILD)/grt.hash: $(BUILD)/cts.odb $(GLOBAL_ROUTE_TCL) flow/common.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(OPENROAD) $(GLOBAL_ROUTE_TCL) 2>&1 | tee $(LOGS)/grt.log
+
+# detailed route
+route: $(BUILD)/routed.odb
+$(BUILD)/routed.hash: $(BUILD)/grt.odb flow/detail_route.tcl FORCE
+	$(stage_hash)
+$(BUILD)/routed.odb: $(BUILD)/routed.hash
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# fill, then the final database, DEF and netlist
+$(BUILD)/final.hash: $(BUILD)/routed.odb flow/final.tcl flow/common.tcl FORCE
+	$(stage_hash)
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# GDS by the platform's KLayout technology, with the cells as instances
+# The technology's LEF paths are taken from the DEF's folder, so the DEF is
+# named by its real path and the paths are made relative to it. A via that
+# KLayout can't find is only a warning, so any warning stops the stage but
+# the stock one on the DEF's units.
+gds: $(BUILD)/final.gds
+$(BUILD)/gds.hash: $(BUILD)/final.odb $(KLAYOUT_TECH) $(GDS_FILES) FORCE
+	$(stage_hash)
+$(BUILD)/final.gds: $(BUILD)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(SC_LEF_FILES)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	@! grep -i 'warn\|error' $(LOGS)/gds.log | grep -v 'DEF UNITS does not match'
+
+# parasitics of the routed level, for its views and flat timing above it
+spef: $(BUILD)/views/$(DESIGN).spef
+$(BUILD)/spef.hash: $(BUILD)/final.odb flow/extract.tcl FORCE
+	$(stage_hash)
+$(BUILD)/views/$(DESIGN).spef: $(BUILD)/spef.hash
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
+
+# register sites, area, slack and clock tree of the routed level
+routed-report: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef
+	REPORT_ODB=$< $(OPENROAD) scripts/register_sites.tcl 2>&1 | tee $(LOGS)/register_sites_final.log
+	for corner in ss tt ff; do \
+	  REPORT_CORNER=$$corner $(OPENROAD) $(ROUTED_REPORT_TCL) 2>&1 | tee $(LOGS)/report_routed_$$corner.log || exit 1; \
+	done
+
+# the hand-off views and reports of the routed level
+final: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef routed-report
+
 # abstract and timing views for the level above, one corner a session
 views: $(BUILD)/views/$(DESIGN).lef
-$(BUILD)/views.hash: $(BUILD)/placed.odb flow/views.tcl flow/common.tcl $(SDC_FILE) FORCE
+$(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/views.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
@@ -125,9 +191,17 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 check: $(BUILD)/placed.odb
 	CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) $(CHECK_TCL) 2>&1 | tee $(LOGS)/check_placed.log
 
+# floorplan and scan targets on the final database
+routed-check: $(BUILD)/final.odb
+	CHECK_ODB=$< CHECK_STAGE=final $(OPENROAD) $(CHECK_TCL) 2>&1 | tee $(LOGS)/check_final.log
+
 # layout picture of the placed database
 picture: $(BUILD)/placed.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/placed.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
+
+# layout picture of the final database
+routed-picture: $(BUILD)/final.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/final.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
 
 # sign-off constraint check before routing
 early: $(BUILD)/gpl.odb

@@ -58,3 +58,26 @@ MAX_UTILIZATION := 70
 # scan
 SCAN_CHAINS := 4
 SCAN_NOT_LAST :=
+
+# clock tree
+CLOCK_WIRE_LAYER := M5
+CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CLOCK_BUFFER_DISTANCE := 30
+CLOCK_CLUSTER_SIZE := 30
+CLOCK_CLUSTER_DIAMETER := 40
+CLOCK_MAX_WIRE := 60
+
+# timing repair after the tree
+# Hold on the FF corner lost 5 ps from global-route to extracted parasitics,
+# and a block's hold reads 4 to 6 ps worse in flat timing at the top.
+TREE_HOLD_MARGIN := 16
+
+# routing
+ROUTING_ADJUSTMENT := 0.25
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# fill
+# Each gap takes filler of its neighbours' threshold flavour, so both
+# flavours are listed.
+FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

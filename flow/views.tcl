@@ -3,22 +3,22 @@ set corner $::env(VIEW_CORNER)
 set views $::env(BUILD)/views
 file mkdir $views
 
-read_db $::env(BUILD)/placed.odb
+read_db $::env(BUILD)/final.odb
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-source $::env(SET_RC_TCL)
+read_spef $views/$::env(DESIGN).spef
 
-# functional mode, without a driver on the clock port
+# functional mode on the built tree, without a driver on the clock port
+set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set ::env(IDEAL_CLOCK_PORT) 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
 if {$corner eq "ss"} {
     write_abstract_lef $views/$::env(DESIGN).lef
-    write_verilog $views/$::env(DESIGN).v
+    write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $views/$::env(DESIGN).v
 }

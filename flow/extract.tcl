@@ -1,0 +1,20 @@
+read_db $::env(BUILD)/final.odb
+
+# The technology LEF gives the cuts no resistance, so they take the
+# platform's figures, which are in kohm.
+set rc [open $::env(SET_RC_TCL)]
+foreach line [split [read $rc] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kohm]} {
+        set layer [[ord::get_db_tech] findLayer $cut]
+        if {$layer ne "NULL"} {
+            $layer setResistance [expr {1000.0 * $kohm}]
+        }
+    }
+}
+close $rc
+
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+file mkdir $::env(BUILD)/views
+write_spef $::env(BUILD)/views/$::env(DESIGN).spef

@@ -1,0 +1,35 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_design $::env(BUILD)/cts.odb
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on global-route parasitics, then route what the legalizer moved
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement -verbose
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing unless
+# the rules change.
+check_antennas -report_file $reports/antennas_global.rpt
+
+estimate_parasitics -global_routing
+check_constraints
+check_supplies
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(BUILD)/grt.odb
