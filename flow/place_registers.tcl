@@ -71,12 +71,15 @@ set patterns {
     sum     {^g_sum\[(\d+)\]\.u_sum\.(pipe_\w+)\[(\d+)\]}
 }
 set query *pipe_*
+set unreported {}
 proc register_name {name} {
     return $name
 }
 
 # A level with registers of its own replaces the bands, levels, slices,
 # patterns and query above, and may map netlist names onto the patterns.
+# Slices of the kinds it lists as unreported are placed but left out of the
+# register-site report.
 if {[info exists ::env(REGISTER_SETTINGS)]} {
     source $::env(REGISTER_SETTINGS)
 }
@@ -214,7 +217,9 @@ foreach slice $slices {
                 set y [expr {$y0 + $height * ($y1 - $y0) + $bit * $::env(ROW_HEIGHT)}]
                 set name [dict get $bits $bit]
                 lassign [place_register $name [expr {$x * $dbu}] [expr {$y * $dbu}]] site_x site_y
-                puts $sites_file [format "%s\t%.3f\t%.3f" $name $site_x $site_y]
+                if {$kind ni $unreported} {
+                    puts $sites_file [format "%s\t%.3f\t%.3f" $name $site_x $site_y]
+                }
             }
             incr index
         }
