@@ -77,11 +77,11 @@ set_output_delay {*}$cfg_outside -min 0 $register_outputs
 # south edge: scan
 # Chains 0 to 38 shift on core_clk and chain 39 on cfg_clk. They shift at
 # 100 MHz, so their ports get 40% of the shift period. In the functional mode
-# nothing samples them, and they only have to reach the pins in the cycle.
+# nothing samples them; they get 10% of the core period.
 if {$mode eq "shift"} {
     set scan_budget 4000
 } else {
-    set scan_budget 0
+    set scan_budget 100
 }
 set core_scan_in {}
 set core_scan_out {}

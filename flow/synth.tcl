@@ -18,8 +18,26 @@ foreach lib $::env(SYNTH_ABC_LIB_FILES) {
 }
 
 # elaboration
-read_slang --top $top {*}$::env(RTL_FILES)
+# without the tile's Liberty view, which exists only once the tile is routed,
+# the tile's RTL is read and kept as an empty cell (CI synthesizes the top so)
+set slang_options {}
+if {[info exists ::env(SYNTH_BLACKBOX_RTL)]} {
+    lappend slang_options --blackboxed-module $::env(SYNTH_BLACKBOX_TOP) {*}$::env(SYNTH_BLACKBOX_RTL)
+}
+read_slang --top $top {*}$slang_options {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+if {[info exists ::env(SYNTH_BLACKBOX_RTL)]} {
+    # the empty cell inherits the tile's genvars as parameters, which a
+    # netlist reader takes as an error: drop them
+    tee -q -o $build/blackbox_cells.il dump t:$::env(SYNTH_BLACKBOX_TOP)
+    set dump [open $build/blackbox_cells.il]
+    foreach name [lsort -unique [regexp -all -inline {parameter \\(\S+)} [read $dump]]] {
+        if {![string match parameter* $name]} {
+            setparam -unset $name t:$::env(SYNTH_BLACKBOX_TOP)
+        }
+    }
+    close $dump
+}
 
 # the clock gate wrapper's cell must stay as written
 setattr -set keep 1 t:ICG*
