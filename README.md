@@ -23,9 +23,10 @@ coefficients at the north edge.
 ## Status
 
 The design is **not signed off**. The RTL, reference model and testbench are
-complete and pass bit-exact; both levels have been taken through placement;
-routing, GDS and the full sign-off runs are in progress. Open items stand in
-`signoff/pending` with their figures.
+complete and pass bit-exact; both levels have been taken through placement,
+and the tile through a trial clock tree, routing, fill and GDS. The top's
+clock tree and routing and the full sign-off runs are still to come. Open
+items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,7 +42,13 @@ routing, GDS and the full sign-off runs are in progress. Open items stand in
 | tile register sites | 90% within 1 um | 100% (placed) | tile_place_2 |
 | tile outline | 1:2 | 86.13 x 172.26 um | tile_place_2 |
 | tile utilization | 58% routed | 55.2% placed | tile_place_2 |
-| top outline | 4:1 | 874.8 x 218.7 um | top floorplan |
+| tile after routing (trial) | setup and hold met, no router violations | +78 ps at SS, +3.5 ps hold at FF, 0 violations | flow commit e65fc0c |
+| top setup at SS, placed | WNS no worse than -50 ps | -47.2 ps | top_place_1 |
+| top hold, placed | met | +10.1 ps | top_place_1 |
+| top SLVT share | at most 35% | 16.4% | top_place_1 |
+| top accumulator sites | 90% within 1 um | 100% (placed) | top_place_1 |
+| top channels | at most 12 um, buffers only | 4.16 um; 36 other cells in one channel | top_place_1 |
+| top outline | 4:1 | 874.8 x 218.7 um | top_place_1 |
 | top cells | 36,000 planned (54,000 allowed) | 86,224 | `runs/first_synthesis.rst` |
 | routing, DRC, LVS, IR, power | see the sign-off runs | not yet run | |
 
