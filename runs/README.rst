@@ -45,3 +45,21 @@ tree is built.
      - not routed
      - not routed
      - 8,037
+   * - `tile_route_1 <tile_route_1.rst>`_
+     - iqc_tile
+     - routed, filled, GDS, signed off in part
+     - +77.7 (extracted)
+     - 0
+     - +3.5 (extracted)
+     - 0
+     - 0 router violations, 0 DRC markers beyond the stock classes
+     - 8,344
+   * - `top_place_1 <top_place_1.rst>`_
+     - jizera_iqc
+     - detailed placement
+     - -47.2
+     - -93.4
+     - +10.1
+     - not routed
+     - not routed
+     - 12,073
