@@ -50,7 +50,10 @@ items stand in `signoff/pending` with their figures.
 | top channels | at most 12 um, buffers only | 4.16 um; 36 other cells in one channel | top_place_1 |
 | top outline | 4:1 | 874.8 x 218.7 um | top_place_1 |
 | top cells | 36,000 planned (54,000 allowed) | 86,224 | `runs/first_synthesis.rst` |
-| routing, DRC, LVS, IR, power | see the sign-off runs | not yet run | |
+| tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
+| tile clock slew at registers, TT | at most 60 ps | 43.4 ps | tile_route_1 |
+| tile routed utilization | 58% | 57.1% | tile_route_1 |
+| top routing, DRC, LVS, IR, power | see the sign-off runs | not yet run | |
 
 ## Layout of the repository
 
