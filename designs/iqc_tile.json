@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "jizera_iqc_tb",
     "files": [
@@ -45,13 +53,35 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=2",
+      "+test=skew +seed=3",
+      "+test=link +seed=4",
+      "+test=modes +seed=5",
+      "+test=registers +seed=6",
+      "+test=log +seed=7",
+      "+test=resets +seed=8",
+      "+test=transfer_resets +seed=9",
+      "+test=resets +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jizera_iqc_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/iqc_tile.mk", "sdc": ["constraints/iqc_tile.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/iqc_tile.mk",
+    "sdc": [
+      "constraints/iqc_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
