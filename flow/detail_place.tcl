@@ -11,16 +11,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# A level with hardened blocks can get repair buffers over a block, far from
+# any row, so it may widen the legalizer's reach.
+set reach {}
+if {[info exists ::env(LEGALIZER_REACH)]} {
+    set reach [list -max_displacement $::env(LEGALIZER_REACH)]
+}
+
 # port buffers, then slew, capacitance and fanout
 buffer_ports -inputs -outputs
 repair_design
-detailed_placement
+detailed_placement {*}$reach
 estimate_parasitics -placement
 
 # setup at SS, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-detailed_placement
+detailed_placement {*}$reach
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
