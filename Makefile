@@ -200,8 +200,10 @@ picture: $(BUILD)/placed.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/placed.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
 
 # layout picture of the final database
+# The picture script writes and deletes a DEF named after the picture, so the
+# name must differ from the final DEF's.
 routed-picture: $(BUILD)/final.odb
-	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/final.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/routed.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
 
 # sign-off constraint check before routing
 early: $(BUILD)/gpl.odb
