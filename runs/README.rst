@@ -53,6 +53,15 @@ tree is built.
      - +3.5 (extracted)
      - 0
      - 0 router violations, 0 DRC markers beyond the stock classes
+     - 8,251
+   * - `tile_route_2 <tile_route_2.rst>`_
+     - iqc_tile
+     - routed, filled, GDS and views, full sign-off
+     - +89.6 (extracted)
+     - 0
+     - +8.0 (extracted)
+     - 0
+     - 0 router violations, 0 DRC markers beyond the stock classes
      - 8,344
    * - `top_place_1 <top_place_1.rst>`_
      - jizera_iqc
