@@ -153,6 +153,11 @@ foreach range [list $::env(SIGNAL_LAYERS) $::env(CLOCK_LAYERS)] {
         fail "routing layers $range reach above $::env(TOP_LAYER)"
     }
 }
+# Each path, junction and via of a wire gives the layer that the wire goes on
+# with, so these steps name every layer that it uses.
+set decoder [odb::new_dbWireDecoder]
+set layer_steps [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type in {POWER GROUND}} {
@@ -169,10 +174,15 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] {
-        expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}
-    }]] {
-        if {$layer ne "" && [[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+    set layers {}
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step in $layer_steps} {
+            dict set layers [[$decoder getLayer] getName] 1
+        }
+    }
+    foreach layer [dict keys $layers] {
+        if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
             fail "net [$net getName] is routed on $layer"
         }
     }
