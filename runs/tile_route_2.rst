@@ -121,14 +121,18 @@ A whole run on the same database then passed (14 min 36 s on 8 cores)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS iqc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The flow is deterministic: a second build from synthesis gave a final
-database with the same SHA-256 as the one judged here. Two traps of the
+The flow is deterministic: two more builds from synthesis gave routed and
+final databases with the same SHA-256 as the ones judged here. Two traps of the
 Makefile showed on the way. Variables given on make's command line are part
 of every stage's hash, so ``make tile-final THREADS=8`` and a later plain
 ``make`` rebuild everything. The picture script writes and deletes a DEF
 named after its picture, so a picture called ``final.png`` deleted the final
 DEF, and the GDS step then stopped on the missing file. The routed picture
-is now ``routed.png``.
+is now ``routed.png``. The floorplan check stopped on the routed tile,
+because it asked a wire for its shapes, which ``dbWire`` does not give. It
+now reads each wire's layers through the wire decoder. It passes on the
+final tile, and with M5 named as the top layer it fails on the 608 nets that
+reach M6.
 
 Before and after
 ================
