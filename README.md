@@ -23,8 +23,9 @@ coefficients at the north edge.
 ## Status
 
 The design is **not signed off**. The RTL, reference model and testbench are
-complete and pass bit-exact; both levels have been taken through placement,
-and the tile through a trial clock tree, routing, fill and GDS. The top's
+complete and pass bit-exact; both levels have been taken through placement.
+The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS
+(run tile_route_2); the top is not. The top's
 clock tree and routing and the full sign-off runs are still to come. Open
 items stand in `signoff/pending` with their figures.
 
@@ -42,7 +43,9 @@ items stand in `signoff/pending` with their figures.
 | tile register sites | 90% within 1 um | 100% (placed) | tile_place_2 |
 | tile outline | 1:2 | 86.13 x 172.26 um | tile_place_2 |
 | tile utilization | 58% routed | 55.2% placed | tile_place_2 |
-| tile after routing (trial) | setup and hold met, no router violations | +78 ps at SS, +3.5 ps hold at FF, 0 violations | flow commit e65fc0c |
+| tile after routing | setup and hold met, no router violations | +89.6 ps at SS, +8.0 ps hold at FF, 0 violations | tile_route_2 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 not applicable) | tile_route_2 |
+| tile IR drop | at most 1.0% | 0.41% at 32.6 mW | tile_route_2 |
 | top setup at SS, placed | WNS no worse than -50 ps | -47.2 ps | top_place_1 |
 | top hold, placed | met | +10.1 ps | top_place_1 |
 | top SLVT share | at most 35% | 16.4% | top_place_1 |
@@ -51,8 +54,8 @@ items stand in `signoff/pending` with their figures.
 | top outline | 4:1 | 874.8 x 218.7 um | top_place_1 |
 | top cells | 36,000 planned (54,000 allowed) | 86,224 | `runs/first_synthesis.rst` |
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
-| tile clock slew at registers, TT | at most 60 ps | 43.4 ps | tile_route_1 |
-| tile routed utilization | 58% | 57.1% | tile_route_1 |
+| tile clock slew at registers, TT | at most 60 ps | 43.1 ps | tile_route_2 |
+| tile routed utilization | 58% | 57.8% | tile_route_2 |
 | top routing, DRC, LVS, IR, power | see the sign-off runs | not yet run | |
 
 ## Layout of the repository
