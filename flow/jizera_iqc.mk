@@ -44,11 +44,12 @@ export NORTH_BAND := 13
 export SOUTH_BAND := 21
 export SRAM_HALO := 2
 
-# fences by register name, clear of a strip for the port buffers
+# edge registers by name, placed in columns clear of a strip for the port
+# buffers
+export WEST_REGISTERS := capture_x* capture_y*
+export EAST_REGISTERS := out_x* out_y*
+export NORTH_REGISTERS := link_out_data* u_coefficient_link.received_data*
 export PORT_BUFFER_STRIP := 4
-export WEST_REGISTERS := capture_*
-export EAST_REGISTERS := out_*
-export NORTH_REGISTERS := link_out_* u_coefficient_link.received_*
 
 # pins
 export WEST_EAST_PIN_LAYER := M4
@@ -92,12 +93,14 @@ TOP_LAYER := M7
 CHECK_TCL := scripts/check_top_floorplan.tcl
 REPORT_TCL := scripts/report_top_placement.tcl
 
-# tap accumulator columns
+# tap accumulator and edge register columns
 export REGISTER_SETTINGS := flow/top_registers.tcl
 build/jizera_iqc/registers.hash: $(REGISTER_SETTINGS)
 
 # placement
+# The legalizer may carry a repair buffer from over a tile to a band, in um.
 PLACE_DENSITY := 0.62
+export LEGALIZER_REACH := 200 100
 
 # timing repair
 SETUP_MARGIN := 0

@@ -200,7 +200,7 @@ foreach {name x y orient} $sram_places {
 # rows
 # Rows are cut around the SRAMs with their halos, which keep cells clear of
 # the M4 pins, before the tiles are placed. The tiles then cut rows at their
-# own edges, so the channels keep their rows for buffers.
+# own edges only.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach name $tiles {
     regexp {(\d+)$} $name -> index
@@ -210,12 +210,46 @@ foreach name $tiles {
 cut_rows -halo_width_x 0 -halo_width_y 0
 
 # channels
-# Channels carry only wires and supply straps. Soft blockages let the
-# legalizer push logic into them, so they are hard, and the buses that need
-# repeaters run in the bands.
-foreach item $channels {
-    lassign $item from to
-    create_blockage -region [list $from $tile_y $to $tile_top]
+# Channels carry only wires and supply straps, so their rows are removed.
+# Blockages over them did not hold: beside the spine the rows run on into the
+# channel, and the legalizer spilled the spine's logic into it. Repair
+# buffers that land over a tile are carried to the bands instead.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x0 [um [$box xMin]]
+    set row_x1 [um [$box xMax]]
+    set row_y [um [$box yMin]]
+    if {$row_y < $tile_y || $row_y >= $tile_top} continue
+    set pieces [list [list $row_x0 $row_x1]]
+    foreach item $channels {
+        lassign $item from to
+        set pieces [concat {*}[lmap piece $pieces {
+            lassign $piece x0 x1
+            if {$x1 <= $from + 1e-6 || $x0 >= $to - 1e-6} {
+                list $piece
+            } else {
+                lmap part [list [list $x0 $from] [list $to $x1]] {
+                    if {[lindex $part 1] - [lindex $part 0] < $site_width - 1e-6} continue
+                    set part
+                }
+            }
+        }]]
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list $row_x0 $row_x1]} continue
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set origin_y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece x0 x1
+        set first [expr {int(ceil(($x0 - $core_x0) / $site_width - 1e-6))}]
+        set last [expr {int(floor(($x1 - $core_x0) / $site_width + 1e-6))}]
+        odb::dbRow_create $block ${name}_$index $site [expr {round(($core_x0 + $first * $site_width) * $dbu)}] \
+            $origin_y $orient HORIZONTAL [expr {$last - $first}] [$site getWidth]
+        incr index
+    }
 }
 
 # pins
@@ -264,8 +298,8 @@ place_pin_line $outputs east [expr {$core_y0 + 1}] [expr {$core_y1 - 1}]
 set spine_middle [expr {$die_width / 2}]
 set link_in [concat link_in_valid [bus_bits link_in_index*] [bus_bits link_in_data*]]
 set link_out [concat link_out_valid [bus_bits link_out_index*] [bus_bits link_out_data*]]
-place_pin_line $link_in north [expr {$spine_x0 + 1}] [expr {$spine_middle - 0.5}]
-place_pin_line $link_out north [expr {$spine_middle + 0.5}] [expr {$spine_x1 - 1}]
+place_pin_line $link_out north [expr {$spine_x0 + 1}] [expr {$spine_middle - 0.5}]
+place_pin_line $link_in north [expr {$spine_middle + 0.5}] [expr {$spine_x1 - 1}]
 
 # tile chains 0 to 3 west of the clock and 4 to 7 east, the top's core
 # chains west and its cfg chain beside the register port

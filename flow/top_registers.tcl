@@ -4,13 +4,31 @@
 # across the logic between the SRAM columns, ordered by output rail i and
 # then input rail j, and the tiers of the lags stack upward in the northern
 # half of the spine, towards the broadcast register and the north band.
-set query {*tap_acc* master_taps*}
+set query [concat {*tap_acc* master_taps*} $::env(WEST_REGISTERS) $::env(EAST_REGISTERS) $::env(NORTH_REGISTERS)]
 set patterns {
     accumulator {^u_adaptation\.u_tap_unit\.g_out\[(\d+)\]\.g_in\[(\d+)\]\.g_lag\[(\d+)\]\.(tap_acc)\[(\d+)\]}
+    input       {^capture_(xi|xq|yi|yq)\[(\d+)\]}
+    output      {^out_(xi|xq|yi|yq)\[(\d+)\]}
+    link        {^(?:u_coefficient_link\.)?(link_out_data|received_data)\[(\d+)\]}
 }
 set levels(accumulator) {
     {0.00 tap_acc}
 }
+
+# edge registers
+# The input and output registers of each rail stand in one column beside
+# that rail's pins, a quarter of the edge column each, and the link data
+# registers in two columns in the north band, each below its own pins. They
+# hold the floorplan's columns, so they are placed like the accumulators but
+# are not part of the register-site figure.
+set levels(input) {
+    {0.00 xi} {0.25 xq} {0.50 yi} {0.75 yq}
+}
+set levels(output) $levels(input)
+set levels(link) {
+    {0.00 link_out_data received_data}
+}
+set unreported {input output link}
 
 # Synthesis names the upper ten bits of each accumulator after the taps
 # that they drive (master_taps, tap n in bits 10n to 10n+9), so those are
@@ -43,43 +61,6 @@ set accumulator_x1 [expr {[tcl::mathfunc::max {*}$sram_west] - $::env(SRAM_HALO)
 set tier_height [expr {28 * $::env(ROW_HEIGHT)}]
 set accumulator_y0 [expr {$core_y + 0.60 * $core_height}]
 
-proc slice_box {kind indices} {
-    global accumulator_x0 accumulator_x1 accumulator_y0 tier_height core_x core_y core_width core_height
-    lassign $indices out in lag
-    set step [expr {($accumulator_x1 - $accumulator_x0) / 16.0}]
-    set x0 [expr {$accumulator_x0 + (4 * $out + $in) * $step}]
-    set y0 [expr {$accumulator_y0 + $lag * $tier_height}]
-    return [list [expr {($x0 - $core_x) / $core_width}] [expr {($x0 + $step - $core_x) / $core_width}] \
-        [expr {($y0 - $core_y) / $core_height}] [expr {($y0 + $tier_height - $core_y) / $core_height}]]
-}
-
-# fences
-# Input and output registers stand in the edge columns beside their pins,
-# and the link registers in the north band above the spine, so the port
-# paths stay short. The legalizer keeps every other cell out of a fence, so
-# each leaves a strip along its edge of the die for the port buffers.
-proc fence {name box patterns} {
-    global block dbu
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
-    }
-    puts "fence $name: $count registers"
-}
-
 set tile_boxes [lsort -real -index 0 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(TILE_CELL)} continue
     set box [$inst getBBox]
@@ -93,6 +74,29 @@ set core_x1 [expr {$core_x + $core_width}]
 set core_y1 [expr {$core_y + $core_height}]
 set column $::env(EDGE_COLUMN_WIDTH)
 set strip $::env(PORT_BUFFER_STRIP)
-fence west_column [list [expr {$core_x + $strip}] $core_y [expr {$core_x + $column}] $core_y1] $::env(WEST_REGISTERS)
-fence east_column [list [expr {$core_x1 - $column}] $core_y [expr {$core_x1 - $strip}] $core_y1] $::env(EAST_REGISTERS)
-fence north_link [list $spine_x0 $tile_top $spine_x1 [expr {$core_y1 - $strip}]] $::env(NORTH_REGISTERS)
+
+proc slice_box {kind indices} {
+    global accumulator_x0 accumulator_x1 accumulator_y0 tier_height core_x core_y core_width core_height
+    global core_x1 core_y1 column strip spine_x0 spine_x1 tile_top
+    switch $kind {
+        accumulator {
+            lassign $indices out in lag
+            set step [expr {($accumulator_x1 - $accumulator_x0) / 16.0}]
+            set box [list [expr {$accumulator_x0 + (4 * $out + $in) * $step}] \
+                [expr {$accumulator_y0 + $lag * $tier_height}]]
+            lappend box [expr {[lindex $box 0] + $step}] [expr {[lindex $box 1] + $tier_height}]
+        }
+        input {
+            set box [list [expr {$core_x + $strip}] $core_y [expr {$core_x + $column}] $core_y1]
+        }
+        output {
+            set box [list [expr {$core_x1 - $column}] $core_y [expr {$core_x1 - $strip}] $core_y1]
+        }
+        link {
+            set box [list $spine_x0 $tile_top $spine_x1 $core_y1]
+        }
+    }
+    lassign $box x0 y0 x1 y1
+    return [list [expr {($x0 - $core_x) / $core_width}] [expr {($x1 - $core_x) / $core_width}] \
+        [expr {($y0 - $core_y) / $core_height}] [expr {($y1 - $core_y) / $core_height}]]
+}

@@ -1,6 +1,6 @@
-=====================================================
+==================================================
 top_place_1: first placed top, fences not honoured
-=====================================================
+==================================================
 
 ``jizera_iqc`` from synthesis through detailed placement and timing repair at
 1.0 GHz, with the eight tiles as hardened macros (abstract LEF and SS/FF

@@ -170,27 +170,32 @@ if {$legal} {
         }
     }
 }
-# Before legalization the placer may leave cells slightly off their fence.
-foreach region [expr {$legal ? [$block getRegions] : {}}] {
-    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-    set members [concat {*}[lmap group [$region getGroups] {$group getInsts}]]
+# edge registers in their columns and the link registers above the spine
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set column [expr {round($::env(EDGE_COLUMN_WIDTH) * $dbu)}]
+set areas [list \
+    west_column $::env(WEST_REGISTERS) [lreplace $core_box 2 2 [expr {[$core xMin] + $column}]] \
+    east_column $::env(EAST_REGISTERS) [lreplace $core_box 0 0 [expr {[$core xMax] - $column}]] \
+    north_band $::env(NORTH_REGISTERS) [list $spine_x0 $row_y1 $spine_x1 [$core yMax]]]
+foreach {area patterns box} $areas {
+    set count 0
     set outside 0
-    foreach inst $members {
-        lassign [cell_box $inst] x0 y0
-        set inside 0
-        foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$x0 >= $bx0 && $x0 < $bx1 && $y0 >= $by0 && $y0 < $by1} {
-                set inside 1
-            }
-        }
-        if {!$inside} {
+    foreach cell $cells {
+        if {![string match SDF* [[$cell getMaster] getName]]} continue
+        set name [$cell getName]
+        if {![llength [lsearch -all -inline [lmap pattern $patterns {string match $pattern $name}] 1]]} continue
+        incr count
+        lassign [cell_box $cell] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx0 || $x > $bx1 || $y < $by0 || $y > $by1} {
             incr outside
         }
     }
-    puts "fence [$region getName]: [llength $members] registers, $outside outside"
+    puts "$area: $count registers, $outside outside"
     if {$outside} {
-        fail "$outside registers outside the fence [$region getName]"
+        fail "$outside registers outside the $area"
     }
 }
 

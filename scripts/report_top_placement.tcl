@@ -57,6 +57,16 @@ foreach item [lsort -dictionary -index 0 [concat $tiles $srams]] {
     lassign $item name orient x y
     puts [format "macro %s %s at %.3f %.3f" $name $orient [um $x] [um $y]]
 }
+set edges [lsort -real -index 0 [lmap item $tiles {list [um [lindex $item 2]] [lindex $item 0]}]]
+set tile_width [um [[[ord::get_db] findMaster $::env(TILE_CELL)] getWidth]]
+set gaps {}
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    lappend gaps [format %.2f [expr {[lindex $east 0] - [lindex $west 0] - $tile_width}]]
+}
+set middle [expr {[llength $gaps] / 2}]
+set channel $::env(CHANNEL_WIDTH)
+puts [format "gaps between tiles %s um; spine %.2f um wide between channels of %s um" \
+    [join $gaps {, }] [expr {[lindex $gaps $middle] - 2 * $channel}] $channel]
 if {[catch {check_macros} message]} {
     puts "macro placement: $message"
 } else {
