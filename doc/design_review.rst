@@ -204,3 +204,18 @@ testbench.
        ``reg_req`` low during a cfg reset.
      - ``test=transfer_resets``, core reset with ``reg_req`` held after
        ``reg_ack``
+
+Stages added after placement of the top
+=======================================
+
+Placement of the top showed four single-cycle paths that cross the 875 um
+die and fail 1.0 GHz at SS. Each was cut by a register stage in the top's
+RTL, and the run records named below show the paths before the change.
+
+The delay lines' write word was selected from the capture register by the
+adapted position and taken to the SRAM pins in the same cycle. In
+``top_place_7`` it was the worst path, at -243.6 ps to ``wdata_in[26]`` of
+delay line 3 (-195.8 ps in ``top_place_3``, where the select went west to the
+window multiplexers and the word came back east). The word is now registered
+in the spine and written one edge later, and the SRAM's read lag drops from 8
+to 7 edges, so the regressor reads every word at the same edge as before.

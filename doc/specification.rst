@@ -164,9 +164,9 @@ the latency from input port to output port is 11 cycles.
    * - 1
      - top input register
    * - 2
-     - tile input register, delay-line write
+     - tile input register, delay-line write register
    * - 3
-     - Farrow branch terms
+     - Farrow branch terms, delay-line write
    * - 4, 5
      - Farrow products (partial products, then carry-propagate add)
    * - 6
@@ -253,10 +253,12 @@ Adapted position
 ----------------
 
 The ``m``-th valid input word after a core reset (``m`` = 0, 1, ...) adapts
-position ``p = m mod 8``. At edge 2 of the word, delay line ``j`` stores the
-tile-``p`` window of rail ``j`` (``WINDOW`` samples), the delay code that the
-tiles apply to rail ``j`` of this word (the code in the weight register after
-edge 3), and the word's valid bit. The word is read back at edge ``n+9``.
+position ``p = m mod 8``. At edge 2 of the word, the delay lines' write
+register takes for each rail ``j`` the tile-``p`` window of rail ``j``
+(``WINDOW`` samples), the delay code that the tiles apply to rail ``j`` of
+this word (the code in the weight register after edge 3), the word's valid
+bit and ``p``. Delay line ``j`` stores it at edge 3, and the word is read back
+7 edges later, at edge ``n+9``.
 
 Error
 -----

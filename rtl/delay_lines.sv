@@ -20,7 +20,7 @@ module delay_lines
   localparam int POSITION_LSB = VALID_BIT + 1;
   localparam int WORD_USED = POSITION_LSB + 3;
   localparam int ADDRESS_WIDTH = 6;
-  localparam logic [ADDRESS_WIDTH-1:0] READ_LAG = 8;
+  localparam logic [ADDRESS_WIDTH-1:0] READ_LAG = 7;
 
   // adapted position
   logic position_clk;
@@ -53,10 +53,12 @@ module delay_lines
   logic [ADDRESS_WIDTH-1:0] read_address;
   logic                     history_ready;
 
+  // the write register holds each word for one edge, so the write address
+  // starts one count behind it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_address <= '0;
-      read_address <= -READ_LAG;
+      write_address <= '1;
+      read_address <= -READ_LAG - 1'b1;
       history_ready <= 1'b0;
     end else begin
       write_address <= write_address + 1'b1;
@@ -65,22 +67,24 @@ module delay_lines
     end
   end
 
-  // lines
-  logic [RAILS-1:0][63:0] write_words;
-  logic [RAILS-1:0][63:0] read_words;
+  // write register
+  // The window multiplexer sits beside the capture register and the SRAMs
+  // stand in the spine's columns, so the word is registered in between and
+  // is written one edge after it is formed.
+  logic [RAILS-1:0][WORD_USED-1:0] write_fields;
+  logic [RAILS-1:0][63:0]          read_words;
 
   for (genvar j = 0; j < RAILS; j++) begin : g_line
-    assign write_words[j][WINDOW_WIDTH-1:0] = capture[j][(position + 3 - TAPS)*SAMPLE_WIDTH +: WINDOW_WIDTH];
-    assign write_words[j][VALID_BIT-1:WINDOW_WIDTH] = delays_q[j*DELAY_WIDTH +: DELAY_WIDTH];
-    assign write_words[j][VALID_BIT] = capture_valid;
-    assign write_words[j][WORD_USED-1:POSITION_LSB] = position;
-    assign write_words[j][63:WORD_USED] = '0;
+    always_ff @(posedge clk) begin
+      write_fields[j] <= {position, capture_valid, delays_q[j*DELAY_WIDTH +: DELAY_WIDTH],
+                          capture[j][(position + 3 - TAPS)*SAMPLE_WIDTH +: WINDOW_WIDTH]};
+    end
 
     sram_2p_64x64 u_delay_line (
       .clk           (clk),
       .write         (1'b1),
       .write_address (write_address),
-      .write_data    (write_words[j]),
+      .write_data    (64'(write_fields[j])),
       .read          (1'b1),
       .read_address  (read_address),
       .read_data     (read_words[j])
@@ -88,7 +92,7 @@ module delay_lines
   end
 
   // read register
-  // Words read in the first 8 cycles after a reset were written before it,
+  // Words read in the first 8 cycles after a reset were formed before it,
   // so their valid bits are masked until the first word written since the
   // reset comes back.
   logic word_valid;
