@@ -219,3 +219,12 @@ delay line 3 (-195.8 ps in ``top_place_3``, where the select went west to the
 window multiplexers and the word came back east). The word is now registered
 in the spine and written one edge later, and the SRAM's read lag drops from 8
 to 7 edges, so the regressor reads every word at the same edge as before.
+
+The synchronous core reset went from the synchronizer's output flip-flop to
+every register of the top and the ``rst_n`` pins of all eight tiles in one
+cycle. In ``top_place_5`` it was the worst path, at -374.7 ps to the reset
+gate of ``out_yi[38]`` in the east column, after 10 buffers across the die.
+Each region now takes its own registered copy of ``core_reset_n``: one for
+each tile, one for each edge column and three for the spine. The copies are
+kept apart in synthesis, and every core register is reset one cycle later
+than before, while the cfg domain still synchronizes ``core_reset_n`` itself.

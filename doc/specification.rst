@@ -412,6 +412,32 @@ two flip-flops in their own domain and then used synchronously. Each
 synchronized reset is synchronized again into the other domain. Every
 flip-flop is a scan flip-flop without an asynchronous reset.
 
+The synchronized core reset ``core_reset_n`` drives only the cfg domain's
+synchronizer and a set of registered copies, one for each region of the die.
+Every core-domain register of the top and every tile takes its reset from
+one of these copies, so all of them see the reset one cycle after
+``core_reset_n``. The core half of the register handshake takes the cfg reset
+from its own synchronizer, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - resets
+   * - ``tile_reset_n[k]``
+     - ``rst_n`` of tile ``k``
+   * - ``input_reset_n``
+     - input register (west column)
+   * - ``output_reset_n``
+     - output register (east column)
+   * - ``adaptation_reset_n``
+     - delay lines, error path, regressor, tap and skew units
+   * - ``control_reset_n``
+     - register file, core half of the register port, coefficient sets and
+       broadcast, log
+   * - ``link_reset_n``
+     - coefficient link (north band)
+
 A core reset clears the sample pipeline's valid bits, the output registers,
 the register file, the applied and initial sets, the link and log control,
 the skew unit and the core half of the register handshake. A cfg reset clears
@@ -424,9 +450,11 @@ executed again: the cfg domain accepts a new request only once ``reg_req``
 has been low. The host must hold ``reg_req`` low during a cfg reset.
 
 Each reset must last at least 32 ns. A core reset takes 2 core cycles to reach
-its synchronized copy, at most 3 cfg cycles (12 ns) more to reach the cfg
-domain, and 4 core cycles to load the pass-through set into every tile; the
-32 ns cover these with margin. A cfg reset takes 2 cfg cycles (8 ns) and 3
+its synchronized copy and one more to reach the regions' copies. From the
+synchronized copy it takes at most 3 cfg cycles (12 ns) more to reach the cfg
+domain, and 5 core cycles to load the pass-through set into every tile's
+coefficient and weight registers; the 32 ns cover these with margin. After
+``core_rst_n`` rises, the first input word is taken at the fourth core edge. A cfg reset takes 2 cfg cycles (8 ns) and 3
 core cycles to clear both halves of the handshake.
 
 Modes and test

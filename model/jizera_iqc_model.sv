@@ -44,7 +44,7 @@ module jizera_iqc_model (
 
   // resets
 
-  logic [1:0] core_reset_sync;
+  logic [2:0] core_reset_sync;
   logic [1:0] cfg_reset_sync;
   logic [1:0] cfg_reset_in_core;
   logic [1:0] core_reset_in_cfg;
@@ -54,16 +54,18 @@ module jizera_iqc_model (
   logic       core_in_reset;
 
   always @(posedge core_clk) begin
-    core_reset_sync <= {core_reset_sync[0], core_rst_n};
+    core_reset_sync <= {core_reset_sync[1:0], core_rst_n};
     cfg_reset_in_core <= {cfg_reset_in_core[0], cfg_reset};
   end
 
   always @(posedge cfg_clk) begin
     cfg_reset_sync <= {cfg_reset_sync[0], cfg_rst_n};
-    core_reset_in_cfg <= {core_reset_in_cfg[0], core_reset};
+    core_reset_in_cfg <= {core_reset_in_cfg[0], !core_reset_sync[1]};
   end
 
-  assign core_reset = !core_reset_sync[1];
+  // the core registers take a registered copy of the synchronized reset, and
+  // the cfg domain the synchronized reset itself
+  assign core_reset = !core_reset_sync[2];
   assign cfg_reset = !cfg_reset_sync[1];
   assign controller_reset = core_reset || cfg_reset_in_core[1];
   assign core_in_reset = core_reset_in_cfg[1];

@@ -71,6 +71,27 @@ module jizera_iqc
     .q   (cfg_reset_n_core)
   );
 
+  // core reset copies
+  // Each region takes its own registered copy of the synchronized core
+  // reset, so that no reset path crosses the die in one cycle. The copies
+  // are equal flops, and keep stops synthesis from merging them back.
+  logic [POSITIONS-1:0] tile_reset_n;
+  logic                 input_reset_n;
+  logic                 output_reset_n;
+  logic                 adaptation_reset_n;
+  logic                 control_reset_n;
+  logic                 link_reset_n;
+
+  for (genvar k = 0; k < POSITIONS; k++) begin : g_tile_reset
+    (* keep *) always_ff @(posedge core_clk) tile_reset_n[k] <= core_reset_n;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) input_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) output_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) adaptation_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) control_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) link_reset_n <= core_reset_n;
+
   // register handshake
   logic        cfg_request;
   logic        core_request;
@@ -125,7 +146,7 @@ module jizera_iqc
 
   register_port_core u_register_port_core (
     .core_clk       (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (control_reset_n),
     .cfg_rst_n      (cfg_reset_n_core),
     .scan_en        (scan_en),
     .request        (core_request),
@@ -168,7 +189,7 @@ module jizera_iqc
 
   register_file u_register_file (
     .core_clk           (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (control_reset_n),
     .scan_en            (scan_en),
     .execute            (execute),
     .access_write       (access_write),
@@ -204,7 +225,7 @@ module jizera_iqc
 
   input_capture u_input_capture (
     .core_clk      (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (input_reset_n),
     .in_valid      (in_valid),
     .in_xi         (in_xi),
     .in_xq         (in_xq),
@@ -242,7 +263,7 @@ module jizera_iqc
 
   iqc_tile u_tile_0 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[0]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[0]),
     .in_xq      (window_xq[0]),
@@ -263,7 +284,7 @@ module jizera_iqc
 
   iqc_tile u_tile_1 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[1]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[1]),
     .in_xq      (window_xq[1]),
@@ -284,7 +305,7 @@ module jizera_iqc
 
   iqc_tile u_tile_2 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[2]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[2]),
     .in_xq      (window_xq[2]),
@@ -305,7 +326,7 @@ module jizera_iqc
 
   iqc_tile u_tile_3 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[3]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[3]),
     .in_xq      (window_xq[3]),
@@ -326,7 +347,7 @@ module jizera_iqc
 
   iqc_tile u_tile_4 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[4]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[4]),
     .in_xq      (window_xq[4]),
@@ -347,7 +368,7 @@ module jizera_iqc
 
   iqc_tile u_tile_5 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[5]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[5]),
     .in_xq      (window_xq[5]),
@@ -368,7 +389,7 @@ module jizera_iqc
 
   iqc_tile u_tile_6 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[6]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[6]),
     .in_xq      (window_xq[6]),
@@ -389,7 +410,7 @@ module jizera_iqc
 
   iqc_tile u_tile_7 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (tile_reset_n[7]),
     .in_valid   (capture_valid),
     .in_xi      (window_xi[7]),
     .in_xq      (window_xq[7]),
@@ -414,7 +435,7 @@ module jizera_iqc
   // output capture
   output_capture u_output_capture (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (output_reset_n),
     .scan_en    (scan_en),
     .tile_valid (tile_valid),
     .tile_xi    (tile_xi),
@@ -438,7 +459,7 @@ module jizera_iqc
 
   adaptation u_adaptation (
     .core_clk      (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (adaptation_reset_n),
     .scan_en       (scan_en),
     .capture_valid (capture_valid),
     .capture_xi    (capture_xi),
@@ -475,7 +496,7 @@ module jizera_iqc
 
   tap_broadcast u_tap_broadcast (
     .core_clk          (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (control_reset_n),
     .scan_en           (scan_en),
     .control_master    (control_master),
     .apply_initial     (apply_initial),
@@ -501,7 +522,7 @@ module jizera_iqc
   // coefficient link
   coefficient_link u_coefficient_link (
     .core_clk          (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (link_reset_n),
     .scan_en           (scan_en),
     .master_active     (master_active),
     .source_taps       (source_taps),
@@ -521,7 +542,7 @@ module jizera_iqc
   // log
   log_unit u_log (
     .core_clk      (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (control_reset_n),
     .scan_en       (scan_en),
     .step_done     (step_done),
     .step_snapshot (step_snapshot),

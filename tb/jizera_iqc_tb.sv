@@ -260,11 +260,12 @@ module jizera_iqc_tb;
   endtask
 
   // reset tracking
-  // the core outputs are compared with the model from the second core edge
-  // after core_rst_n rises, when the synchronized core reset has been
-  // released. Before that they are held to their reset values (out_valid,
-  // out_* and link_out_* at 0) from the third core edge after core_rst_n
-  // falls, when the reset has reached the registers. The register port is
+  // the core outputs are compared with the model from the third core edge
+  // after core_rst_n rises, when the regions' copies of the synchronized core
+  // reset have been released. Before that they are held to their reset values (out_valid,
+  // out_* and link_out_* at 0) from the fourth core edge after core_rst_n
+  // falls, when the reset has reached the registers through the synchronizer
+  // and the regions' copies. The register port is
   // compared from the third cfg edge after both resets are released in the
   // cfg domain, the core reset through its own synchronizer and then the cfg
   // domain's copy of it; reg_ack is held low while either reset is in effect.
@@ -486,8 +487,8 @@ module jizera_iqc_tb;
     link_at_edge = {link_in_valid, 1'b0, link_in_index[2:0], link_in_data};
     if (!core_rst_n) begin
       core_low_edges = core_low_edges + 1;
-      core_quiet = 2;
-      if (core_low_edges >= 3) core_reset_acted = 1;
+      core_quiet = 3;
+      if (core_low_edges >= 4) core_reset_acted = 1;
     end else begin
       core_low_edges = 0;
       if (core_quiet > 0) core_quiet = core_quiet - 1;
@@ -1818,7 +1819,7 @@ module jizera_iqc_tb;
     reg_wdata = '0;
     scan_en = 0;
     scan_in = '0;
-    core_quiet = 2;
+    core_quiet = 3;
     core_low_edges = 0;
     core_reset_acted = 0;
     cfg_quiet = 3;
