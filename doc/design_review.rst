@@ -228,3 +228,16 @@ Each region now takes its own registered copy of ``core_reset_n``: one for
 each tile, one for each edge column and three for the spine. The copies are
 kept apart in synthesis, and every core register is reset one cycle later
 than before, while the cfg domain still synchronizes ``core_reset_n`` itself.
+
+The tiles read their windows straight from the input register in the west
+column, and T7 is about 780 um from it. In ``top_place_7`` the path to
+``u_tile_7/in_yq[22]`` had -113.0 ps of slack (-37.6 ps to ``in_yi[13]`` in
+``top_place_3``). Two sample repeaters now stand between the input register
+and the tiles, one for each half of the row, and each holds only the samples
+of its four tiles and a copy of the valid bit. The delay lines' write
+register takes the delay code at the repeaters' edge, which replaces the
+separate delay-code register, and the SRAM's read lag goes back to 8. The
+port-to-port latency grows from 11 to 12 cycles. The adaptation loop stays at
+10 cycles, and the first word to use a tap update is still the one captured
+4 edges before the update, so for the same input words the taps adapt as
+before, one cycle later.

@@ -153,8 +153,8 @@ Pipeline and latency
 ====================
 
 Edges are counted from the edge that captures an input word in the top input
-register (edge 1). The word's output appears at the ports after edge 11, so
-the latency from input port to output port is 11 cycles.
+register (edge 1). The word's output appears at the ports after edge 12, so
+the latency from input port to output port is 12 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -164,25 +164,32 @@ the latency from input port to output port is 11 cycles.
    * - 1
      - top input register
    * - 2
-     - tile input register, delay-line write register
+     - sample repeaters, delay-line write register
    * - 3
-     - Farrow branch terms, delay-line write
-   * - 4, 5
+     - tile input register, delay-line write
+   * - 4
+     - Farrow branch terms
+   * - 5, 6
      - Farrow products (partial products, then carry-propagate add)
-   * - 6
+   * - 7
      - Farrow output ``u``
-   * - 7, 8
+   * - 8, 9
      - FIR products
-   * - 9
-     - FIR adder tree
    * - 10
-     - rounding, saturation, tile output register
+     - FIR adder tree
    * - 11
+     - rounding, saturation, tile output register
+   * - 12
      - top output register
 
-The Farrow products at edge 4 use the weights held in the tile's weight
-register after edge 3, and the FIR products at edge 7 use the taps held in the
-tile's coefficient register after edge 6.
+The Farrow products at edge 5 use the weights held in the tile's weight
+register after edge 4, and the FIR products at edge 8 use the taps held in the
+tile's coefficient register after edge 7.
+
+The two sample repeaters stand between the input register and the tiles.
+The western one holds samples ``3-TAPS`` to 8 of each rail for tiles 0 to 3,
+the eastern one samples ``7-TAPS`` to 12 for tiles 4 to 7, and each holds a
+copy of the word's valid bit. They load at every edge.
 
 A pipeline stage loads only when its valid bit is set, so data registers keep
 their old contents during gaps. ``out_valid`` is high for exactly one cycle
@@ -206,48 +213,48 @@ at edge ``n``:
      - error path
      - regressor
    * - 0
-     - n+9
+     - n+10
      - tile output register
      - delay-line read
    * - 1
-     - n+10
+     - n+11
      - top output register
      - delay-line read data registered
    * - 2
-     - n+11
+     - n+12
      - selected outputs ``y_i[p]``
      - Farrow branch terms
    * - 3
-     - n+12
+     - n+13
      - squares
      - Farrow products
    * - 4
-     - n+13
+     - n+14
      - error, quantization
      - Farrow products
    * - 5
-     - n+14
+     - n+15
      - ``qy``
      - Farrow output ``u``
    * - 6, 7
-     - n+15, n+16
+     - n+16, n+17
      - gradient products
      -
    * - 8
-     - n+17
+     - n+18
      - accumulators
      -
    * - 9
-     - n+18
+     - n+19
      - broadcast register
      -
    * - 10
-     - n+19
+     - n+20
      - tile coefficient register
      -
 
-A tap update made at edge ``n+17`` is used first by the word captured at edge
-``n+14``, whose FIR products are formed at edge ``n+20``.
+A tap update made at edge ``n+18`` is used first by the word captured at edge
+``n+14``, whose FIR products are formed at edge ``n+21``.
 
 Adapted position
 ----------------
@@ -256,9 +263,9 @@ The ``m``-th valid input word after a core reset (``m`` = 0, 1, ...) adapts
 position ``p = m mod 8``. At edge 2 of the word, the delay lines' write
 register takes for each rail ``j`` the tile-``p`` window of rail ``j``
 (``WINDOW`` samples), the delay code that the tiles apply to rail ``j`` of
-this word (the code in the weight register after edge 3), the word's valid
+this word (the code in the weight register after edge 4), the word's valid
 bit and ``p``. Delay line ``j`` stores it at edge 3, and the word is read back
-7 edges later, at edge ``n+9``.
+8 edges later, at edge ``n+10``.
 
 Error
 -----
@@ -280,7 +287,7 @@ the tiles exactly. Then, for every ``i``, ``j`` and ``t``::
     g_ijt  = qy_i * u_j[p+5-t]
     acc_ijt = sat_20(acc_ijt + (g_ijt >>> STEP_SHIFT))
 
-The update takes place at edge ``n+17`` when all of these hold in the cycle
+The update takes place at edge ``n+18`` when all of these hold in the cycle
 before it: the stored valid bit of the word is set, the slice is master
 (``master_active``) and ``CONTROL.ADAPT`` is set. The tap ``h_ij[t]`` of a
 master is ``acc_ijt[19:10]``.

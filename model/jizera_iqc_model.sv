@@ -114,15 +114,15 @@ module jizera_iqc_model (
   // sample path
 
   // after edge e, stage k holds the word captured at edge e-k+1
-  localparam int DEPTH = 17;
+  localparam int DEPTH = 18;
 
   logic [DEPTH:1]    stage_valid;
   logic [2:0]        stage_position [1:DEPTH];
-  logic [415:0]      stage_words [1:4];
-  logic [31:0]       stage_codes [1:4];
-  logic [U_BITS-1:0] stage_u [5:DEPTH];
-  logic [255:0]      stage_y [5:DEPTH];
-  logic [7:0]        stage_error [14:DEPTH];
+  logic [415:0]      stage_words [1:5];
+  logic [31:0]       stage_codes [2:5];
+  logic [U_BITS-1:0] stage_u [6:DEPTH];
+  logic [255:0]      stage_y [6:DEPTH];
+  logic [7:0]        stage_error [15:DEPTH];
   logic [2:0]        input_count;
   logic [U_BITS-1:0] word_u;
 
@@ -136,36 +136,38 @@ module jizera_iqc_model (
         input_count <= input_count + 3'd1;
     end
 
-    // edge n: capture with the delay code that the weight register will hold after edge n+2
+    // edge n: capture
     stage_words[1] <= {in_yq, in_yi, in_xq, in_xi};
-    stage_codes[1] <= broadcast_delays;
     stage_position[1] <= input_count;
-    for (int k = 2; k <= 4; k++) begin
+    for (int k = 2; k <= 5; k++)
       stage_words[k] <= stage_words[k-1];
+
+    // edge n+1: the delay code that the weight register will hold after edge n+3
+    stage_codes[2] <= broadcast_delays;
+    for (int k = 3; k <= 5; k++)
       stage_codes[k] <= stage_codes[k-1];
-    end
     for (int k = 2; k <= DEPTH; k++)
       stage_position[k] <= stage_position[k-1];
 
-    // edge n+4: taps that the coefficient register will hold after edge n+5
-    if (stage_valid[4]) begin
-      word_u = interpolate_word(stage_words[4], stage_codes[4]);
-      stage_u[5] <= word_u;
-      stage_y[5] <= filter_word(word_u, broadcast_taps);
+    // edge n+5: taps that the coefficient register will hold after edge n+6
+    if (stage_valid[5]) begin
+      word_u = interpolate_word(stage_words[5], stage_codes[5]);
+      stage_u[6] <= word_u;
+      stage_y[6] <= filter_word(word_u, broadcast_taps);
     end
-    for (int k = 6; k <= DEPTH; k++) begin
+    for (int k = 7; k <= DEPTH; k++) begin
       stage_u[k] <= stage_u[k-1];
       stage_y[k] <= stage_y[k-1];
     end
 
-    // edge n+13: error and quantization
-    if (stage_valid[13])
-      stage_error[14] <= quantize(stage_y[13], int'(stage_position[13]), radius, error_shift);
-    for (int k = 15; k <= DEPTH; k++)
+    // edge n+14: error and quantization
+    if (stage_valid[14])
+      stage_error[15] <= quantize(stage_y[14], int'(stage_position[14]), radius, error_shift);
+    for (int k = 16; k <= DEPTH; k++)
       stage_error[k] <= stage_error[k-1];
   end
 
-  // output register, edge n+10
+  // output register, edge n+11
 
   always @(posedge core_clk) begin
     if (core_reset) begin
@@ -175,13 +177,13 @@ module jizera_iqc_model (
       out_yi <= '0;
       out_yq <= '0;
     end else begin
-      out_valid <= stage_valid[10];
-      if (stage_valid[10])
-        {out_yq, out_yi, out_xq, out_xi} <= stage_y[10];
+      out_valid <= stage_valid[11];
+      if (stage_valid[11])
+        {out_yq, out_yi, out_xq, out_xi} <= stage_y[11];
     end
   end
 
-  // adaptation, edge n+17
+  // adaptation, edge n+18
 
   logic tap_update;
 

@@ -20,7 +20,7 @@ module delay_lines
   localparam int POSITION_LSB = VALID_BIT + 1;
   localparam int WORD_USED = POSITION_LSB + 3;
   localparam int ADDRESS_WIDTH = 6;
-  localparam logic [ADDRESS_WIDTH-1:0] READ_LAG = 7;
+  localparam logic [ADDRESS_WIDTH-1:0] READ_LAG = 8;
 
   // adapted position
   logic position_clk;
@@ -39,13 +39,6 @@ module delay_lines
     end else begin
       position <= position + 1'b1;
     end
-  end
-
-  // the delay code in the tiles' weight register when they start this word
-  logic [DELAYS_WIDTH-1:0] delays_q;
-
-  always_ff @(posedge clk) begin
-    delays_q <= source_delays;
   end
 
   // addresses
@@ -70,13 +63,15 @@ module delay_lines
   // write register
   // The window multiplexer sits beside the capture register and the SRAMs
   // stand in the spine's columns, so the word is registered in between and
-  // is written one edge after it is formed.
+  // is written one edge after it is formed. It takes the delay code at the
+  // edge where the sample repeaters take the word, which is the code that the
+  // tiles' weight register holds when they start it.
   logic [RAILS-1:0][WORD_USED-1:0] write_fields;
   logic [RAILS-1:0][63:0]          read_words;
 
   for (genvar j = 0; j < RAILS; j++) begin : g_line
     always_ff @(posedge clk) begin
-      write_fields[j] <= {position, capture_valid, delays_q[j*DELAY_WIDTH +: DELAY_WIDTH],
+      write_fields[j] <= {position, capture_valid, source_delays[j*DELAY_WIDTH +: DELAY_WIDTH],
                           capture[j][(position + 3 - TAPS)*SAMPLE_WIDTH +: WINDOW_WIDTH]};
     end
 
@@ -92,9 +87,9 @@ module delay_lines
   end
 
   // read register
-  // Words read in the first 8 cycles after a reset were formed before it,
-  // so their valid bits are masked until the first word written since the
-  // reset comes back.
+  // Words read in the first READ_LAG + 1 cycles after a reset were formed
+  // before it, so their valid bits are masked until the first word written
+  // since the reset comes back.
   logic word_valid;
   logic read_clk;
 

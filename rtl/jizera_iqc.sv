@@ -40,6 +40,8 @@ module jizera_iqc
   localparam int POSITIONS = 8;
   localparam int WINDOW_WIDTH = WINDOW * SAMPLE_WIDTH;
   localparam int FIRST_SAMPLE = 3 - TAPS;
+  localparam int HALF = POSITIONS / 2;
+  localparam int HALF_WIDTH = (HALF + WINDOW - 1) * SAMPLE_WIDTH;
 
   // reset synchronizers
   logic core_reset_n;
@@ -76,6 +78,7 @@ module jizera_iqc
   // reset, so that no reset path crosses the die in one cycle. The copies
   // are equal flops, and keep stops synthesis from merging them back.
   logic [POSITIONS-1:0] tile_reset_n;
+  logic [1:0]           half_reset_n;
   logic                 input_reset_n;
   logic                 output_reset_n;
   logic                 adaptation_reset_n;
@@ -84,6 +87,10 @@ module jizera_iqc
 
   for (genvar k = 0; k < POSITIONS; k++) begin : g_tile_reset
     (* keep *) always_ff @(posedge core_clk) tile_reset_n[k] <= core_reset_n;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_reset
+    (* keep *) always_ff @(posedge core_clk) half_reset_n[h] <= core_reset_n;
   end
 
   (* keep *) always_ff @(posedge core_clk) input_reset_n <= core_reset_n;
@@ -238,17 +245,47 @@ module jizera_iqc
     .capture_yq    (capture_yq)
   );
 
-  // sample distribution, tile k reads samples k+3-TAPS to k+5
+  // sample repeaters, one for tiles 0 to 3 and one for tiles 4 to 7
+  // Each holds the samples that its four tiles read and stands in the middle
+  // of its half of the row, so that no sample path crosses the die in one
+  // cycle. They load every cycle, so that no gate enable has to reach them
+  // from the west column.
+  logic [1:0]                 repeater_valid;
+  logic [1:0][HALF_WIDTH-1:0] repeater_xi;
+  logic [1:0][HALF_WIDTH-1:0] repeater_xq;
+  logic [1:0][HALF_WIDTH-1:0] repeater_yi;
+  logic [1:0][HALF_WIDTH-1:0] repeater_yq;
+
+  for (genvar h = 0; h < 2; h++) begin : g_repeater
+    always_ff @(posedge core_clk) begin
+      repeater_xi[h] <= capture_xi[(h*HALF + FIRST_SAMPLE)*SAMPLE_WIDTH +: HALF_WIDTH];
+      repeater_xq[h] <= capture_xq[(h*HALF + FIRST_SAMPLE)*SAMPLE_WIDTH +: HALF_WIDTH];
+      repeater_yi[h] <= capture_yi[(h*HALF + FIRST_SAMPLE)*SAMPLE_WIDTH +: HALF_WIDTH];
+      repeater_yq[h] <= capture_yq[(h*HALF + FIRST_SAMPLE)*SAMPLE_WIDTH +: HALF_WIDTH];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!half_reset_n[h]) begin
+        repeater_valid[h] <= 1'b0;
+      end else begin
+        repeater_valid[h] <= capture_valid;
+      end
+    end
+  end
+
+  // tile windows, tile k reads samples k+3-TAPS to k+5
+  logic [POSITIONS-1:0]                   window_valid;
   logic [POSITIONS-1:0][WINDOW_WIDTH-1:0] window_xi;
   logic [POSITIONS-1:0][WINDOW_WIDTH-1:0] window_xq;
   logic [POSITIONS-1:0][WINDOW_WIDTH-1:0] window_yi;
   logic [POSITIONS-1:0][WINDOW_WIDTH-1:0] window_yq;
 
   for (genvar k = 0; k < POSITIONS; k++) begin : g_window
-    assign window_xi[k] = capture_xi[(k + FIRST_SAMPLE)*SAMPLE_WIDTH +: WINDOW_WIDTH];
-    assign window_xq[k] = capture_xq[(k + FIRST_SAMPLE)*SAMPLE_WIDTH +: WINDOW_WIDTH];
-    assign window_yi[k] = capture_yi[(k + FIRST_SAMPLE)*SAMPLE_WIDTH +: WINDOW_WIDTH];
-    assign window_yq[k] = capture_yq[(k + FIRST_SAMPLE)*SAMPLE_WIDTH +: WINDOW_WIDTH];
+    assign window_valid[k] = repeater_valid[k / HALF];
+    assign window_xi[k] = repeater_xi[k / HALF][(k % HALF)*SAMPLE_WIDTH +: WINDOW_WIDTH];
+    assign window_xq[k] = repeater_xq[k / HALF][(k % HALF)*SAMPLE_WIDTH +: WINDOW_WIDTH];
+    assign window_yi[k] = repeater_yi[k / HALF][(k % HALF)*SAMPLE_WIDTH +: WINDOW_WIDTH];
+    assign window_yq[k] = repeater_yq[k / HALF][(k % HALF)*SAMPLE_WIDTH +: WINDOW_WIDTH];
   end
 
   // tiles, west to east
@@ -264,7 +301,7 @@ module jizera_iqc
   iqc_tile u_tile_0 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[0]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[0]),
     .in_xi      (window_xi[0]),
     .in_xq      (window_xq[0]),
     .in_yi      (window_yi[0]),
@@ -285,7 +322,7 @@ module jizera_iqc
   iqc_tile u_tile_1 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[1]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[1]),
     .in_xi      (window_xi[1]),
     .in_xq      (window_xq[1]),
     .in_yi      (window_yi[1]),
@@ -306,7 +343,7 @@ module jizera_iqc
   iqc_tile u_tile_2 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[2]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[2]),
     .in_xi      (window_xi[2]),
     .in_xq      (window_xq[2]),
     .in_yi      (window_yi[2]),
@@ -327,7 +364,7 @@ module jizera_iqc
   iqc_tile u_tile_3 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[3]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[3]),
     .in_xi      (window_xi[3]),
     .in_xq      (window_xq[3]),
     .in_yi      (window_yi[3]),
@@ -348,7 +385,7 @@ module jizera_iqc
   iqc_tile u_tile_4 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[4]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[4]),
     .in_xi      (window_xi[4]),
     .in_xq      (window_xq[4]),
     .in_yi      (window_yi[4]),
@@ -369,7 +406,7 @@ module jizera_iqc
   iqc_tile u_tile_5 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[5]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[5]),
     .in_xi      (window_xi[5]),
     .in_xq      (window_xq[5]),
     .in_yi      (window_yi[5]),
@@ -390,7 +427,7 @@ module jizera_iqc
   iqc_tile u_tile_6 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[6]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[6]),
     .in_xi      (window_xi[6]),
     .in_xq      (window_xq[6]),
     .in_yi      (window_yi[6]),
@@ -411,7 +448,7 @@ module jizera_iqc
   iqc_tile u_tile_7 (
     .core_clk   (core_clk),
     .rst_n      (tile_reset_n[7]),
-    .in_valid   (capture_valid),
+    .in_valid   (window_valid[7]),
     .in_xi      (window_xi[7]),
     .in_xq      (window_xq[7]),
     .in_yi      (window_yi[7]),
