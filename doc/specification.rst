@@ -433,6 +433,8 @@ from its own synchronizer, as before.
      - resets
    * - ``tile_reset_n[k]``
      - ``rst_n`` of tile ``k``
+   * - ``half_reset_n[h]``
+     - valid bit of the sample repeater of half ``h`` (0 west, 1 east)
    * - ``input_reset_n``
      - input register (west column)
    * - ``output_reset_n``
