@@ -241,3 +241,13 @@ port-to-port latency grows from 11 to 12 cycles. The adaptation loop stays at
 10 cycles, and the first word to use a tap update is still the one captured
 4 edges before the update, so for the same input words the taps adapt as
 before, one cycle later.
+
+The output register stands in the east column, about 860 um from T0, and
+took the tiles' outputs in one cycle. In ``top_place_7`` the path to
+``out_yi[33]`` had -123.3 ps of slack. Two output collectors now stand
+between the tiles and the output register, one for each half of the row,
+and the port-to-port latency grows from 12 to 13 cycles. The adaptation's
+error path reads the collectors instead of the output register. They hold
+each word from the edge at which the output register took it before, and
+they stand nearer the spine, so the loop stays at 10 cycles and its timing
+relative to the sample pipeline is unchanged.

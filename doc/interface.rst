@@ -119,7 +119,7 @@ Samples
 -------
 
 A word is taken when ``in_valid`` is high at a rising edge of ``core_clk``.
-Its output appears with ``out_valid`` high exactly 12 cycles later. Words may
+Its output appears with ``out_valid`` high exactly 13 cycles later. Words may
 come in any pattern of gaps and bursts; there is no backpressure. While
 ``out_valid`` is low the ``out_*`` rails hold the last valid word, and they
 are 0 after a core reset until the first valid word arrives. Input words are

@@ -153,8 +153,8 @@ Pipeline and latency
 ====================
 
 Edges are counted from the edge that captures an input word in the top input
-register (edge 1). The word's output appears at the ports after edge 12, so
-the latency from input port to output port is 12 cycles.
+register (edge 1). The word's output appears at the ports after edge 13, so
+the latency from input port to output port is 13 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +180,8 @@ the latency from input port to output port is 12 cycles.
    * - 11
      - rounding, saturation, tile output register
    * - 12
+     - output collectors
+   * - 13
      - top output register
 
 The Farrow products at edge 5 use the weights held in the tile's weight
@@ -189,7 +191,11 @@ tile's coefficient register after edge 7.
 The two sample repeaters stand between the input register and the tiles.
 The western one holds samples ``3-TAPS`` to 8 of each rail for tiles 0 to 3,
 the eastern one samples ``7-TAPS`` to 12 for tiles 4 to 7, and each holds a
-copy of the word's valid bit. They load at every edge.
+copy of the word's valid bit. They load at every edge. In the same way two
+output collectors stand between the tiles and the output register, one for
+tiles 0 to 3 and one for tiles 4 to 7. Each loads when its tiles' output
+valid is set, and the eastern one carries the valid bit on to the output
+register. The adaptation reads the word's outputs from the collectors.
 
 A pipeline stage loads only when its valid bit is set, so data registers keep
 their old contents during gaps. ``out_valid`` is high for exactly one cycle
@@ -218,7 +224,7 @@ at edge ``n``:
      - delay-line read
    * - 1
      - n+11
-     - top output register
+     - output collectors
      - delay-line read data registered
    * - 2
      - n+12
@@ -434,7 +440,8 @@ from its own synchronizer, as before.
    * - ``tile_reset_n[k]``
      - ``rst_n`` of tile ``k``
    * - ``half_reset_n[h]``
-     - valid bit of the sample repeater of half ``h`` (0 west, 1 east)
+     - valid bit of the sample repeater of half ``h`` (0 west, 1 east), and
+       for ``h`` = 1 the output collectors' valid bit
    * - ``input_reset_n``
      - input register (west column)
    * - ``output_reset_n``

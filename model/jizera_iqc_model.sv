@@ -167,7 +167,7 @@ module jizera_iqc_model (
       stage_error[k] <= stage_error[k-1];
   end
 
-  // output register, edge n+11
+  // output register, edge n+12
 
   always @(posedge core_clk) begin
     if (core_reset) begin
@@ -177,9 +177,9 @@ module jizera_iqc_model (
       out_yi <= '0;
       out_yq <= '0;
     end else begin
-      out_valid <= stage_valid[11];
-      if (stage_valid[11])
-        {out_yq, out_yi, out_xq, out_xi} <= stage_y[11];
+      out_valid <= stage_valid[12];
+      if (stage_valid[12])
+        {out_yq, out_yi, out_xq, out_xi} <= stage_y[12];
     end
   end
 

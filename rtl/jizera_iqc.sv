@@ -292,7 +292,7 @@ module jizera_iqc
   logic                    coef_load;
   logic [TAPS_WIDTH-1:0]   coef_taps;
   logic [DELAYS_WIDTH-1:0] coef_delay;
-  logic                    tile_valid;
+  logic [1:0]              tile_valid;
   logic [POSITIONS-1:0][SAMPLE_WIDTH-1:0] tile_xi;
   logic [POSITIONS-1:0][SAMPLE_WIDTH-1:0] tile_xq;
   logic [POSITIONS-1:0][SAMPLE_WIDTH-1:0] tile_yi;
@@ -369,7 +369,7 @@ module jizera_iqc
     .in_xq      (window_xq[3]),
     .in_yi      (window_yi[3]),
     .in_yq      (window_yq[3]),
-    .out_valid  (),
+    .out_valid  (tile_valid[0]),
     .out_xi     (tile_xi[3]),
     .out_xq     (tile_xq[3]),
     .out_yi     (tile_yi[3]),
@@ -453,7 +453,7 @@ module jizera_iqc
     .in_xq      (window_xq[7]),
     .in_yi      (window_yi[7]),
     .in_yq      (window_yq[7]),
-    .out_valid  (tile_valid),
+    .out_valid  (tile_valid[1]),
     .out_xi     (tile_xi[7]),
     .out_xq     (tile_xq[7]),
     .out_yi     (tile_yi[7]),
@@ -469,16 +469,52 @@ module jizera_iqc
   // the top's own chains are stitched after synthesis
   assign scan_out[39:32] = '0;
 
+  // output collectors, one for tiles 0 to 3 and one for tiles 4 to 7
+  // Each stands in the middle of its half of the row, so that no output path
+  // crosses the die in one cycle. The adaptation reads the collectors rather
+  // than the output register, which keeps its loop at 10 cycles.
+  logic                                   collected_valid;
+  logic [POSITIONS-1:0][SAMPLE_WIDTH-1:0] collected_xi;
+  logic [POSITIONS-1:0][SAMPLE_WIDTH-1:0] collected_xq;
+  logic [POSITIONS-1:0][SAMPLE_WIDTH-1:0] collected_yi;
+  logic [POSITIONS-1:0][SAMPLE_WIDTH-1:0] collected_yq;
+
+  for (genvar h = 0; h < 2; h++) begin : g_collector
+    logic collector_clk;
+
+    clock_gate u_collector_gate (
+      .clk         (core_clk),
+      .enable      (tile_valid[h]),
+      .test_enable (scan_en),
+      .gated_clk   (collector_clk)
+    );
+
+    always_ff @(posedge collector_clk) begin
+      collected_xi[h*HALF +: HALF] <= tile_xi[h*HALF +: HALF];
+      collected_xq[h*HALF +: HALF] <= tile_xq[h*HALF +: HALF];
+      collected_yi[h*HALF +: HALF] <= tile_yi[h*HALF +: HALF];
+      collected_yq[h*HALF +: HALF] <= tile_yq[h*HALF +: HALF];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!half_reset_n[1]) begin
+      collected_valid <= 1'b0;
+    end else begin
+      collected_valid <= tile_valid[1];
+    end
+  end
+
   // output capture
   output_capture u_output_capture (
     .core_clk   (core_clk),
     .rst_n      (output_reset_n),
     .scan_en    (scan_en),
-    .tile_valid (tile_valid),
-    .tile_xi    (tile_xi),
-    .tile_xq    (tile_xq),
-    .tile_yi    (tile_yi),
-    .tile_yq    (tile_yq),
+    .tile_valid (collected_valid),
+    .tile_xi    (collected_xi),
+    .tile_xq    (collected_xq),
+    .tile_yi    (collected_yi),
+    .tile_yq    (collected_yq),
     .out_valid  (out_valid),
     .out_xi     (out_xi),
     .out_xq     (out_xq),
@@ -504,11 +540,11 @@ module jizera_iqc
     .capture_yi    (capture_yi),
     .capture_yq    (capture_yq),
     .source_delays (source_delays),
-    .output_valid  (out_valid),
-    .output_xi     (out_xi),
-    .output_xq     (out_xq),
-    .output_yi     (out_yi),
-    .output_yq     (out_yq),
+    .output_valid  (collected_valid),
+    .output_xi     (collected_xi),
+    .output_xq     (collected_xq),
+    .output_yi     (collected_yi),
+    .output_yq     (collected_yq),
     .master_active (master_active),
     .adapt         (control_adapt),
     .skew_enable   (control_skew),

@@ -3,7 +3,7 @@ module jizera_iqc_tb;
   import iqc_pkg::TAPS;
   import jizera_iqc_tb_pkg::*;
 
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 13;
   localparam int SLICE = 3;
   localparam int MAX_PRINTED = 40;
   localparam int MAX_ERRORS = 400;
