@@ -249,7 +249,8 @@ module jizera_iqc
   // Each holds the samples that its four tiles read and stands in the middle
   // of its half of the row, so that no sample path crosses the die in one
   // cycle. They load every cycle, so that no gate enable has to reach them
-  // from the west column.
+  // from the west column. Both hold samples 7-TAPS to 8, and keep stops
+  // synthesis from merging those flops across the halves.
   logic [1:0]                 repeater_valid;
   logic [1:0][HALF_WIDTH-1:0] repeater_xi;
   logic [1:0][HALF_WIDTH-1:0] repeater_xq;
@@ -257,7 +258,7 @@ module jizera_iqc
   logic [1:0][HALF_WIDTH-1:0] repeater_yq;
 
   for (genvar h = 0; h < 2; h++) begin : g_repeater
-    always_ff @(posedge core_clk) begin
+    (* keep *) always_ff @(posedge core_clk) begin
       repeater_xi[h] <= capture_xi[(h*HALF + FIRST_SAMPLE)*SAMPLE_WIDTH +: HALF_WIDTH];
       repeater_xq[h] <= capture_xq[(h*HALF + FIRST_SAMPLE)*SAMPLE_WIDTH +: HALF_WIDTH];
       repeater_yi[h] <= capture_yi[(h*HALF + FIRST_SAMPLE)*SAMPLE_WIDTH +: HALF_WIDTH];
