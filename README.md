@@ -32,7 +32,7 @@ items stand in `signoff/pending` with their figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 8 samples a rail a cycle | 8 | bench `test=workload` |
-| latency, input to output port | at most 16 cycles | 11 | bench `test=workload` |
+| latency, input to output port | at most 16 cycles | 13 | bench `test=workload` |
 | adaptation loop latency | at most 12 cycles | 10 | `scripts/loop_latency.sh` |
 | bit-exact against the model | every output, every cycle | 10 of 10 runs pass | `signoff run --only bench` |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30, 18 of 20; tile passes | `signoff run --only mutants` |
