@@ -191,14 +191,15 @@ tile's coefficient register after edge 7.
 The two sample repeaters stand between the input register and the tiles.
 The western one holds samples ``3-TAPS`` to 8 of each rail for tiles 0 to 3,
 the eastern one samples ``7-TAPS`` to 12 for tiles 4 to 7, and each holds a
-copy of the word's valid bit. They load at every edge. In the same way two
+copy of the word's valid bit. In the same way two
 output collectors stand between the tiles and the output register, one for
 tiles 0 to 3 and one for tiles 4 to 7. Each loads when its tiles' output
 valid is set, and the eastern one carries the valid bit on to the output
 register. The adaptation reads the word's outputs from the collectors.
 
 A pipeline stage loads only when its valid bit is set, so data registers keep
-their old contents during gaps. ``out_valid`` is high for exactly one cycle
+their old contents during gaps. The input register and the sample repeaters
+are the exception and load at every edge. ``out_valid`` is high for exactly one cycle
 for each valid input word. While ``out_valid`` is low the ``out_*`` rails keep
 the last valid word, and they are 0 after a core reset until the first valid
 word arrives.
@@ -470,8 +471,9 @@ its synchronized copy and one more to reach the regions' copies. From the
 synchronized copy it takes at most 3 cfg cycles (12 ns) more to reach the cfg
 domain, and 5 core cycles to load the pass-through set into every tile's
 coefficient and weight registers; the 32 ns cover these with margin. After
-``core_rst_n`` rises, the first input word is taken at the fourth core edge. A cfg reset takes 2 cfg cycles (8 ns) and 3
-core cycles to clear both halves of the handshake.
+``core_rst_n`` rises, the first input word is taken at the fourth core edge.
+A cfg reset takes 2 cfg cycles (8 ns) and 3 core cycles to clear both halves
+of the handshake.
 
 Modes and test
 ==============
