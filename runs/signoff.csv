@@ -1,8 +1,8 @@
 name,figure,value
-iqc_tile,bench_latency_cycles,11
+iqc_tile,bench_latency_cycles,13
 iqc_tile,bench_rail_samples_per_cycle,8
 iqc_tile,bench_sustained_end_ns,5118.5
-iqc_tile,bench_sustained_start_ns,1404.5
+iqc_tile,bench_sustained_start_ns,1405.5
 iqc_tile,cell_area_um2,8343.74
 iqc_tile,core_area_um2,14558.9
 iqc_tile,die_area_um2,14836.8
