@@ -53,7 +53,7 @@ define stage_hash
 endef
 
 .PHONY: all synth floorplan scan pdn registers gpl chains place report views check picture early clean shell FORCE
-.PHONY: cts grt route final gds spef routed-report routed-check routed-picture
+.PHONY: cts grt route final gds spef routed-report routed-check routed-picture bumps
 all: place
 
 # synthesis
@@ -186,6 +186,7 @@ $(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/views
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
 	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
+	VIEW_CORNER=tt $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_tt.log
 
 # floorplan and scan targets on the placed database
 check: $(BUILD)/placed.odb
@@ -204,6 +205,10 @@ picture: $(BUILD)/placed.odb
 # name must differ from the final DEF's.
 routed-picture: $(BUILD)/final.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/routed.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
+
+# modelled bump sites, written as the sign-off command's power sources
+bumps: $(BUILD)/pdn.odb
+	BUMP_ODB=$< $(OPENROAD) scripts/bump_sources.tcl 2>&1 | tee $(LOGS)/bumps.log
 
 # sign-off constraint check before routing
 early: $(BUILD)/gpl.odb
@@ -226,8 +231,12 @@ shell:
 # Both levels are rebuilt to GDS, then judged by the sign-off command and the
 # project's own checks. Every check runs even after one fails, so that a run
 # lists all the open work. SIGNOFF OPEN exits 0, but only SIGNOFF PASS counts.
+# Flat timing reads both routed netlists and SPEF files, and the IR sum reads
+# the two sign-off runs, so the own checks come last.
 OWN_CHECKS := "scripts/scan_shift.sh iqc_tile" "scripts/scan_shift.sh jizera_iqc" \
-    scripts/four_state.sh scripts/check_figures.py
+    scripts/four_state.sh scripts/check_figures.py \
+    $(foreach mode,func shift,$(foreach corner,ss ff tt,"scripts/flat_timing.sh $(corner) $(mode)")) \
+    scripts/ir_sum.py
 
 .PHONY: signoff
 signoff:

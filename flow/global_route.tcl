@@ -6,6 +6,12 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTM
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
+# a level with hardened blocks may widen the legalizer's reach
+set reach {}
+if {[info exists ::env(LEGALIZER_REACH)]} {
+    set reach [list -max_displacement $::env(LEGALIZER_REACH)]
+}
+
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -17,7 +23,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$reach
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose

@@ -18,6 +18,7 @@ SRAM_LIB_FILES := $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
 export MACRO_LEF_FILES := $(TILE_VIEWS)/$(TILE_CELL).lef $(foreach cell,$(SRAM_CELLS),$(LEF_DIR)/$(cell).lef)
 SS_LIB_FILES := $(call vt_libs,SS) $(TILE_VIEWS)/$(TILE_CELL)_ss.lib $(SRAM_LIB_FILES)
 FF_LIB_FILES := $(call vt_libs,FF) $(TILE_VIEWS)/$(TILE_CELL)_ff.lib $(SRAM_LIB_FILES)
+TT_LIB_FILES := $(call vt_libs,TT) $(TILE_VIEWS)/$(TILE_CELL)_tt.lib $(SRAM_LIB_FILES)
 build/jizera_iqc/floorplan.hash: $(MACRO_LEF_FILES) $(SS_LIB_FILES) $(FF_LIB_FILES)
 
 # wire parasitics, with M8 and M9 added for the grid checks
@@ -113,3 +114,36 @@ MAX_UTILIZATION := 70
 SCAN_CHAINS := 8
 export SCAN_DOMAINS := core_clk:7:32 cfg_clk:1:39
 SCAN_NOT_LAST := u_sync_*.meta*
+
+# clock trees
+# The register tree is sized with M5's wire RC, as in the tile. The SRAMs'
+# clock pins go on its leaves after it is built.
+CLOCK_TREE_TCL := flow/top_clock_tree.tcl
+CLOCK_WIRE_LAYER := M5
+CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CLOCK_BUFFER_DISTANCE := 30
+CLOCK_CLUSTER_SIZE := 30
+CLOCK_CLUSTER_DIAMETER := 40
+CLOCK_MAX_WIRE := 60
+TREE_HOLD_MARGIN := 16
+
+# routing and extraction
+ROUTING_ADJUSTMENT := 0.25
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# tile clock trunk in the south band: one root buffer at the clock pin, a
+# chain of buffers to each tile's pin and pad buffers to its target arrival,
+# in ps
+export TRUNK_HEIGHT := 12
+export TRUNK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export TRUNK_BUFFER := BUFx12_ASAP7_75t_L
+export TRUNK_PAD_BUFFER := BUFx4_ASAP7_75t_L
+export TRUNK_STAGES := 6
+export TRUNK_TOLERANCE := 10
+
+# modelled bump sites on M9, pitch and pad in um
+export BUMP_PITCH := 50
+export BUMP_PAD := 16
+export BUMP_FILE := signoff/jizera_iqc_sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/jizera_iqc.limits.toml"
+include = ["signoff/jizera_iqc.limits.toml", "signoff/jizera_iqc_sources.toml"]
 design = "design.json"
 
 [files]
@@ -57,7 +57,7 @@ output_ns = [0.0, 4.0]
 name = "iqc_tile"
 lef = "build/iqc_tile/views/iqc_tile.lef"
 gds = "build/iqc_tile/final.gds"
-lib = { slow = "build/iqc_tile/views/iqc_tile_ss.lib", fast = "build/iqc_tile/views/iqc_tile_ff.lib" }
+lib = { slow = "build/iqc_tile/views/iqc_tile_ss.lib", typical = "build/iqc_tile/views/iqc_tile_tt.lib", fast = "build/iqc_tile/views/iqc_tile_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
