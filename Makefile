@@ -181,12 +181,13 @@ final: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef routed-report
 
 # abstract and timing views for the level above, one corner a session
 views: $(BUILD)/views/$(DESIGN).lef
-$(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/views.tcl $(SDC_FILE) FORCE
+$(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/views.tcl scripts/abstract_pins.py $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
 	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
 	VIEW_CORNER=tt $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_tt.log
+	python3 scripts/abstract_pins.py $(BUILD)/views/$(DESIGN)_bloated.lef $(BUILD)/views/$(DESIGN)_exact.lef $@
 
 # floorplan and scan targets on the placed database
 check: $(BUILD)/placed.odb

@@ -19,6 +19,8 @@ read_sdc $::env(SDC_FILE)
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
 if {$corner eq "ss"} {
-    write_abstract_lef $views/$::env(DESIGN).lef
+    # the pin-access rewrite of the Makefile takes both
+    write_abstract_lef $views/$::env(DESIGN)_bloated.lef
+    write_abstract_lef -bloat_factor 0 $views/$::env(DESIGN)_exact.lef
     write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $views/$::env(DESIGN).v
 }

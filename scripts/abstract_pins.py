@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Rewrites a block's abstract so that the level above can reach its pins.
+
+write_abstract_lef bloats and merges the obstructions, and at a pin on the
+block's edge the bloated landing of the via that joins the pin from inside
+can cover the pin, which leaves it without an access point (DRT-0073). Near
+each pin the bloated obstructions are replaced by the exact shapes of an
+abstract written with no bloat, and an exact shape that overlaps the pin on
+its layer, which is the pin's own net, becomes part of the pin.
+
+Only the pin layers and the layers next to them are rewritten.
+
+usage: abstract_pins.py BLOATED_LEF EXACT_LEF OUTPUT_LEF [MARGIN_UM]
+"""
+import re
+import sys
+
+
+def read_pins(text):
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.S | re.M):
+        layer = None
+        for line in match.group(2).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                pins.setdefault(match.group(1), []).append((layer, tuple(map(float, words[1:5]))))
+    return pins
+
+
+def read_obstructions(text):
+    start = text.index("\n  OBS\n") + 1
+    end = text.index("\n  END\n", start) + 1
+    shapes = []
+    layer = None
+    for line in text[start:end].splitlines()[1:]:
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            shapes.append((layer, tuple(map(float, words[1:5]))))
+        elif words:
+            raise SystemExit(f"abstract_pins: unread obstruction line: {line.strip()}")
+    return start, end, shapes
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def clip(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def subtract(box, hole):
+    if not overlaps(box, hole):
+        return [box]
+    x0, y0, x1, y1 = box
+    hx0, hy0, hx1, hy1 = clip(box, hole)
+    pieces = [(x0, y0, x1, hy0), (x0, hy1, x1, y1), (x0, hy0, hx0, hy1), (hx1, hy0, x1, hy1)]
+    return [p for p in pieces if p[2] - p[0] > 1e-6 and p[3] - p[1] > 1e-6]
+
+
+def rect(box):
+    return "        RECT  %.3f %.3f %.3f %.3f ;\n" % box
+
+
+def main(bloated_path, exact_path, out_path, margin):
+    bloated = open(bloated_path).read()
+    exact = open(exact_path).read()
+    pins = read_pins(bloated)
+    if not pins or pins != read_pins(exact):
+        raise SystemExit("abstract_pins: the two abstracts have no pins or different pins")
+    metals = sorted({int(layer[1:]) for shapes in pins.values() for layer, _ in shapes})
+    layers = {f"M{n}" for m in metals for n in (m - 1, m, m + 1)}
+    zones = [(name, (b[0] - margin, b[1] - margin, b[2] + margin, b[3] + margin))
+             for name, shapes in pins.items() for _, b in shapes]
+
+    start, end, bloated_shapes = read_obstructions(bloated)
+    _, _, exact_shapes = read_obstructions(exact)
+
+    kept = []
+    for layer, box in bloated_shapes:
+        if layer not in layers:
+            kept.append((layer, box))
+            continue
+        pieces = [box]
+        for _, zone in zones:
+            pieces = [piece for p in pieces for piece in subtract(p, zone)]
+        kept += [(layer, piece) for piece in pieces]
+
+    added = []
+    joined = {}
+    for layer, box in exact_shapes:
+        if layer not in layers:
+            continue
+        for name, zone in zones:
+            if not overlaps(box, zone):
+                continue
+            part = clip(box, zone)
+            owner = [pin for pin, shapes in pins.items()
+                     if any(pin_layer == layer and overlaps(part, pin_box) for pin_layer, pin_box in shapes)]
+            if len(owner) > 1:
+                raise SystemExit(f"abstract_pins: exact {layer} shape {box} overlaps pins {owner}")
+            if owner:
+                joined.setdefault(owner[0], []).append((layer, part))
+            else:
+                added.append((layer, part))
+
+    by_layer = {}
+    for layer, box in kept + added:
+        by_layer.setdefault(layer, []).append(box)
+    obstruction = "  OBS\n" + "".join(f"      LAYER {layer} ;\n" + "".join(rect(b) for b in boxes)
+                                        for layer, boxes in by_layer.items())
+    text = bloated[:start] + obstruction + bloated[end:]
+    for name, shapes in joined.items():
+        block = "".join(f"      LAYER {layer} ;\n{rect(box)}" for layer, box in shapes)
+        text = re.sub(rf"(^  PIN {re.escape(name)}\n.*?^    PORT\n)", lambda m: m.group(1) + block,
+                      text, count=1, flags=re.S | re.M)
+    open(out_path, "w").write(text)
+    print(f"abstract_pins: {len(zones)} pin shapes, {len(bloated_shapes)} bloated obstructions cut to "
+          f"{len(kept)}, {len(added)} exact obstructions added, {sum(map(len, joined.values()))} shapes "
+          f"joined to {len(joined)} pins")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit(__doc__)
+    main(sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4]) if len(sys.argv) == 5 else 0.3)
