@@ -116,16 +116,18 @@ export SCAN_DOMAINS := core_clk:7:32 cfg_clk:1:39
 SCAN_NOT_LAST := u_sync_*.meta*
 
 # clock trees
-# The register tree is sized with M5's wire RC, as in the tile. The SRAMs'
-# clock pins go on its leaves after it is built.
+# The register tree spans the die, so it is sized with M6's wire RC and
+# buffered every 100 um, which took its mean latency at SS from 1,050 to
+# 630 ps against the tile's 30 um in a trial. The SRAMs' clock pins go on its
+# leaves after it is built.
 CLOCK_TREE_TCL := flow/top_clock_tree.tcl
-CLOCK_WIRE_LAYER := M5
+CLOCK_WIRE_LAYER := M6
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CLOCK_BUFFER_DISTANCE := 30
+CLOCK_BUFFER_DISTANCE := 100
 CLOCK_CLUSTER_SIZE := 30
 CLOCK_CLUSTER_DIAMETER := 40
-CLOCK_MAX_WIRE := 60
+CLOCK_MAX_WIRE := 150
 TREE_HOLD_MARGIN := 16
 
 # routing and extraction

@@ -35,8 +35,6 @@ foreach inst [$block getInsts] {
 puts "[llength $sram_pins] SRAM and [llength $tile_pins] tile clock pins taken off $::env(CLOCK_PORT)"
 
 # trees
-# Without obstruction awareness the tree's buffers over the tiles were
-# legalized up to 80 um away, and the west column came 200 ps after the spine.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -buf_list $::env(CLOCK_BUFFERS) \
     -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE) \
@@ -44,8 +42,7 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
     -repair_clock_nets \
-    -dont_use_dummy_load \
-    -obstruction_aware
+    -dont_use_dummy_load
 
 # SRAM clock pins onto the nearest ungated leaf of the register tree
 proc pin_center {iterm} {
