@@ -380,18 +380,26 @@ The top run fails if a tile instance has no power of its own.
 Clocking
 ========
 
-``core_clk`` enters at the south edge below the spine. A placed trunk runs
-west and east in the south band on M6, at double width and spacing, and
-reaches each tile's clock pin at the middle of its south edge. The farthest
-clock pins (T0 and T7) are 273 um from the clock pin. The tree is balanced to
-the internal latency of the tile, read from its Liberty view, so that the
-tile registers and the top's registers clock together. The main tree arrives
-at about 350 ps at SS (estimate).
+``core_clk`` enters at the south edge below the spine. The top's registers
+and clock gates are clocked by a tree that the tree builder makes, sized
+with M6 wire RC, with a buffer every 100 um and no leaf wire over 150 um.
+The tree builder treats each clock gate as a macro sink and balances its
+gated tree against the ungated registers. The register tree arrives at
+about 630 ps at SS (placement estimate), most of it in crossing the 879 um
+die.
 
-The SRAM clock pins hang on the spine's register tree. Left to itself, the
-tree builder would put them on one macro tree with the tiles' clock pins,
-balanced to the tiles and away from the registers that the SRAMs exchange
-data with.
+The tiles are not on that tree. Each tile's clock pin, at the middle of its
+south edge, is reached by a trunk of its own in the south band: one root
+buffer beside the ``core_clk`` pin drives eight chains of six buffers, one
+chain to each tile. Pad buffers at each tile's pin then bring its arrival to
+the register tree's mean latency less the tile's internal latency, which is
+the mean of the minimum and maximum clock tree paths in the tile's slow view
+(284 ps). The tile's registers then clock with the top's.
+
+The SRAM clock pins hang on the leaves of the register tree, each on the
+leaf of its nearest register. Left to itself, the tree builder would put
+them and the tiles on one macro tree and delay the register tree to match
+it, by about 250 ps.
 
 Link branch
 -----------
@@ -429,6 +437,11 @@ tree into the link registers therefore have about 800 ps, and they hold only
 the snapshot latch load and the word select. Paths out of the early branch
 into the main tree need hold delay of the arrival difference at FF, which
 hold repair adds.
+
+The early branch is not built yet. In the first full pass the link
+registers are on the register tree, at about 600 ps at SS, so the stated
+maximum arrival of 180 ps is missed and the link budget holds only inside
+the sign-off command's count from the mean arrival.
 
 Other clocks
 ------------
