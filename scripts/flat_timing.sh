@@ -32,7 +32,7 @@ log="$folder/${mode}_$corner.log"
 
 # Eight tiles with their parasitics take about 10 GB and a few minutes.
 status=0
-FLAT_CORNER="$corner" FLAT_LIBRARIES="$libraries" SIGNOFF_MODE="$mode" \
+FLAT_CORNER="$corner" FLAT_LIBRARIES="$libraries" FLAT_FOLDER="$folder" SIGNOFF_MODE="$mode" \
   timeout 7200 sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1 || status=$?
 
 grep -E '^(PASS|FAIL|info) ' "$log" || true

@@ -64,8 +64,33 @@ if {$missing} {
 # the derate that the SDC puts on it.
 sta::set_thread_count [setting THREADS 4]
 suppress_msg 1212
+
+# The kit's clock gates carry the condition ENA + !ENA * SE on the falling
+# arc from CLK to GCLK, and OpenSTA drops the clock there once scan_en holds
+# SE at 1, so the shift mode would lose every gated register. A library with
+# that condition is read from a copy without it in the log folder, as each
+# level's sign-off run reads it.
+set library_folder [file join [setting FLAT_FOLDER build/scripts/flat_timing] ${mode}_$corner]
+file mkdir $library_folder
 foreach library [concat $::env(FLAT_LIBRARIES) $sram_libraries] {
-    read_liberty $library
+    if {[string match *.gz $library]} {
+        read_liberty $library
+        continue
+    }
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    set conditions [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+    if {$conditions == 0} {
+        read_liberty $library
+        continue
+    }
+    set copy [file join $library_folder [file tail $library]]
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    note "clock gate arcs" "$conditions conditions dropped from [file tail $library]"
+    read_liberty $copy
 }
 
 # Each tile is linked from its own netlist, never from its Liberty view,
