@@ -7,14 +7,5 @@ file mkdir $reports
 
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-# the pin edges' keep-out of the global route stage
-if {[info exists ::env(EDGE_KEEPOUT)]} {
-    foreach obstruction [[ord::get_db_block] getObstructions] {
-        if {[[[$obstruction getBBox] getTechLayer] getName] in [lrange $::env(EDGE_KEEPOUT) 1 end]} {
-            odb::dbObstruction_destroy $obstruction
-        }
-    }
-}
-
 check_antennas -report_file $reports/antennas_detail.rpt
 write_db $::env(BUILD)/routed.odb

@@ -1,7 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_design $::env(BUILD)/cts.odb
-set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 set reports $::env(BUILD)/reports
@@ -11,22 +10,6 @@ file mkdir $reports
 set reach {}
 if {[info exists ::env(LEGALIZER_REACH)]} {
     set reach [list -max_displacement $::env(LEGALIZER_REACH)]
-}
-
-# A block keeps the layers beside its pin layer clear along its pin edges,
-# so that its own wires join each pin from inside and the level above can
-# land a via on the pin's outer end. The detailed route stage removes the
-# keep-out again, so the abstract does not carry it.
-if {[info exists ::env(EDGE_KEEPOUT)]} {
-    lassign $::env(EDGE_KEEPOUT) depth
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set depth [expr {round($depth * $dbu)}]
-    foreach name [lrange $::env(EDGE_KEEPOUT) 1 end] {
-        set layer [[ord::get_db_tech] findLayer $name]
-        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $depth}]
-        odb::dbObstruction_create $block $layer [$die xMin] [expr {[$die yMax] - $depth}] [$die xMax] [$die yMax]
-    }
 }
 
 pin_access

@@ -81,6 +81,3 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # Each gap takes filler of its neighbours' threshold flavour, so both
 # flavours are listed.
 FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-
-# pin edges: depth in um, then the layers kept clear beside the M5 pins
-export EDGE_KEEPOUT := 0.6 M4 M6
