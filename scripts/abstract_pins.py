@@ -6,11 +6,14 @@ block's edge the bloated landing of the via that joins the pin from inside
 can cover the pin, which leaves it without an access point (DRT-0073). Near
 each pin the bloated obstructions are replaced by the exact shapes of an
 abstract written with no bloat, and an exact shape that overlaps the pin on
-its layer, which is the pin's own net, becomes part of the pin.
+its layer, which is the pin's own net, becomes part of the pin. So does a
+via landing on the layer above or below that lies over the pin's shapes: a
+shape no larger than LANDING_UM either way. The abstract has no cuts, so
+that last step is an inference, and LVS of the level above checks it.
 
 Only the pin layers and the layers next to them are rewritten.
 
-usage: abstract_pins.py BLOATED_LEF EXACT_LEF OUTPUT_LEF [MARGIN_UM]
+usage: abstract_pins.py BLOATED_LEF EXACT_LEF OUTPUT_LEF [MARGIN_UM [LANDING_UM]]
 """
 import re
 import sys
@@ -66,7 +69,7 @@ def rect(box):
     return "        RECT  %.3f %.3f %.3f %.3f ;\n" % box
 
 
-def main(bloated_path, exact_path, out_path, margin):
+def main(bloated_path, exact_path, out_path, margin, landing):
     bloated = open(bloated_path).read()
     exact = open(exact_path).read()
     pins = read_pins(bloated)
@@ -74,8 +77,11 @@ def main(bloated_path, exact_path, out_path, margin):
         raise SystemExit("abstract_pins: the two abstracts have no pins or different pins")
     metals = sorted({int(layer[1:]) for shapes in pins.values() for layer, _ in shapes})
     layers = {f"M{n}" for m in metals for n in (m - 1, m, m + 1)}
-    zones = [(name, (b[0] - margin, b[1] - margin, b[2] + margin, b[3] + margin))
-             for name, shapes in pins.items() for _, b in shapes]
+    zones = []
+    for name, shapes in pins.items():
+        boxes = [b for _, b in shapes]
+        zones.append((name, (min(b[0] for b in boxes) - margin, min(b[1] for b in boxes) - margin,
+                             max(b[2] for b in boxes) + margin, max(b[3] for b in boxes) + margin)))
 
     start, end, bloated_shapes = read_obstructions(bloated)
     _, _, exact_shapes = read_obstructions(exact)
@@ -108,6 +114,25 @@ def main(bloated_path, exact_path, out_path, margin):
             else:
                 added.append((layer, part))
 
+    # via landings over a pin's shapes on the layers beside it
+    landings = []
+    for layer, part in added:
+        if part[2] - part[0] > landing or part[3] - part[1] > landing:
+            landings.append(None)
+            continue
+        owner = [pin for pin, shapes in joined.items()
+                 if any(abs(int(layer[1:]) - int(pin_layer[1:])) == 1 and overlaps(part, pin_box)
+                        for pin_layer, pin_box in shapes + pins[pin])]
+        landings.append(owner[0] if len(owner) == 1 else None)
+    added_kept = []
+    for (layer, part), owner in zip(added, landings):
+        if owner:
+            joined[owner].append((layer, part))
+        else:
+            added_kept.append((layer, part))
+    added = sorted(set(added_kept))
+    joined = {name: sorted(set(shapes)) for name, shapes in joined.items()}
+
     by_layer = {}
     for layer, box in kept + added:
         by_layer.setdefault(layer, []).append(box)
@@ -119,12 +144,13 @@ def main(bloated_path, exact_path, out_path, margin):
         text = re.sub(rf"(^  PIN {re.escape(name)}\n.*?^    PORT\n)", lambda m: m.group(1) + block,
                       text, count=1, flags=re.S | re.M)
     open(out_path, "w").write(text)
-    print(f"abstract_pins: {len(zones)} pin shapes, {len(bloated_shapes)} bloated obstructions cut to "
+    print(f"abstract_pins: {len(zones)} pins, {len(bloated_shapes)} bloated obstructions cut to "
           f"{len(kept)}, {len(added)} exact obstructions added, {sum(map(len, joined.values()))} shapes "
           f"joined to {len(joined)} pins")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) not in (4, 5, 6):
         raise SystemExit(__doc__)
-    main(sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4]) if len(sys.argv) == 5 else 0.3)
+    main(sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4]) if len(sys.argv) > 4 else 0.3,
+         float(sys.argv[5]) if len(sys.argv) > 5 else 0.2)
