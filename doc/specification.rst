@@ -497,3 +497,12 @@ reset state is also enabled while its domain's reset is asserted.
 Synchronizers are ``sync_2ff`` instances. Scan chains never mix clock domains
 and hold at most about 1,200 flip-flops: 4 in each tile, each a chain of its
 own at the top, 7 core-domain chains and one cfg-domain chain in the top.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``b51c5b4``, after the register
+stages that the placed top called for (the sample repeaters, the output
+collectors, the registered delay-line write and the core reset copies).
+From then on an RTL change needs a reason from a run report, a review
+finding or a failing test, and its commit names that reason.
