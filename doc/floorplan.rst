@@ -366,7 +366,7 @@ drops add. It is analysed at the typical corner (0.70 V).
 
 The top is fed at modelled bump sites on M9. Each rail has a site every 50 um
 in both directions, and the ``VSS`` sites are offset from the ``VDD`` sites by
-25 um in x, which gives about 36 sites a rail on this die. The pitch is an
+25 um in x, which gives 68 sites a rail on this die. The pitch is an
 assumption that the *Jizera-IQC integration notes* pass on to the chip. Each
 site is modelled as source points on the M9 straps of its rail under a 16 um
 pad, because M9 is thin and a single point per bump overstates the drop.
