@@ -43,9 +43,9 @@ What the tools said
      - 13.6%
 
 The delay-line write, the sample bus and the tile outputs no longer fail.
-The worst path left is again a delay-line write, now from the write register
-in the spine across to delay line 2's data register, and the error unit's
-power products follow at -32 ps.
+The worst path left ends at delay line 2's new write register
+(``write_data[9]``, -107.2 ps), whose start was not read from the report,
+and the error unit's power products follow at -32 ps.
 
 Not checked
 ===========
