@@ -49,7 +49,8 @@ nearest the planned 28,000.
 
 The planned sizes are corrected from that synthesis. With the project's
 delay-mapped synthesis the tile is 63,309 cells (3,304 flip-flops) and the top
-86,224 cells (7,226 flip-flops) besides its eight tiles, against the first
+87,612 cells (8,176 flip-flops, with the register stages of the RTL freeze)
+besides its eight tiles, against the first
 estimates of 28,000 and 30,000. The multiplier arrays set both: eight Farrow
 interpolators and 32 FIR products in the tile, and the regressor's eight
 Farrow interpolators and 32 gradient products in the top. Rails 0 and 1 form polarization
