@@ -72,3 +72,84 @@ tree is built.
      - not routed
      - not routed
      - 12,073
+   * - `top_place_2 <top_place_2.rst>`_
+     - jizera_iqc
+     - failed in global placement (fences) and legalization
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+   * - `top_place_3 <top_place_3.rst>`_
+     - jizera_iqc
+     - detailed placement
+     - -195.8
+     - -4,034.4
+     - +10.0
+     - not routed
+     - not routed
+     - 12,208
+   * - `top_place_4 <top_place_4.rst>`_
+     - jizera_iqc
+     - failed in the placement check
+     - -374.6
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not reached
+   * - `top_place_5 <top_place_5.rst>`_
+     - jizera_iqc
+     - detailed placement
+     - -374.7
+     - -1,457.1
+     - +10.0
+     - not routed
+     - not routed
+     - 12,047
+   * - `top_place_6 <top_place_6.rst>`_
+     - jizera_iqc
+     - detailed placement
+     - -195.8
+     - -4,034.4
+     - +10.0
+     - not routed
+     - not routed
+     - 12,208
+   * - `top_place_7 <top_place_7.rst>`_
+     - jizera_iqc
+     - detailed placement
+     - -243.6
+     - -2,160.1
+     - +10.0
+     - not routed
+     - not routed
+     - 12,214
+   * - `top_cts_1 <top_cts_1.rst>`_
+     - jizera_iqc
+     - clock tree trials, pin access failed
+     - not repaired
+     - not repaired
+     - not repaired
+     - not reached
+     - not routed
+     - not reported
+   * - `top_place_8 <top_place_8.rst>`_
+     - jizera_iqc
+     - detailed placement
+     - -107.2
+     - -211.2
+     - +10.0
+     - not routed
+     - not routed
+     - 12,368
+   * - `tile_route_3 <tile_route_3.rst>`_
+     - iqc_tile
+     - detailed route stopped, not converging
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - about 3,000 router violations
+     - not reached

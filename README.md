@@ -23,11 +23,12 @@ coefficients at the north edge.
 ## Status
 
 The design is **not signed off**. The RTL, reference model and testbench are
-complete and pass bit-exact; both levels have been taken through placement.
-The tile is routed to GDS and its whole `signoff run` gives SIGNOFF PASS
-(run tile_route_2); the top is not. The top's
-clock tree and routing and the full sign-off runs are still to come. Open
-items stand in `signoff/pending` with their figures.
+complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
+the specification's RTL freeze section). The tile is routed to GDS and its
+whole `signoff run` gives SIGNOFF PASS (run tile_route_2, run again on the
+frozen RTL). The top is placed with the register stages of the freeze and has
+a clock tree; its routing and full sign-off runs are open. Open items stand
+in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,13 +47,13 @@ items stand in `signoff/pending` with their figures.
 | tile after routing | setup and hold met, no router violations | +89.6 ps at SS, +8.0 ps hold at FF, 0 violations | tile_route_2 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 not applicable) | tile_route_2 |
 | tile IR drop | at most 1.0% | 0.41% at 32.6 mW | tile_route_2 |
-| top setup at SS, placed | WNS no worse than -50 ps | -47.2 ps | top_place_1 |
-| top hold, placed | met | +10.1 ps | top_place_1 |
-| top SLVT share | at most 35% | 16.4% | top_place_1 |
-| top accumulator sites | 90% within 1 um | 100% (placed) | top_place_1 |
-| top channels | at most 12 um, buffers only | 4.16 um; 36 other cells in one channel | top_place_1 |
-| top outline | 4:1 | 874.8 x 218.7 um | top_place_1 |
-| top cells | 36,000 planned (54,000 allowed) | 86,224 | `runs/first_synthesis.rst` |
+| top setup at SS, placed | WNS no worse than -50 ps | -107.2 ps | top_place_8 |
+| top hold, placed | met | +10.0 ps | top_place_8 |
+| top SLVT share | at most 35% | 13.6% | top_place_8 |
+| top accumulator sites | 90% within 1 um | 100% (placed) | top_place_8 |
+| top channels | at most 12 um, buffers only | 4.16 um, no cell in a channel | top_place_7 |
+| top outline | 4:1 | 879.12 x 219.78 um | top_place_8 |
+| top cells | 36,000 planned (54,000 allowed) | 87,612 | top_place_8 |
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 43.1 ps | tile_route_2 |
 | tile routed utilization | 58% | 57.8% | tile_route_2 |
