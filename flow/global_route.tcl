@@ -20,8 +20,10 @@ report_worst_slack -min -digits 1
 
 # repair on global-route parasitics, then route what the legalizer moved
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+}
 global_route -start_incremental
 detailed_placement {*}$reach
 global_connect

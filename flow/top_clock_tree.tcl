@@ -200,8 +200,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # setup at SS, then hold at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+# A first pass that only needs to know the violations may skip the repair.
+if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+}
 detailed_placement {*}$reach
 global_connect
 check_placement -verbose
