@@ -48,13 +48,19 @@ define stage_hash
 	@mkdir -p $(LOGS)
 	@{ sha256sum $(filter-out FORCE,$^); \
 	   grep -hv '^\s*\(#\|$$\)' $(SETTINGS); \
-	   echo '$(filter-out LEVEL=%,$(MAKEOVERRIDES))'; } | sha256sum > $@.new
+	   echo '$(filter-out LEVEL=%,$(MAKEOVERRIDES))'; \
+	   $(if $(STAGE_OPTIONS),echo '$(STAGE_OPTIONS)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: all synth floorplan scan pdn registers gpl chains place report views check picture early clean shell FORCE
 .PHONY: cts grt route final gds spef routed-report routed-check routed-picture bumps
 all: place
+
+# Timing repair after the tree may be skipped for a first pass that only has
+# to show the violations (SKIP_TIMING_REPAIR=1 in the environment). The two
+# stages that it changes record it in their hashes.
+$(BUILD)/cts.hash $(BUILD)/grt.hash: private STAGE_OPTIONS = $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR))
 
 # synthesis
 synth: $(BUILD)/synth.v
