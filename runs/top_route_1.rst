@@ -1,0 +1,110 @@
+==============================================================
+top_route_1: first full pass of the top, without timing repair
+==============================================================
+
+The top from the frozen RTL with the tile's rewritten abstract
+(``tile_route_3``), rebuilt from synthesis, through the clock tree, global
+and detailed routing, fill and GDS. Timing repair after the tree and at
+global route was skipped (``SKIP_TIMING_REPAIR=1``), because a repair of
+the tree's skew would not have ended in the session, and this pass is meant
+to show the real violations. Placement repaired timing as usual.
+
+Placement
+=========
+
+::
+
+    worst slack max -230.1
+    tns max -455.3
+    worst slack min 10.0
+    register sites: 638 of 640 pipeline registers (99.7%) within 1.0 um of their scripted sites in placed.odb
+    FAIL 1 cells other than buffers in the channel at 367.79 um
+    FAIL 7 cells other than buffers in the channel at 507.49 um
+    8176 scan flops, 8176 stitched
+
+The placement differs from ``top_place_8``, made with the first abstract,
+because routability-driven global placement reads the tile's obstructions.
+The two worst endpoints (-230 and -225 ps) are eastern sample repeaters,
+reached from the capture register in the west column over about 640 um: the
+placer put the eastern repeater copy next to its tiles, not near the middle
+of the die. Every other endpoint is within 0.5 ps of meeting. Eight cells
+stand in the two channels beside the spine.
+
+Clock tree
+==========
+
+::
+
+    register tree at SS: mean latency 736.9 ps at 8098 pins; tile internal latency 284.4 ps; tile pin target 452.6 ps
+    u_tile_0: clock pin at 458.1 ps at SS, target 452.6 ps, 5 pad buffers
+    u_tile_3: clock pin at 465.3 ps at SS, target 452.6 ps, 8 pad buffers
+    Clock core_clk
+      852.5 source latency ...u_product.pipe_gradient_high[8]$_DFF_P_/CLK ^
+     -431.6 target latency repeater_yq[51]$_DFF_P_/CLK ^
+      442.6 setup skew
+    worst slack max -400.8
+    tns max -51684.3
+    worst slack min -340.2
+
+By region at SS (placement parasitics, before the trunk was padded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - spine
+     - 5,671
+     - 589
+     - 1,020
+     - 1,184
+   * - south band
+     - 852
+     - 597
+     - 777
+     - 905
+   * - west column
+     - 386
+     - 820
+     - 884
+     - 945
+   * - north band
+     - 892
+     - 728
+     - 923
+     - 1,195
+   * - east column
+     - 297
+     - 895
+     - 940
+     - 985
+
+The latest registers are all behind clock gates (the delay lines' read
+gate, the tap unit's product gates, the skew unit's sum gate). The tree
+builder treats the 204 clock gates as macro sinks with the latency of their
+gated trees and balances them against the ungated registers, and here it
+left the gated registers up to 600 ps after the ungated ones. The trial in
+``top_cts_1`` with the same settings on ``top_place_8`` spread 489 to 737 ps,
+so the balance depends on the placement. This skew, not the logic, sets the
+setup and hold misses: the worst hold paths are scan shifts between
+registers of different gated trees (-529 ps at ``SI`` pins).
+
+Global route
+============
+
+::
+
+    [INFO GRT-0096] Final congestion report:
+    M2             2062547        879550           42.64%             0 /  0 /  0
+    M4             2334240        707687           30.32%             0 /  0 /  0
+    M6             2673454        328844           12.30%             0 /  0 /  0
+    Total         16352906       2886485           17.65%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1853042 um
+    worst slack max -488.4
+    worst slack min -453.6
+
+No overflow. Pin access found via access points at all 8,185 macro pins
+(``#macroNoAp = 0``) with the rewritten tile abstract.
