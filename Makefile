@@ -241,7 +241,8 @@ shell:
 # Flat timing reads both routed netlists and SPEF files, and the IR sum reads
 # the two sign-off runs, so the own checks come last.
 OWN_CHECKS := "scripts/scan_shift.sh iqc_tile" "scripts/scan_shift.sh jizera_iqc" \
-    scripts/four_state.sh scripts/check_figures.py \
+    scripts/four_state.sh scripts/check_figures.py scripts/loop_latency.sh \
+    "$(MAKE) -s tile-routed-check" "$(MAKE) -s top-routed-check" \
     $(foreach mode,func shift,$(foreach corner,ss ff tt,"scripts/flat_timing.sh $(corner) $(mode)")) \
     scripts/ir_sum.py
 
