@@ -58,9 +58,13 @@ endef
 all: place
 
 # Timing repair after the tree may be skipped for a first pass that only has
-# to show the violations (SKIP_TIMING_REPAIR=1 in the environment). The two
-# stages that it changes record it in their hashes.
-$(BUILD)/cts.hash $(BUILD)/grt.hash: private STAGE_OPTIONS = $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR))
+# to show the violations (SKIP_TIMING_REPAIR=1 in the environment), and the
+# routing stages may take other clock layers (ROUTE_CLOCK_LAYERS). The stages
+# that they change record them in their hashes.
+$(BUILD)/cts.hash: private STAGE_OPTIONS = $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR))
+$(BUILD)/grt.hash $(BUILD)/routed.hash: private STAGE_OPTIONS = $(strip \
+    $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR)) \
+    $(if $(ROUTE_CLOCK_LAYERS),route_clock_layers=$(ROUTE_CLOCK_LAYERS)))
 
 # synthesis
 synth: $(BUILD)/synth.v

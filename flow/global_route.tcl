@@ -1,7 +1,14 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_design $::env(BUILD)/cts.odb
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+# A first pass may route the clock on the signal layers
+# (ROUTE_CLOCK_LAYERS in the environment), where an SRAM's clock pin between
+# its neighbours has no path on the clock layers alone.
+set clock_layers $::env(CLOCK_LAYERS)
+if {[info exists ::env(ROUTE_CLOCK_LAYERS)]} {
+    set clock_layers $::env(ROUTE_CLOCK_LAYERS)
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_layers
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 set reports $::env(BUILD)/reports
 file mkdir $reports
