@@ -108,3 +108,19 @@ Global route
 
 No overflow. Pin access found via access points at all 8,185 macro pins
 (``#macroNoAp = 0``) with the rewritten tile abstract.
+
+Detailed route, first attempt
+=============================
+
+Detailed routing stopped early in its first pass::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 559 violations.
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_22_core_clk_regs in worker of routeBox ( 494760 191520 ) ( 498750 195510 ).
+
+That leaf net carries the clock pins of delay line 2's SRAM, whose pins
+stand close together on M4 along the SRAM's west edge. With clock nets held
+to M4 to M7, the clock pin had no way out between its neighbours' wires,
+which escape on M2 and M3. The global and detailed route stages were run
+again with the clock on M2 to M7 (``ROUTE_CLOCK_LAYERS=M2-M7``); the clock
+tree itself was not rebuilt.
