@@ -57,7 +57,11 @@ in `signoff/pending` with their figures.
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 43.1 ps | tile_route_2 |
 | tile routed utilization | 58% | 57.8% | tile_route_2 |
-| top routing, DRC, LVS, IR, power | see the sign-off runs | not yet run | |
+| top clock tree, SS | tiles balanced to the tile's internal latency | registers 589 to 1,195 ps, mean 737 ps; tile pins 455 to 465 ps against a target of 453 ps; 443 ps of setup skew from the gated trees | top_route_1 |
+| top setup at SS after the tree, no repair | met | -400.8 ps, TNS -51,684 ps | top_route_1 |
+| top hold after the tree, no repair | met | -340.2 ps | top_route_1 |
+| top global route | no overflow | 0 overflow, 17.7% of the resources | top_route_1 |
+| top routing, DRC, LVS, IR, power | see the sign-off runs | first detailed route stopped on an SRAM clock pin; rerun in progress at the end of the session | top_route_1 |
 
 ## Layout of the repository
 
