@@ -124,3 +124,41 @@ to M4 to M7, the clock pin had no way out between its neighbours' wires,
 which escape on M2 and M3. The global and detailed route stages were run
 again with the clock on M2 to M7 (``ROUTE_CLOCK_LAYERS=M2-M7``); the clock
 tree itself was not rebuilt.
+
+Detailed route, second attempt
+==============================
+
+With the clock on M2 to M7, global routing gave the same usage and no
+overflow (``worst slack max -461.3``, ``tns max -187639.1``, ``worst slack
+min -572.4`` after repair of slew and capacitance), and detailed routing
+stopped at the same place, now on signal nets too::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_adaptation.u_delay_lines.g_line\[2\].u_delay_line.read_data\[13\] in worker of routeBox ( 494760 167580 ) ( 498750 171570 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net net20610 in worker of routeBox ( 494760 183540 ) ( 498750 187530 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_22_core_clk_regs in worker of routeBox ( 494760 191520 ) ( 498750 195510 ).
+
+Diagnosis
+=========
+
+Delay line 2's SRAM (8.36 by 28.0 um, at x = 497.124 um) has about 150
+signal pins on M4 along its 28 um west edge, facing the spine. Rows reach to
+2.05 um from that edge (the SRAM halo of 2 um), and 1,140 cells stand within
+7 um of it, most of them repair buffers (``place*``) that timing repair put
+next to the SRAM's pins. The global router's cells are too coarse to see
+that every track out of the pin edge is taken, so it reported no overflow.
+
+Fix, for the next run
+=====================
+
+A keep-out of about 8 um on the pin edge of each SRAM, for cells and for
+repair buffers alike (a larger halo on that side, or a hard placement
+blockage), so that the pins can escape on M2 to M5. That changes the
+floorplan, so the top is rebuilt from its floorplan. The tree's skew from
+the gated trees (above) is the other item for that run, with timing repair
+after the tree.
+
+Not checked
+===========
+
+No routed database, GDS or whole sign-off run of the top exists. The
+sign-off command's early check ran on the globally routed database.
