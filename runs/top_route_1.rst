@@ -9,6 +9,11 @@ global route was skipped (``SKIP_TIMING_REPAIR=1``), because a repair of
 the tree's skew would not have ended in the session, and this pass is meant
 to show the real violations. Placement repaired timing as usual.
 
+.. image:: top_route_1.png
+
+The globally routed top (``grt.odb``): eight tiles in the row, the spine
+between them with its SRAM columns, the tap accumulators in red.
+
 Placement
 =========
 
