@@ -153,3 +153,12 @@ tree is built.
      - not read
      - about 3,000 router violations
      - not reached
+   * - `top_route_1 <top_route_1.rst>`_
+     - jizera_iqc
+     - global route; detailed route stopped (DRT-0255), no timing repair after placement
+     - -461.3 (global route)
+     - -187,639
+     - -572.4
+     - 0
+     - not routed
+     - not reported

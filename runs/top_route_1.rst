@@ -167,3 +167,16 @@ Not checked
 
 No routed database, GDS or whole sign-off run of the top exists. The
 sign-off command's early check ran on the globally routed database.
+
+Early sign-off
+==============
+
+``signoff run signoff/jizera_iqc.toml --early build/jizera_iqc/grt.odb``,
+with ideal clocks and no parasitics::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 14 s
+    PASS  constrained  19 of 19 items passed, 83 s
+    PASS  exceptions   3 of 3 items passed, 83 s
+    PASS  sdc          21 of 21 items passed, 84 s
+    figures: timed_endpoints=42888 exceptions=14 excepted_endpoints=284 max_delays_ns=8.8
