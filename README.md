@@ -26,9 +26,17 @@ The design is **not signed off**. The RTL, reference model and testbench are
 complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
 the specification's RTL freeze section). The tile is routed to GDS and its
 whole `signoff run` gives SIGNOFF PASS (run tile_route_2, run again on the
-frozen RTL). The top is placed with the register stages of the freeze and has
-a clock tree; its routing and full sign-off runs are open. Open items stand
-in `signoff/pending` with their figures.
+frozen RTL). The top is placed, has its clock trees and is globally routed
+without overflow, but its detailed routing stops at an SRAM's pin edge
+(run top_route_1), so the top has no GDS and no whole sign-off run yet; its
+early sign-off check passes. Open items stand in `signoff/pending` with their
+figures.
+
+The project's own checks across the hierarchy (flat timing in sta over both
+netlists and SPEF files at each corner and mode, with the clock trees'
+latency, skew and clock-pin slew; the IR sum of both levels against 3% a
+rail) are written and were seen to fail on bad inputs (`runs/own_checks.rst`);
+they wait on the routed top.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,7 +69,8 @@ in `signoff/pending` with their figures.
 | top setup at SS after the tree, no repair | met | -400.8 ps, TNS -51,684 ps | top_route_1 |
 | top hold after the tree, no repair | met | -340.2 ps | top_route_1 |
 | top global route | no overflow | 0 overflow, 17.7% of the resources | top_route_1 |
-| top routing, DRC, LVS, IR, power | see the sign-off runs | first detailed route stopped on an SRAM clock pin; rerun in progress at the end of the session | top_route_1 |
+| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stops (DRT-0255) at delay line 2's SRAM pin edge; not run | top_route_1 |
+| top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
 
@@ -90,6 +99,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
     make tile-gpl          # tile through global placement (the CI target)
     make tile-place        # tile placed, with its reports
     make top-place         # top placed with the tile's views
+    make top-bumps         # the modelled bump sites as the top's power sources
     make signoff           # both levels to GDS, sign-off and the project's checks (hours)
     bash .ci/run           # the CI run: function checks, tile placement, early sign-off
 
