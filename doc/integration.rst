@@ -31,10 +31,11 @@ tools.
      - final netlist after routing and repair
    * - LEF
      - tile
-     - abstract for placement in the top
-   * - Liberty, SS and FF
+     - abstract for placement in the top, with exact shapes near each pin
+       and the pin's own via landing as part of the pin
+   * - Liberty, SS, TT and FF
      - tile
-     - timing abstract at the slow and fast corners
+     - timing abstract at each corner, each written in a session of its own
    * - placement script
      - tile and top
      - places the Farrow and FIR pipeline registers of the tile and the tap
@@ -43,6 +44,10 @@ tools.
      - tile and top
      - ``runs/``, with a table of every run and a record of each run that
        decided something
+
+The tile's die is 86.13 by 172.26 um (14,837 um2). The top's outline is
+879.12 by 219.78 um (193,214 um2) in the current floorplan, which the top's
+routing may still change.
 
 Clocks
 ======
