@@ -43,7 +43,10 @@ export CHANNEL_WIDTH := 4
 export EDGE_COLUMN_WIDTH := 10
 export NORTH_BAND := 13
 export SOUTH_BAND := 21
-export SRAM_HALO := 2
+# The SRAMs' pins stand close together on M4 along one edge, and with a halo
+# of 2 um repair buffers crowded that edge until detailed routing found no
+# path out of it (top_route_1), so the halo is 8 um.
+export SRAM_HALO := 8
 
 # edge registers by name, placed in columns clear of a strip for the port
 # buffers

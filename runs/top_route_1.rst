@@ -155,12 +155,13 @@ that every track out of the pin edge is taken, so it reported no overflow.
 Fix, for the next run
 =====================
 
-A keep-out of about 8 um on the pin edge of each SRAM, for cells and for
-repair buffers alike (a larger halo on that side, or a hard placement
-blockage), so that the pins can escape on M2 to M5. That changes the
-floorplan, so the top is rebuilt from its floorplan. The tree's skew from
-the gated trees (above) is the other item for that run, with timing repair
-after the tree.
+The SRAM halo goes from 2 to 8 um, so that no cell or repair buffer stands
+within 8 um of an SRAM and its pins can escape on M2 to M5. The halo also
+sets the spine's width: a trial of the floorplan, grid and register stages
+gave a spine of 155.13 um (from 131.37) and a die of 898.56 x 224.64 um, with
+all 1,410 scripted registers placed. The top is rebuilt from its floorplan
+in the next run. The tree's skew from the gated trees (above) is the other
+item for that run, with timing repair after the tree.
 
 Not checked
 ===========
