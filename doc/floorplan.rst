@@ -244,8 +244,13 @@ sits at the south end of the west column, nearer the register port.
      - east, first and second
      - R0
 
-Each SRAM keeps a 2 um halo for access to its M4 pins. The SRAM inputs need
-hold buffers at every corner, and these are placed just outside the halo.
+Each SRAM keeps an 8 um halo for access to its M4 pins. With 2 um, repair
+buffers crowded the pin edge of delay line 2 until detailed routing found no
+path out of it. The SRAM inputs need hold buffers at every corner, and these
+are placed just outside the halo. The table below is the first plan; the
+floorplan script sizes the spine from the synthesized netlist and the halo,
+which gives a spine of 155.13 um and a die of 898.56 x 224.64 um for the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
