@@ -46,7 +46,7 @@ tools.
        decided something
 
 The tile's die is 86.13 by 172.26 um (14,837 um2). The top's outline is
-898.56 by 224.64 um (201,849 um2) with the 8 um SRAM halo of the current
+898.56 by 224.64 um (201,853 um2) with the 8 um SRAM halo of the current
 floorplan, which the top's routing may still change.
 
 Clocks
