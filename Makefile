@@ -131,7 +131,7 @@ report: $(BUILD)/placed.odb
 
 # clock tree, then timing repair on the propagated clocks
 cts: $(BUILD)/cts.odb
-$(BUILD)/cts.hash: $(BUILD)/placed.odb $(CLOCK_TREE_TCL) flow/common.tcl $(SDC_FILE) FORCE
+$(BUILD)/cts.hash: $(BUILD)/placed.odb $(CLOCK_TREE_TCL) flow/clock_balance.tcl flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) $(CLOCK_TREE_TCL) 2>&1 | tee $(LOGS)/cts.log

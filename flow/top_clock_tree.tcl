@@ -44,6 +44,14 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -repair_clock_nets \
     -dont_use_dummy_load
 
+# The tree builder's buffers are legalized first, since it places some over
+# the tiles and the legalizer moves them far; the tree is then padded to the
+# latest sink group's arrival (flow/clock_balance.tcl).
+detailed_placement {*}$reach
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+puts [balance_clock_tree $::env(CLOCK_PORT)]
+
 # SRAM clock pins onto the nearest ungated leaf of the register tree
 proc pin_center {iterm} {
     set box [$iterm getBBox]
@@ -113,6 +121,9 @@ set trunk_y [expr {$::env(TRUNK_HEIGHT)}]
 foreach iterm $tile_pins {
     $iterm connect [$block findNet $::env(CLOCK_PORT)]
 }
+# The database edits above leave the estimated parasitics behind
+# (EST-0104 in insert_buffer), so they are estimated again first.
+estimate_parasitics -placement
 insert_buffer -buffer_cell $::env(TRUNK_ROOT_BUFFER) -net $::env(CLOCK_PORT) \
     -load_pins [lmap iterm $tile_pins {string cat [[$iterm getInst] getName] / $::env(CLOCK_PORT)}] \
     -location [list $root_x $trunk_y] -buffer_name tile_clock_root -net_name tile_clock
