@@ -186,8 +186,8 @@ routed-report: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef
 	  REPORT_CORNER=$$corner $(OPENROAD) $(ROUTED_REPORT_TCL) 2>&1 | tee $(LOGS)/report_routed_$$corner.log || exit 1; \
 	done
 
-# the hand-off views and reports of the routed level
-final: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef routed-report
+# the hand-off views (a partition only) and reports of the routed level
+final: $(BUILD)/final.gds $(if $(filter iqc_tile,$(LEVEL)),$(BUILD)/views/$(DESIGN).lef) routed-report
 
 # abstract and timing views for the level above, one corner a session
 views: $(BUILD)/views/$(DESIGN).lef

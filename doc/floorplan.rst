@@ -389,9 +389,21 @@ Clocking
 and clock gates are clocked by a tree that the tree builder makes, sized
 with M6 wire RC, with a buffer every 100 um and no leaf wire over 150 um.
 The tree builder treats each clock gate as a macro sink and balances its
-gated tree against the ungated registers. The register tree arrives at
-about 630 ps at SS (placement estimate), most of it in crossing the 879 um
-die.
+gated tree against the ungated registers with chains of delay buffers, and
+legalization moves some of its buffers, placed over the tiles, far away.
+On the top this left the registers' arrivals spread over about 270 ps at SS
+(``top_cts_2``), the gated registers the latest.
+
+So the legal tree is padded (``flow/clock_balance.tcl``): top down, every
+branch whose latest sink group is early by at least a pad's delay gets pad
+buffers at its input, a sink group being the registers on one net or all
+the registers behind one clock gate. The target is the 99th percentile of
+the group means, and passes repeat until none adds a pad. In
+``top_route_2`` this took 247 pads and brought the group means from 487 to
+754 ps to 707 to 742 ps, and the registers to 695 to 782 ps (mean 722 ps),
+at SS with placement parasitics. The latest group sets the latency, so the
+tree arrives late; within a group the spread stays as the tree builder
+made it.
 
 The tiles are not on that tree. Each tile's clock pin, at the middle of its
 south edge, is reached by a trunk of its own in the south band: one root
@@ -443,8 +455,10 @@ the snapshot latch load and the word select. Paths out of the early branch
 into the main tree need hold delay of the arrival difference at FF, which
 hold repair adds.
 
-The early branch is not built yet. In the first full pass the link
-registers are on the register tree, at about 600 ps at SS, so the stated
+The early branch is not built. With the padded tree at about 720 ps at SS,
+a branch at the stated 180 ps would be about 540 ps ahead of the registers
+that the link registers feed, and each such path would need that much hold
+delay at FF. The link registers are on the register tree, so the stated
 maximum arrival of 180 ps is missed and the link budget holds only inside
 the sign-off command's count from the mean arrival.
 
