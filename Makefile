@@ -54,7 +54,7 @@ define stage_hash
 endef
 
 .PHONY: all synth floorplan scan pdn registers gpl chains place report views check picture early clean shell FORCE
-.PHONY: cts grt route final gds spef routed-report routed-check routed-picture bumps
+.PHONY: cts grt route eco final gds spef routed-report routed-check routed-picture bumps
 all: place
 
 # Timing repair after the tree may be skipped for a first pass that only has
@@ -138,7 +138,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 
 # global route, with repair on its parasitics
 grt: $(BUILD)/grt.odb
-$(BUILD)/grt.hash: $(BUILD)/cts.odb $(GLOBAL_ROUTE_TCL) flow/common.tcl $(SDC_FILE) FORCE
+$(BUILD)/grt.hash: $(BUILD)/cts.odb $(GLOBAL_ROUTE_TCL) flow/clock_balance.tcl flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	$(OPENROAD) $(GLOBAL_ROUTE_TCL) 2>&1 | tee $(LOGS)/grt.log
@@ -150,8 +150,15 @@ $(BUILD)/routed.hash: $(BUILD)/grt.odb flow/detail_route.tcl FORCE
 $(BUILD)/routed.odb: $(BUILD)/routed.hash
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
 
+# timing ECO on the routed database, passed on unchanged when timing is met
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl flow/common.tcl $(SDC_FILE) FORCE
+	$(stage_hash)
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
 # fill, then the final database, DEF and netlist
-$(BUILD)/final.hash: $(BUILD)/routed.odb flow/final.tcl flow/common.tcl FORCE
+$(BUILD)/final.hash: $(BUILD)/eco.odb flow/final.tcl flow/common.tcl FORCE
 	$(stage_hash)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log

@@ -21,6 +21,45 @@ set ::pad_group_cell BUFx12_ASAP7_75t_L
 set ::pad_outlier_share 0.01
 set ::pad_passes 6
 
+# Clock pins of hardened blocks count as sinks with the block's internal
+# latency added (::cb_offsets, master name -> ps, set by the caller); other
+# blocks' clock pins (the SRAMs) count as they are. ::cb_parasitics says
+# how arrivals are estimated: placement, or global_routing, where each pass
+# runs inside an incremental global route.
+if {![info exists ::cb_offsets]} { set ::cb_offsets {} }
+if {![info exists ::cb_parasitics]} { set ::cb_parasitics placement }
+proc cb_estimate {} {
+    if {$::cb_parasitics eq "global_routing"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+proc cb_edit_start {} {
+    if {$::cb_parasitics eq "global_routing"} {
+        global_route -start_incremental
+    }
+}
+
+proc clock_tree_path {lib kind} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+        error "no $kind clock tree path in $lib"
+    }
+    return $value
+}
+
+# a hardened block's internal latency at SS: the mean of the minimum and
+# maximum clock tree paths of its slow view
+proc block_latency {cell} {
+    set lib [lsearch -inline -glob $::env(SS_LIB_FILES) *${cell}_ss.lib]
+    expr {([clock_tree_path $lib min] + [clock_tree_path $lib max]) / 2.0}
+}
+
 proc cb_is_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
@@ -37,7 +76,12 @@ proc cb_name {iterm} {
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 proc cb_arrival {iterm} {
-    get_property [get_pins [cb_name $iterm]] arrival_max_rise
+    set arrival [get_property [get_pins [cb_name $iterm]] arrival_max_rise]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[dict exists $::cb_offsets $master]} {
+        set arrival [expr {$arrival + [dict get $::cb_offsets $master]}]
+    }
+    return $arrival
 }
 proc cb_mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -50,14 +94,14 @@ proc cb_location {iterm} {
 
 # The tree below a net, as nested lists:
 #   {registers {input terms} branches {{input_term subtree} ...}}
-# A branch is a buffer or a clock gate; hardened blocks and SRAMs are left out.
+# A branch is a buffer or a clock gate; a block's clock pin counts as a
+# register.
 proc cb_tree {net} {
     set registers {}
     set branches {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
         if {[cb_is_buffer $inst] || ([cb_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
             set out [[cb_output $inst] getNet]
             if {$out eq "NULL"} continue
@@ -102,11 +146,12 @@ proc cb_latest {tree} {
     tcl::mathfunc::max {*}$groups
 }
 
+if {![info exists ::cb_prefix]} { set ::cb_prefix clock_pad }
 proc cb_pad {pins cell location} {
     global cb_pad_count
     incr cb_pad_count
     insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name clock_pad_$cb_pad_count -net_name clock_pad_$cb_pad_count
+        -buffer_name ${::cb_prefix}_$cb_pad_count -net_name ${::cb_prefix}_$cb_pad_count
 }
 
 # One pass, top down. shift is the delay that pads above have added.
@@ -151,7 +196,6 @@ proc balance_clock_tree {port} {
     set cb_pad_count 0
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port] getNet]
-    estimate_parasitics -placement
     lassign [cb_spread $port_net] gmin gmax rmin rmean rmax pins
     puts [format "clock %s before padding: group means %.1f to %.1f ps; registers %.1f to %.1f ps, mean %.1f ps, %d pins" \
         $port $gmin $gmax $rmin $rmax $rmean $pins]
@@ -179,15 +223,20 @@ proc balance_clock_tree {port} {
         }
     }
     set before [cb_arrival $best]
+    cb_edit_start
     cb_pad [list [cb_name $best]] $::pad_branch_cell [cb_location $best]
-    estimate_parasitics -placement
+    if {$::cb_parasitics eq "global_routing"} {
+        detailed_placement -max_displacement $::env(LEGALIZER_REACH)
+    }
+    cb_estimate
     set pad_delay [expr {max(5.0, [cb_arrival $best] - $before)}]
     puts [format "one pad adds %.1f ps at SS" $pad_delay]
     for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
         set cb_pads 0
+        cb_edit_start
         cb_pass [cb_tree $port_net] $target 0.0 $pad_delay
         detailed_placement -max_displacement $::env(LEGALIZER_REACH)
-        estimate_parasitics -placement
+        cb_estimate
         lassign [cb_spread $port_net] gmin gmax rmin rmean rmax pins
         puts [format "pass %d: %d pads; group means %.1f to %.1f ps; registers %.1f to %.1f ps, mean %.1f ps" \
             $pass $cb_pads $gmin $gmax $rmin $rmax $rmean]

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $::env(BUILD)/routed.odb
+read_db $::env(BUILD)/eco.odb
 
 # filler in every gap of every row, beside the taps
 filler_placement $::env(FILL_CELLS)

@@ -25,6 +25,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# At a level with hardened blocks the tree was padded on placement
+# parasitics (flow/top_clock_tree.tcl), and its global route spreads the
+# registers again (686 to 825 ps at SS before, 729 to 998 ps after, in
+# top_route_2's first global route). So the tree is padded again on the
+# global route's parasitics, with each block's clock pin counted at its
+# internal latency, before any repair.
+if {[info exists ::env(TILE_CELL)]} {
+    source flow/clock_balance.tcl
+    set ::cb_parasitics global_routing
+    set ::cb_prefix clock_pad_route
+    set ::cb_offsets [dict create $::env(TILE_CELL) [block_latency $::env(TILE_CELL)]]
+    # insert_buffer legalizes each new buffer with the detailed placer's
+    # grid, which crashes (signal 8 in pointOffMacro) until the placer has
+    # run once in the session; the database is legal, so this moves nothing.
+    detailed_placement {*}$reach
+    puts [balance_clock_tree $::env(CLOCK_PORT)]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # repair on global-route parasitics, then route what the legalizer moved
 repair_design
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {

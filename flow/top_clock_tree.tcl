@@ -92,16 +92,6 @@ foreach iterm $sram_pins {
 # one by one. The target arrival at a tile's pin is the register tree's mean
 # latency less the tile's internal latency, which is the mean of the minimum
 # and maximum clock tree paths of its slow view.
-proc clock_tree_path {lib kind} {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-        error "no $kind clock tree path in $lib"
-    }
-    return $value
-}
 set tile_lib [lsearch -inline -glob $::env(SS_LIB_FILES) *$::env(TILE_CELL)_ss.lib]
 set tile_latency [expr {([clock_tree_path $tile_lib min] + [clock_tree_path $tile_lib max]) / 2.0}]
 

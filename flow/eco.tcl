@@ -1,0 +1,112 @@
+# Timing ECO on the routed database
+#
+# The routed database is extracted and timed at SS and FF with its own
+# parasitics. If setup or hold is missed, repair runs on those parasitics
+# (new and changed nets are estimated from their global route), the changed
+# cells are legalized, the wires of every net whose pins changed or moved
+# are destroyed, and global and detailed routing complete those nets. A
+# database that meets timing is passed on unchanged. The result is eco.odb,
+# which the final stage fills.
+source flow/common.tcl
+set ::clock_tree_built 1
+load_design $::env(BUILD)/routed.odb
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+# hold margin of the ECO's repair in ps
+set hold_margin 5
+set reach {}
+if {[info exists ::env(LEGALIZER_REACH)]} {
+    set reach [list -max_displacement $::env(LEGALIZER_REACH)]
+}
+
+# parasitics of the routed wires, as the extraction stage makes them
+proc extract_routed {name} {
+    set rc [open $::env(SET_RC_TCL)]
+    foreach line [split [read $rc] \n] {
+        if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kohm]} {
+            set layer [[ord::get_db_tech] findLayer $cut]
+            if {$layer ne "NULL"} {
+                $layer setResistance [expr {1000.0 * $kohm}]
+            }
+        }
+    }
+    close $rc
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(BUILD)/$name.spef
+    write_spef $spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+}
+extract_routed eco_before
+
+proc slack_figures {} {
+    list [sta::worst_slack -max] [sta::worst_slack -min]
+}
+lassign [slack_figures] setup hold
+puts [format "routed, extracted: setup %.1f ps at SS, hold %.1f ps" $setup $hold]
+report_tns -digits 1
+
+if {$setup >= 0 && $hold >= 0} {
+    puts "timing met on the routed database; no ECO"
+    write_db $::env(BUILD)/eco.odb
+    exit
+}
+
+# each signal net's pins with their places, to find what the repair touched
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+set before [net_pins]
+
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement {*}$reach
+global_connect
+check_placement -verbose
+puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+set after [net_pins]
+set touched 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "ECO: wires of $touched nets destroyed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+set clock_layers $::env(CLOCK_LAYERS)
+if {[info exists ::env(ROUTE_CLOCK_LAYERS)]} {
+    set clock_layers $::env(ROUTE_CLOCK_LAYERS)
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_layers
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/antennas_eco.rpt
+
+extract_routed eco_after
+lassign [slack_figures] setup hold
+puts [format "after the ECO, extracted: setup %.1f ps at SS, hold %.1f ps" $setup $hold]
+report_tns -digits 1
+write_db $::env(BUILD)/eco.odb
