@@ -59,9 +59,11 @@ all: place
 
 # Timing repair after the tree may be skipped for a first pass that only has
 # to show the violations (SKIP_TIMING_REPAIR=1 in the environment), and the
-# routing stages may take other clock layers (ROUTE_CLOCK_LAYERS). The stages
+# routing stages may take other clock layers (ROUTE_CLOCK_LAYERS), and the ECO
+# stage repairs only with ECO_REPAIR=1 (flow/eco.tcl says why). The stages
 # that they change record them in their hashes.
 $(BUILD)/cts.hash: private STAGE_OPTIONS = $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR))
+$(BUILD)/eco.hash: private STAGE_OPTIONS = $(if $(ECO_REPAIR),eco_repair=$(ECO_REPAIR))
 $(BUILD)/grt.hash $(BUILD)/routed.hash: private STAGE_OPTIONS = $(strip \
     $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR)) \
     $(if $(ROUTE_CLOCK_LAYERS),route_clock_layers=$(ROUTE_CLOCK_LAYERS)))

@@ -55,6 +55,16 @@ if {$setup >= 0 && $hold >= 0} {
     write_db $::env(BUILD)/eco.odb
     exit
 }
+# The repair below is taken only with ECO_REPAIR=1 in the environment
+# (recorded in the stage's hash). Its one trial, on the tile with a 25 ps
+# hold margin and before unchanged cells were locked around the legalizer,
+# destroyed the wires of 9,301 nets and left the router with 503,903
+# violations in its first pass, so it is not yet part of the default flow.
+if {![info exists ::env(ECO_REPAIR)]} {
+    puts "timing missed on the routed database; ECO repair not enabled (ECO_REPAIR), database passed on"
+    write_db $::env(BUILD)/eco.odb
+    exit
+}
 
 # each signal net's pins with their places, to find what the repair touched
 proc net_pins {} {
@@ -74,11 +84,30 @@ set before [net_pins]
 
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
+# Only new and resized cells may move: the others are locked while the
+# legalizer runs, and get their own status back after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+        lappend locked $inst $status
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement {*}$reach
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
 global_connect
 check_placement -verbose
 puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

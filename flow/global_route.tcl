@@ -49,7 +49,13 @@ if {[info exists ::env(TILE_CELL)]} {
 repair_design
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    # At the top, hold repair on the global route's parasitics did not end
+    # its first iteration in 10 to 30 minutes (1,745 to 1,849 endpoints,
+    # top_route_2), so the top's hold is repaired on the routed and
+    # extracted database (flow/eco.tcl).
+    if {![info exists ::env(TILE_CELL)]} {
+        repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    }
 }
 global_route -start_incremental
 detailed_placement {*}$reach
