@@ -1,6 +1,8 @@
 source flow/common.tcl
 read_db $::env(BUILD)/grt.odb
-set_thread_count $::env(THREADS)
+# Detailed routing is most of a top's run, so it takes 14 of the machine's
+# 15 cores at either level; the count is fixed so that runs repeat.
+set_thread_count 14
 # A first pass may route the clock on the signal layers
 # (ROUTE_CLOCK_LAYERS in the environment), where an SRAM's clock pin between
 # its neighbours has no path on the clock layers alone.
