@@ -159,8 +159,12 @@ puts [format "spine %.3f to %.3f um, %.2f um wide; channels %s um" $spine_x0 $sp
 # between them. The pins are on the west edge in R0, so the west column is
 # mirrored. Delay lines 0 and 1 and the log stand in the west column, the log
 # at the south end nearer the register port, and delay lines 2 and 3 in the
-# east column beside 0 and 1. Origins on a 2.16 um grid are whole rows and
-# whole M4 tracks, so the pins meet the tracks and the macros sit on rows.
+# east column beside 0 and 1. Origins on a 2.16 um grid from the die's
+# origin are whole rows and whole M4 tracks, so the pins meet the tracks and
+# the macros sit on rows. (Counted from the core's corner, 0.54 um up, the
+# pins stood 12 nm off the M4 tracks, pin access found planar access at 16
+# of the SRAMs' pins, and detailed routing stopped at every SRAM's pin edge
+# with DRT-0255; top_route_2.)
 set sram_grid 2.16
 set delay_lines [lsort -dictionary [lmap sram $srams {
     if {[[$sram getMaster] getName] ne "fakeregfile_64x64"} continue
@@ -179,10 +183,10 @@ lassign [sram_size $log] log_width log_height
 lassign [sram_size [lindex $delay_lines 0]] line_width line_height
 set west_x [expr {[snap [expr {$spine_x0 + $halo - $core_x0}] $site_width up] + $core_x0}]
 set east_x [expr {[snap [expr {$spine_x1 - $halo - $line_width - $core_x0}] $site_width down] + $core_x0}]
-set log_y [expr {[snap [expr {$tile_y + $halo - $core_y0}] $sram_grid up] + $core_y0}]
-set first_y [expr {[snap [expr {$tile_top - $halo - $line_height - $core_y0}] $sram_grid down] + $core_y0}]
+set log_y [snap [expr {$tile_y + $halo}] $sram_grid up]
+set first_y [snap [expr {$tile_top - $halo - $line_height}] $sram_grid down]
 set gap_middle [expr {($log_y + $log_height + $first_y) / 2}]
-set second_y [expr {[snap [expr {$gap_middle - $line_height / 2 - $core_y0}] $sram_grid down] + $core_y0}]
+set second_y [snap [expr {$gap_middle - $line_height / 2}] $sram_grid down]
 set sram_places [list \
     [lindex $delay_lines 0] $west_x $first_y MY \
     [lindex $delay_lines 1] $west_x $second_y MY \
