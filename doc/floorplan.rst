@@ -244,10 +244,15 @@ sits at the south end of the west column, nearer the register port.
      - east, first and second
      - R0
 
-Each SRAM keeps an 8 um halo for access to its M4 pins. With 2 um, repair
-buffers crowded the pin edge of delay line 2 until detailed routing found no
-path out of it. The SRAM inputs need hold buffers at every corner, and these
-are placed just outside the halo. The table below is the first plan; the
+Each SRAM keeps an 8 um halo for access to its M4 pins, and its origin
+lies on a 2.16 um grid counted from the die's origin, which is whole rows
+and whole M4 tracks: the SRAM's pins are 24 nm squares on the M4 track
+pitch, so only an SRAM on the track grid can be reached along M4. Counted
+from the core's corner (0.54 um up) the pins stood 12 nm off the tracks,
+and detailed routing stopped at every SRAM's pin edge (``top_route_2``; in
+``top_route_1`` the failure was put down to the cells within 7 um of delay
+line 2's pins, and the halo went from 2 to 8 um). The SRAM inputs need hold
+buffers at every corner, and these are placed just outside the halo. The table below is the first plan; the
 floorplan script sizes the spine from the synthesized netlist and the halo,
 which gives a spine of 155.13 um and a die of 898.56 x 224.64 um for the
 frozen RTL.
@@ -405,6 +410,13 @@ at SS with placement parasitics. The latest group sets the latency, so the
 tree arrives late; within a group the spread stays as the tree builder
 made it.
 
+The tree is sized and padded with M6's wire RC, but the router takes M4 to
+M7, and on the global route's parasitics the registers spread again, from
+729 to 998 ps. So the global route stage pads the tree once more on its own
+parasitics, with each tile's clock pin counted at its pin arrival plus the
+tile's internal latency: 187 pads brought the group means to 870 to
+982 ps (``top_route_2``).
+
 The tiles are not on that tree. Each tile's clock pin, at the middle of its
 south edge, is reached by a trunk of its own in the south band: one root
 buffer beside the ``core_clk`` pin drives eight chains of six buffers, one
@@ -455,10 +467,11 @@ the snapshot latch load and the word select. Paths out of the early branch
 into the main tree need hold delay of the arrival difference at FF, which
 hold repair adds.
 
-The early branch is not built. With the padded tree at about 720 ps at SS,
-a branch at the stated 180 ps would be about 540 ps ahead of the registers
-that the link registers feed, and each such path would need that much hold
-delay at FF. The link registers are on the register tree, so the stated
+The early branch is not built. With the padded tree at about 720 ps at SS
+after the tree step, and 870 to 982 ps once padded again on the global
+route (``top_route_2``), a branch at the stated 180 ps would be 540 to
+700 ps ahead of the registers that the link registers feed, and each such
+path would need that difference as hold delay at FF. The link registers are on the register tree, so the stated
 maximum arrival of 180 ps is missed and the link budget holds only inside
 the sign-off command's count from the mean arrival.
 

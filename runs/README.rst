@@ -162,3 +162,21 @@ tree is built.
      - 0
      - not routed
      - not reported
+   * - `top_cts_2 <top_cts_2.rst>`_
+     - jizera_iqc
+     - clock tree trials on top_route_1's placement
+     - not repaired
+     - not repaired
+     - not repaired
+     - not reached
+     - not routed
+     - not reported
+   * - `top_route_2 <top_route_2.rst>`_
+     - jizera_iqc
+     - global route; detailed route stopped (DRT-0255 at every SRAM pin edge); hold not repaired after the tree's repair
+     - -88.8 (global route)
+     - -1,334.8
+     - -125.3
+     - 0
+     - 11,793 router violations at 60% of the first pass, when it stopped
+     - 12,299 (placed)

@@ -181,3 +181,12 @@ with ideal clocks and no parasitics::
     PASS  exceptions   3 of 3 items passed, 83 s
     PASS  sdc          21 of 21 items passed, 84 s
     figures: timed_endpoints=42888 exceptions=14 excepted_endpoints=284 max_delays_ns=8.8
+
+Later finding
+=============
+
+The diagnosis above was incomplete. With the 8 um halo, detailed routing in
+``top_route_2`` stopped at the pin edge of every SRAM, with no cell near
+them: the SRAMs' M4 pins stood 12 nm off the M4 tracks, because the SRAM
+origins were put on their grid counted from the core's corner instead of
+the die's origin. ``top_route_2`` records the finding and the fix.

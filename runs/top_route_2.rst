@@ -56,4 +56,86 @@ parasitics before any repair, with each tile's clock pin counted at its
 internal latency (``flow/global_route.tcl``). A first attempt stopped in
 ``insert_buffer`` (signal 8 in the detailed placer's ``pointOffMacro``),
 since the placer had not run in that session; the stage now runs it once
-first.
+first. The third global route, as committed::
+
+    worst slack max -373.1
+    worst slack min -172.1
+    clock core_clk before padding: group means 730.0 to 995.5 ps; registers 728.9 to 997.6 ps, mean 831.8 ps, 8116 pins
+    target group mean 898.2 ps (267 groups)
+    one pad adds 26.2 ps at SS
+    clock core_clk after padding: 187 pads; group means 870.5 to 982.0 ps; registers 832.8 to 984.0 ps, mean 885.4 ps, 8116 pins
+    worst slack max -259.8
+    worst slack min -125.3
+
+The 8,116 sinks now count the eight tile clock pins (at their arrival plus
+the tile's 284.4 ps) and the ten SRAM clock pins. The two groups above the
+target (the 1% share left out) stay up to 84 ps late. Setup repair on the
+global route's parasitics took the worst slack from -201.8 to -68.6 ps
+(389 endpoints to 5). Hold repair there had 1,745 endpoints and again did
+not end its first iteration, in 10 minutes, so the top's global route now
+repairs setup only, and hold is left to the routed database. After the
+incremental route of the repaired nets::
+
+    worst slack max -88.8
+    tns max -1334.8
+    worst slack min -125.3
+
+No overflow, 14.0% of the resources, 1,582,239 um of wire, no antenna
+violation in the global route.
+
+Detailed route
+==============
+
+On 14 threads. The first pass stopped 20 minutes in, at 60% with 11,793
+violations::
+
+    Failed to find a path between pin u_log.u_log_memory.u_macro/rdata_out[22] and source aps:
+    ( 617 664 3 ) (Idx) / ( 391020 42636 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net log_read_data\[22\] in worker of routeBox ( 387030 39900 ) ( 391020 43890 ).
+
+Eighteen workers failed the same way, every one at an SRAM's pin edge: at
+x = 387.03 to 391.02 um beside the three mirrored SRAMs of the west column
+and at x = 506.73 to 510.72 um beside the two of the east column, from
+y = 39.9 to 187.5 um. No cell stands within the 8 um halo, so the cause of
+``top_route_1``'s stop was not the cells next to the pins.
+
+Diagnosis
+=========
+
+The SRAMs' pins are 24 nm squares on M4 at the M4 track pitch, with their
+centres at 0.012 + 0.048 k um in the macro. The M4 tracks lie at
+0.012 + 0.048 n um from the die's origin, so an SRAM's pins meet the tracks
+only if its origin is a multiple of 48 nm. The floorplan put the origins on
+a 2.16 um grid counted from the core's corner, 0.54 um up, which left every
+pin 12 nm off its track (the log SRAM at y = 39.42 um: pin centre
+42.648 um, tracks at 42.636 and 42.684 um). Pin access then found planar
+access at only 16 macro pins::
+
+    #macroGenAp            = 31446
+    #macroValidPlanarAp    = 16
+    #macroValidViaAp       = 8016
+
+and left the others to vias, which stack on one M3 or M5 track along the
+pin edge.
+
+Fix
+===
+
+The SRAM origins now lie on the 2.16 um grid counted from the die's origin
+(``flow/top_floorplan.tcl``), which is still whole rows. In a trial on this
+run's globally routed database, with the five SRAMs moved down 12 nm::
+
+    #macroGenAp            = 25190
+    #macroValidPlanarAp    = 642
+    #macroValidViaAp       = 7390
+    #macroNoAp             = 0
+
+The top is to be rebuilt from its floorplan with the fix.
+
+Not checked
+===========
+
+No routed database, GDS or whole sign-off run of the top exists from this
+run. Hold was left unrepaired after the tree's repair (-125.3 ps at the
+global route); the ECO stage that would repair it on the routed database is
+off by default, since its one trial on the tile failed (``flow/eco.tcl``).

@@ -26,11 +26,14 @@ The design is **not signed off**. The RTL, reference model and testbench are
 complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
 the specification's RTL freeze section). The tile is routed to GDS and its
 whole `signoff run` gives SIGNOFF PASS (run tile_route_2, run again on the
-frozen RTL). The top is placed, has its clock trees and is globally routed
-without overflow, but its detailed routing stops at an SRAM's pin edge
-(run top_route_1), so the top has no GDS and no whole sign-off run yet; its
-early sign-off check passes. Open items stand in `signoff/pending` with their
-figures.
+frozen RTL). The top is placed, has its clock trees (padded to the latest
+sink group, once on placement and once on global-route parasitics) and is
+globally routed without overflow, but its detailed routing stops at the
+SRAMs' pin edges (runs top_route_1 and top_route_2): the SRAM origins stood
+12 nm off the M4 track grid. The floorplan now puts them on it; the top is
+to be rebuilt and routed with that fix, so it has no GDS and no whole
+sign-off run yet. Its early sign-off check passes. Open items stand in
+`signoff/pending` with their figures.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, with the clock trees'
@@ -55,21 +58,21 @@ they wait on the routed top.
 | tile after routing | setup and hold met, no router violations | +89.6 ps at SS, +8.0 ps hold at FF, 0 violations | tile_route_2 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 not applicable) | tile_route_2 |
 | tile IR drop | at most 1.0% | 0.41% at 32.6 mW | tile_route_2 |
-| top setup at SS, placed | WNS no worse than -50 ps | -107.2 ps | top_place_8 |
+| top setup at SS, placed | WNS no worse than -50 ps | -107.2 ps (top_place_8); -200.9 ps with the 8 um SRAM halo (top_route_2) | top_place_8, top_route_2 |
 | top hold, placed | met | +10.0 ps | top_place_8 |
 | top SLVT share | at most 35% | 13.6% | top_place_8 |
 | top accumulator sites | 90% within 1 um | 100% (placed) | top_place_8 |
 | top channels | at most 12 um, buffers only | 4.16 um, no cell in a channel | top_place_7 |
-| top outline | 4:1 | 879.12 x 219.78 um | top_place_8 |
+| top outline | 4:1 | 898.56 x 224.64 um | top_route_2 |
 | top cells | 36,000 planned (54,000 allowed) | 87,612 | top_place_8 |
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 43.1 ps | tile_route_2 |
 | tile routed utilization | 58% | 57.8% | tile_route_2 |
-| top clock tree, SS | tiles balanced to the tile's internal latency | registers 589 to 1,195 ps, mean 737 ps; tile pins 455 to 465 ps against a target of 453 ps; 443 ps of setup skew from the gated trees | top_route_1 |
-| top setup at SS after the tree, no repair | met | -400.8 ps, TNS -51,684 ps | top_route_1 |
-| top hold after the tree, no repair | met | -340.2 ps | top_route_1 |
-| top global route | no overflow | 0 overflow, 17.7% of the resources | top_route_1 |
-| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stops (DRT-0255) at delay line 2's SRAM pin edge; not run | top_route_1 |
+| top clock tree, SS | tiles balanced to the tile's internal latency | sink groups 707 to 742 ps after the tree (placement parasitics), 870 to 982 ps after padding again on the global route; tile pins 435 to 444 ps against a target of 442 ps after the tree | top_route_2 |
+| top setup at SS after the tree and repair | met | -242.9 ps (placement parasitics), -88.8 ps, TNS -1,334.8 ps at global route | top_route_2 |
+| top hold after the tree | met | -57.3 ps after repair (placement parasitics); -125.3 ps at global route, not repaired there | top_route_2 |
+| top global route | no overflow | 0 overflow, 14.0% of the resources | top_route_2 |
+| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stops (DRT-0255) at every SRAM pin edge, pins 12 nm off the M4 tracks; not run | top_route_2 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
@@ -100,6 +103,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
     make tile-place        # tile placed, with its reports
     make top-place         # top placed with the tile's views
     make top-bumps         # the modelled bump sites as the top's power sources
+    make top-final         # top routed, filled, streamed and extracted, with its reports
+    ECO_REPAIR=1 make top-final   # the same with timing repair on the routed database (flow/eco.tcl; its one trial failed)
     make signoff           # both levels to GDS, sign-off and the project's checks (hours)
     bash .ci/run           # the CI run: function checks, tile placement, early sign-off
 
