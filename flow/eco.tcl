@@ -56,10 +56,14 @@ if {$setup >= 0 && $hold >= 0} {
     exit
 }
 # The repair below is taken only with ECO_REPAIR=1 in the environment
-# (recorded in the stage's hash). Its one trial, on the tile with a 25 ps
-# hold margin and before unchanged cells were locked around the legalizer,
-# destroyed the wires of 9,301 nets and left the router with 503,903
-# violations in its first pass, so it is not yet part of the default flow.
+# (recorded in the stage's hash). It was tried twice on the routed tile with
+# a 25 ps hold margin, which added about 2,500 cells (2.2% of the tile's
+# area; the resizer's summary said 23 hold buffers). Before unchanged cells
+# were locked around the legalizer, the wires of 9,301 nets were destroyed
+# and the router's first pass had 503,903 violations; with them locked,
+# 5,002 nets, and the first pass went from 0 violations at 20% to 566,500
+# at 30%. Neither trial was a fair test of a small ECO, but none has
+# passed, so the repair is not yet part of the default flow.
 if {![info exists ::env(ECO_REPAIR)]} {
     puts "timing missed on the routed database; ECO repair not enabled (ECO_REPAIR), database passed on"
     write_db $::env(BUILD)/eco.odb

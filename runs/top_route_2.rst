@@ -138,4 +138,4 @@ Not checked
 No routed database, GDS or whole sign-off run of the top exists from this
 run. Hold was left unrepaired after the tree's repair (-125.3 ps at the
 global route); the ECO stage that would repair it on the routed database is
-off by default, since its one trial on the tile failed (``flow/eco.tcl``).
+off by default, since its two trials on the tile failed (``flow/eco.tcl``).
