@@ -180,3 +180,12 @@ tree is built.
      - 0
      - 11,793 router violations at 60% of the first pass, when it stopped
      - 12,299 (placed)
+   * - `top_route_3 <top_route_3.rst>`_
+     - jizera_iqc
+     - detailed placement; stopped in the clock tree stage
+     - +0.8
+     - 0
+     - +9.5
+     - not routed
+     - not routed
+     - not reported

@@ -130,7 +130,7 @@ run's globally routed database, with the five SRAMs moved down 12 nm::
     #macroValidViaAp       = 7390
     #macroNoAp             = 0
 
-The top is to be rebuilt from its floorplan with the fix.
+The top was rebuilt from its floorplan with the fix in ``top_route_3``.
 
 Not checked
 ===========

@@ -30,8 +30,9 @@ frozen RTL). The top is placed, has its clock trees (padded to the latest
 sink group, once on placement and once on global-route parasitics) and is
 globally routed without overflow, but its detailed routing stops at the
 SRAMs' pin edges (runs top_route_1 and top_route_2): the SRAM origins stood
-12 nm off the M4 track grid. The floorplan now puts them on it; the top is
-to be rebuilt and routed with that fix, so it has no GDS and no whole
+12 nm off the M4 track grid. The floorplan now puts them on it, and a
+rebuild with that fix placed at +0.8 ps (run top_route_3) but was stopped
+in its clock tree stage; the top has no routed database, GDS or whole
 sign-off run yet. Its early sign-off check passes. Open items stand in
 `signoff/pending` with their figures.
 
@@ -58,8 +59,8 @@ they wait on the routed top.
 | tile after routing | setup and hold met, no router violations | +89.6 ps at SS, +8.0 ps hold at FF, 0 violations | tile_route_2 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 not applicable) | tile_route_2 |
 | tile IR drop | at most 1.0% | 0.41% at 32.6 mW | tile_route_2 |
-| top setup at SS, placed | WNS no worse than -50 ps | -107.2 ps (top_place_8); -200.9 ps with the 8 um SRAM halo (top_route_2) | top_place_8, top_route_2 |
-| top hold, placed | met | +10.0 ps | top_place_8 |
+| top setup at SS, placed | WNS no worse than -50 ps | +0.8 ps, TNS 0, with the SRAMs on the M4 tracks (top_route_3); -200.9 ps before (top_route_2) | top_route_3 |
+| top hold, placed | met | +9.5 ps | top_route_3 |
 | top SLVT share | at most 35% | 13.6% | top_place_8 |
 | top accumulator sites | 90% within 1 um | 100% (placed) | top_place_8 |
 | top channels | at most 12 um, buffers only | 4.16 um, no cell in a channel | top_place_7 |
