@@ -182,10 +182,10 @@ tree is built.
      - 12,299 (placed)
    * - `top_route_3 <top_route_3.rst>`_
      - jizera_iqc
-     - detailed placement; stopped in the clock tree stage
-     - +0.8
-     - 0
-     - +9.5
+     - clock tree (placed at +0.8 ps, TNS 0, hold +9.5 ps); stopped in global route
+     - -46.6 (after the tree)
+     - -595.7
+     - -137.4
      - not routed
      - not routed
      - not reported

@@ -31,9 +31,10 @@ sink group, once on placement and once on global-route parasitics) and is
 globally routed without overflow, but its detailed routing stops at the
 SRAMs' pin edges (runs top_route_1 and top_route_2): the SRAM origins stood
 12 nm off the M4 track grid. The floorplan now puts them on it, and a
-rebuild with that fix placed at +0.8 ps (run top_route_3) but was stopped
-in its clock tree stage; the top has no routed database, GDS or whole
-sign-off run yet. Its early sign-off check passes. Open items stand in
+rebuild with that fix placed at +0.8 ps and reached -46.6 ps setup and
+-137.4 ps hold after its tree (run top_route_3), but was stopped in its
+global route; the top has no routed database, GDS or whole sign-off run
+yet. Its early sign-off check passes. Open items stand in
 `signoff/pending` with their figures.
 
 The project's own checks across the hierarchy (flat timing in sta over both
