@@ -46,16 +46,17 @@ if {[info exists ::env(TILE_CELL)]} {
 }
 
 # repair on global-route parasitics, then route what the legalizer moved
+# Hold is repaired in a session of its own (flow/global_route_hold.tcl):
+# after setup repair in the same session, hold repair at the top did not end
+# its first iteration in 10 to 30 minutes (1,534 to 1,849 endpoints,
+# top_route_2 and top_route_3), while on a written database it took
+# 2.5 minutes (1,147 buffers, -125.3 ps to -4.7 ps at a margin of 0 ps,
+# setup unchanged at -88.8 ps, on top_route_2's globally routed database).
+# The repair runs outside the router's incremental mode: inside it, the
+# incremental end failed with congestion (GRT-0116, top_route_3).
 repair_design
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    # At the top, hold repair on the global route's parasitics did not end
-    # its first iteration in 10 to 30 minutes (1,745 to 1,849 endpoints,
-    # top_route_2), so the top's hold is repaired on the routed and
-    # extracted database (flow/eco.tcl).
-    if {![info exists ::env(TILE_CELL)]} {
-        repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    }
 }
 global_route -start_incremental
 detailed_placement {*}$reach
@@ -63,14 +64,8 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose
 
-# ASAP7's technology LEF has no antenna rules, so this finds nothing unless
-# the rules change.
-check_antennas -report_file $reports/antennas_global.rpt
-
 estimate_parasitics -global_routing
-check_constraints
-check_supplies
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-write_db $::env(BUILD)/grt.odb
+write_db $::env(BUILD)/grt_setup.odb
