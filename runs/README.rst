@@ -182,10 +182,10 @@ tree is built.
      - 12,299 (placed)
    * - `top_route_3 <top_route_3.rst>`_
      - jizera_iqc
-     - clock tree (placed at +0.8 ps, TNS 0, hold +9.5 ps); stopped in global route
-     - -46.6 (after the tree)
-     - -595.7
-     - -137.4
-     - not routed
-     - not routed
+     - global route with setup and hold repair; detailed route stopped twice (DRT-0206 on the 257 east-edge output pins)
+     - -111.3 (global route)
+     - -2,965.3
+     - -5.8
+     - 0
+     - 20,082 router violations after the first pass, when it stopped
      - not reported

@@ -129,12 +129,69 @@ Hold repair in the second session::
 The hold buffers cost no worst slack but 915 ps of setup TNS. The hold
 misses left are on the link's input paths into ``link_out_data``, whose
 registers sit on the late register tree (pending ``jizera_iqc:clocks``).
-Setup repair ended on the error unit's power registers. On
-``top_route_2``'s globally routed database, read by a probe, the worst
-setup paths were the tiles' outputs into the collectors (-88.8 ps), the
-delay lines' write registers from ``position`` and the capture registers
-(-87.4 and -57.3 ps), and the error unit's read of ``read_position``
-(-35.5 ps): 60 endpoints.
+The globally routed database, read by a probe (the stage's parasitics)::
+
+    115 setup violators (worst slack, endpoints, start -> end)
+    -111.3    13 u_adaptation.read_position[*]$_DFF_P_/QN -> u_adaptation.u_error_unit.g_power[*].quadrature[*]$_DFF_P_/D
+    -101.5     2 capture_yi[*]$_DFF_P_/QN -> u_adaptation.u_delay_lines.g_line[*].u_delay_line.write_data[*]$_DFF_P_/D
+     -80.9    26 capture_yq[*]$_DFF_P_/QN -> u_adaptation.u_delay_lines.g_line[*].u_delay_line.write_data[*]$_DFF_P_/D
+     -78.8     9 u_adaptation.read_position[*]$_DFF_P_/QN -> u_adaptation.u_error_unit.g_power[*].in_phase[*]$_DFF_P_/D
+     -62.8    38 link_in_data[*] -> link_out_data[*]$_SDFF_PN0_/D
+     -42.3     7 u_adaptation.u_delay_lines.position[*]$_SDFF_PN0_/QN -> u_adaptation.u_delay_lines.g_line[*].u_delay_line.write_data[*]$_DFF_P_/D
+     -26.2     8 link_in_data[*] -> u_coefficient_link.received_data[*]$_DFF_P_/D
+     -10.7     2 u_tile_0/out_yi[*] -> collected_yi[*]$_DFF_P_/D
+    17 hold violators, all link_in_* -> link_out_*, worst -5.8 ps
+
+The link ports' paths carry both the hold buffers and setup misses: their
+registers sit on the late register tree (pending ``jizera_iqc:clocks``).
+
+Detailed route, first attempt
+=============================
+
+Pin access found every SRAM pin this time. The router's first pass ended
+at 27 minutes with 20,076 violations and 33 GB, and the stage stopped::
+
+    Error: out_xi[50] 1 pin not visited #guides = 8
+    ...
+    [ERROR DRT-0206] checkConnectivity error.
+
+Every one of the 257 east-edge output nets (``out_*``) had its port pin
+not reached. Their M4 pins run from 898.32 to 898.56 um, and the router's
+gcell grid ends at a whole number of gcells::
+
+    [INFO DRT-0176] GCELLGRID X 0 DO 1576 STEP 570 ;
+
+1,576 x 570 nm is 898.32 um, so each east pin lay wholly outside the grid
+and its guides. The west pins (0 to 0.24 um) lie in the first gcell, the
+north pins reach 0.18 um into the grid (224.58 um), and the tile's east
+pins 0.18 um into its grid. Access points were found on both edges (a
+probe listed five on M4 for each pin), so pin access alone did not show
+it.
+
+Second attempt: before routing, each such pin got a second shape on M4
+reaching one pin depth (0.24 um) into the grid (257 pins). The first pass
+ended the same way, at 28 minutes with 20,082 violations and the same 257
+nets. The router's dump of ``out_valid`` shows why the pin stays
+unconnected::
+
+    frPathSeg: begin (897885 2076 ) end ( 898092 2076 ) layerNum 8
+    frPathSeg: begin (898092 1971 ) end ( 898092 2076 ) layerNum 10
+    frVia: at ( 898092 2076 )  VIA VIA45 DEFAULT
+    frVia: at ( 898092 1971 )  VIA VIA34 DEFAULT
+
+The route comes down on M5 (layer 10) to the pin's access point, which
+sits at the pin's centre, 9 nm below the M4 track at 1.980 um, and the via
+left there is a VIA34 (M3 to M4) where a VIA45 was needed. Every port has
+its centre off its track::
+
+    [WARNING DRT-0422] No routing tracks pass through the center of Term out_valid.
+
+(980 such warnings, the west and north ports too; those nets routed.)
+
+Third attempt (``flow/detail_route.tcl`` now): such a pin is drawn again,
+one pin depth into the grid and centred on its layer's nearest track, as
+wide as before, so the east pins now run from 898.08 to 898.56 um, 9 nm
+higher than placed.
 
 Not checked
 ===========

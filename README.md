@@ -28,14 +28,15 @@ the specification's RTL freeze section). The tile is routed to GDS and its
 whole `signoff run` gives SIGNOFF PASS (run tile_route_2, run again on the
 frozen RTL). The top is placed, has its clock trees (padded to the latest
 sink group, once on placement and once on global-route parasitics) and is
-globally routed without overflow, but its detailed routing stops at the
-SRAMs' pin edges (runs top_route_1 and top_route_2): the SRAM origins stood
-12 nm off the M4 track grid. The floorplan now puts them on it, and a
-rebuild with that fix placed at +0.8 ps and reached -46.6 ps setup and
--137.4 ps hold after its tree (run top_route_3), but was stopped in its
-global route; the top has no routed database, GDS or whole sign-off run
-yet. Its early sign-off check passes. Open items stand in
-`signoff/pending` with their figures.
+globally routed without overflow, with setup and hold repaired there
+(run top_route_3: setup -111.3 ps, TNS -2,965.3 ps, hold -5.8 ps at global
+route). Its detailed routing has not yet produced a database: with the
+SRAMs now on the M4 tracks their pins are reached, but the router stopped
+twice on the east-edge output pins, which lay outside its gcell grid and
+off the M4 track; the route stage now redraws them, and that route had
+not ended when this status was written. So the top has no routed
+database, GDS or whole sign-off run yet. Its early sign-off check passes.
+Open items stand in `signoff/pending` with their figures.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, with the clock trees'
@@ -70,11 +71,11 @@ they wait on the routed top.
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 43.1 ps | tile_route_2 |
 | tile routed utilization | 58% | 57.8% | tile_route_2 |
-| top clock tree, SS | tiles balanced to the tile's internal latency | sink groups 707 to 742 ps after the tree (placement parasitics), 870 to 982 ps after padding again on the global route; tile pins 435 to 444 ps against a target of 442 ps after the tree | top_route_2 |
-| top setup at SS after the tree and repair | met | -242.9 ps (placement parasitics), -88.8 ps, TNS -1,334.8 ps at global route | top_route_2 |
-| top hold after the tree | met | -57.3 ps after repair (placement parasitics); -125.3 ps at global route, not repaired there | top_route_2 |
-| top global route | no overflow | 0 overflow, 14.0% of the resources | top_route_2 |
-| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stops (DRT-0255) at every SRAM pin edge, pins 12 nm off the M4 tracks; not run | top_route_2 |
+| top clock tree, SS | tiles balanced to the tile's internal latency | sink groups 698 to 731 ps after the tree (placement parasitics), 811 to 850 ps after padding again on the global route; tile pins 436 to 445 ps against a target of 430 ps after the tree | top_route_3 |
+| top setup at SS after the tree and repair | met | -46.6 ps (placement parasitics); -111.3 ps, TNS -2,965.3 ps at global route | top_route_3 |
+| top hold after the tree | met | -137.4 ps after the tree's repair (placement parasitics); -5.8 ps at global route after hold repair (510 buffers), on 17 link inputs | top_route_3 |
+| top global route | no overflow | 0 overflow, 14.8% of the resources | top_route_3 |
+| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stopped twice (DRT-0206) on the 257 east-edge output pins, outside the gcell grid and off the M4 track; not run | top_route_3 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
