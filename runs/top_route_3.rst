@@ -193,8 +193,31 @@ one pin depth into the grid and centred on its layer's nearest track, as
 wide as before, so the east pins now run from 898.08 to 898.56 um, 9 nm
 higher than placed.
 
+Third attempt, progress when the working session ended::
+
+    gcell grid ends at 898.32, 224.58 um; 257 port pins drawn again into it
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 20193 violations.
+    [INFO DRT-0199]   Number of violations = 26829.
+    [INFO DRT-0267] cpu time = 05:16:19, elapsed time = 00:24:25, memory = 32548.90 (MB), peak = 36178.39 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 90% with 7974 violations.
+
+The first pass passed the router's connectivity check, so the east pins
+are now reached. Of the 26,829 violations after it, 7,281 are M2
+end-of-line keep-outs, 2,803 M2 shorts and 1,763 M3 spacing; the
+1st iteration took them to 7,974 at 90% of its 30 minutes. The run was
+still routing when the session ended, which stops it; it is to be run
+again from the globally routed database (the build cache keeps it when
+the machine is kept).
+
 Not checked
 ===========
 
-Nothing after the clock tree; the register sites, SLVT share and cell
-count of this placement were not reported.
+Nothing after the global route: no routed database, extraction, GDS,
+sign-off run or the project's own checks at the top. The register sites,
+SLVT share and cell count of this placement were not reported. The port
+pins are placed with their centres off their tracks by the floorplan
+(DRT-0422 for every port); the route stage mends only those outside the
+gcell grid, and the floorplan's pin placement is not yet changed, since
+that would rebuild the top from its floorplan.
