@@ -126,7 +126,13 @@ tiles, channels and edge columns leave.
      - 21.00
 
 The 10 um columns at the west and east edges hold the input and output
-registers beside their pins, so that the port paths stay short. The plain
+registers beside their pins, so that the port paths stay short. The
+port pins are 0.24 um deep on M4 (west and east) and M5 (north and south).
+The east edge's M4 pins, which the floorplan places 0.24 um deep, lie just
+beyond the router's gcell grid (1,576 gcells of 570 nm end at 898.32 um),
+so the detailed route stage draws them again 0.48 um deep and centred on
+their M4 track, 9 nm from where the floorplan put them (run top_route_3).
+The integrator reads the final pin shapes from the routed top's abstract. The plain
 channels between neighbouring tiles, and between the tiles and the spine, are
 4 um wide against a limit of 12 um. They hold only wires, buffers and the
 top's supply straps.
