@@ -132,7 +132,7 @@ The east edge's M4 pins, which the floorplan places 0.24 um deep, lie just
 beyond the router's gcell grid (1,576 gcells of 570 nm end at 898.32 um),
 so the detailed route stage draws them again 0.48 um deep and centred on
 their M4 track, 9 nm from where the floorplan put them (run top_route_3).
-The integrator reads the final pin shapes from the routed top's abstract. The plain
+The final pin shapes are those in the routed top's DEF and GDS. The plain
 channels between neighbouring tiles, and between the tiles and the spine, are
 4 um wide against a limit of 12 um. They hold only wires, buffers and the
 top's supply straps.
