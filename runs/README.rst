@@ -182,10 +182,10 @@ tree is built.
      - 12,299 (placed)
    * - `top_route_3 <top_route_3.rst>`_
      - jizera_iqc
-     - global route with setup and hold repair; detailed route stopped twice (DRT-0206 on the 257 east-edge output pins), then a third still routing when the session ended
+     - global route with setup and hold repair; detailed route stopped twice (DRT-0206 on the 257 east-edge output pins), then a third killed for want of memory at its 2nd iteration (a CI check ran beside it)
      - -111.3 (global route)
      - -2,965.3
      - -5.8
      - 0
-     - 26,829 after the third route's first pass, 7,974 at 90% of its next iteration
+     - 26,829 after the third route's first pass, 3,405 after its 1st iteration
      - not reported

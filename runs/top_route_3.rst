@@ -193,7 +193,7 @@ one pin depth into the grid and centred on its layer's nearest track, as
 wide as before, so the east pins now run from 898.08 to 898.56 um, 9 nm
 higher than placed.
 
-Third attempt, progress when the working session ended::
+Third attempt::
 
     gcell grid ends at 898.32, 224.58 um; 257 port pins drawn again into it
     [INFO DRT-0195] Start 0th optimization iteration.
@@ -202,14 +202,22 @@ Third attempt, progress when the working session ended::
     [INFO DRT-0267] cpu time = 05:16:19, elapsed time = 00:24:25, memory = 32548.90 (MB), peak = 36178.39 (MB)
     [INFO DRT-0195] Start 1st optimization iteration.
         Completing 90% with 7974 violations.
+    [INFO DRT-0199]   Number of violations = 3405.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 10% with 3380 violations.
 
 The first pass passed the router's connectivity check, so the east pins
-are now reached. Of the 26,829 violations after it, 7,281 are M2
-end-of-line keep-outs, 2,803 M2 shorts and 1,763 M3 spacing; the
-1st iteration took them to 7,974 at 90% of its 30 minutes. The run was
-still routing when the session ended, which stops it; it is to be run
-again from the globally routed database (the build cache keeps it when
-the machine is kept).
+are now reached. Of the 26,829 violations after it, 7,281 were M2
+end-of-line keep-outs, 2,803 M2 shorts and 1,763 M3 spacing; the 1st
+iteration (30 minutes) left 3,405. At the start of the 2nd iteration the
+kernel killed the router for want of memory::
+
+    Out of memory: Killed process 23929 (openroad.bin) total-vm:36097764kB, anon-rss:35407188kB
+
+A CI check on a clean clone ran beside it at the time. The top's detailed
+route peaks near 38 GB of the machine's 48, so nothing else of size may
+run beside it. It is to be run again from the globally routed database,
+which the build cache keeps when the machine is kept.
 
 Not checked
 ===========

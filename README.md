@@ -35,8 +35,8 @@ SRAMs now on the M4 tracks their pins are reached, but the router stopped
 twice on the east-edge output pins, which lay outside its gcell grid and
 off the M4 track. The route stage now redraws them: its third attempt
 passed the router's connectivity check after the first pass (26,829
-violations, 7,974 at 90% of the next iteration) and was still routing when
-the working session ended. So the top has no routed
+violations, 3,405 after the 1st iteration), and was then killed for want
+of memory (35.4 GB resident) while a CI check ran beside it. So the top has no routed
 database, GDS or whole sign-off run yet. Its early sign-off check passes.
 Open items stand in `signoff/pending` with their figures.
 
@@ -77,7 +77,7 @@ they wait on the routed top.
 | top setup at SS after the tree and repair | met | -46.6 ps (placement parasitics); -111.3 ps, TNS -2,965.3 ps at global route | top_route_3 |
 | top hold after the tree | met | -137.4 ps after the tree's repair (placement parasitics); -5.8 ps at global route after hold repair (510 buffers), on 17 link inputs | top_route_3 |
 | top global route | no overflow | 0 overflow, 14.8% of the resources | top_route_3 |
-| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stopped twice (DRT-0206) on the 257 east-edge output pins, outside the gcell grid and off the M4 track; the third route, with them redrawn, was still routing at the session's end (7,974 violations); DRC, LVS, IR and power not run | top_route_3 |
+| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stopped twice (DRT-0206) on the 257 east-edge output pins, outside the gcell grid and off the M4 track; the third route, with them redrawn, reached 3,405 violations after its 1st iteration and was killed for want of memory; DRC, LVS, IR and power not run | top_route_3 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
