@@ -155,7 +155,7 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 
 # timing ECO on the routed database, passed on unchanged when timing is met
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl flow/common.tcl $(SDC_FILE) FORCE
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl flow/route_stub.tcl flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
@@ -171,16 +171,25 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 # named by its real path and the paths are made relative to it. A via that
 # KLayout can't find is only a warning, so any warning stops the stage but
 # the stock one on the DEF's units.
+# At the top the macros' LEFs are read too, the tile's cell comes from the
+# tile's own GDS, and the SRAMs, which the platform gives no layout, stay
+# empty cells (black boxes), by name. KLayout's note that it joined a
+# router path whose end segment is shorter than its half width (17 M2 and M1
+# jogs at the top) is allowed: the drc check judges the shapes.
+MACRO_GDS_FILES := $(if $(TILE_CELL),build/$(TILE_CELL)/final.gds)
+GDS_EMPTY_CELLS := $(if $(SRAM_CELLS),^($(subst $(eval) ,|,$(strip $(SRAM_CELLS))))$$)
 gds: $(BUILD)/final.gds
-$(BUILD)/gds.hash: $(BUILD)/final.odb $(KLAYOUT_TECH) $(GDS_FILES) FORCE
+$(BUILD)/gds.hash: $(BUILD)/final.odb $(KLAYOUT_TECH) $(GDS_FILES) $(MACRO_GDS_FILES) $(MACRO_LEF_FILES) FORCE
 	$(stage_hash)
 $(BUILD)/final.gds: $(BUILD)/gds.hash
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(SC_LEF_FILES)
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/final.def \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/final.def \
+	    -rd in_files="$(GDS_FILES) $(MACRO_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
-	@! grep -i 'warn\|error' $(LOGS)/gds.log | grep -v 'DEF UNITS does not match'
+	@! grep -i 'warn\|error' $(LOGS)/gds.log | grep -v 'DEF UNITS does not match' \
+	    | grep -v 'Joining path (or parts of it) because of short-edged begin or end segments' \
+	    | grep -v "^\\[WARNING\\] LEF Cell '[^']*' ignored. Matches GDS_ALLOW_EMPTY.$$"
 
 # parasitics of the routed level, for its views and flat timing above it
 spef: $(BUILD)/views/$(DESIGN).spef

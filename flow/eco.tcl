@@ -1,6 +1,8 @@
-# Timing ECO on the routed database
+# Routing and timing ECO on the routed database
 #
-# The routed database is extracted and timed at SS and FF with its own
+# First the router's last violations are mended where a signal net's wire
+# pieces that lead nowhere cause them (flow/route_stub.tcl). Then the routed
+# database is extracted and timed at SS and FF with its own
 # parasitics. If setup or hold is missed, repair runs on those parasitics
 # (new and changed nets are estimated from their global route), the changed
 # cells are legalized, the wires of every net whose pins changed or moved
@@ -20,6 +22,26 @@ set hold_margin 5
 set reach {}
 if {[info exists ::env(LEGALIZER_REACH)]} {
     set reach [list -max_displacement $::env(LEGALIZER_REACH)]
+}
+
+# Routing ECO. In top_route_3 the router left one M7 short after 60
+# iterations, between a VSS strap and a jog of repeater_yq[30] that ran up
+# from M6 to M7 and back to a dead end on M6. Destroying the net's wire and
+# routing again (a trial) took the router back over the whole top: 1,594
+# violations after its first pass, 1,592 after the next, then DRT-1231 (a
+# scan pin without an access point). So the pieces that lead nowhere are
+# removed instead, and a violation that this does not cover stays for the
+# sign-off DRC.
+source flow/route_stub.tcl
+set route_report $reports/route_drc.rpt
+if {![file exists $route_report]} {
+    error "the detailed route stage wrote no $route_report"
+}
+set violations [read_route_violations $route_report]
+puts "routing ECO: the detailed route left [llength $violations] violations"
+if {[llength $violations] > 0} {
+    set repaired [remove_violating_stubs $violations]
+    puts "routing ECO: $repaired of [llength $violations] violations repaired"
 }
 
 # parasitics of the routed wires, as the extraction stage makes them

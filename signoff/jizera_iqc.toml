@@ -1,5 +1,8 @@
 include = ["signoff/jizera_iqc.limits.toml", "signoff/jizera_iqc_sources.toml"]
 design = "design.json"
+# the top is 14 times the tile's area and holds its eight GDS copies, so every
+# tool's time-out is tripled
+patience = 3
 
 [files]
 synth = "build/jizera_iqc/synth.v"
