@@ -120,6 +120,9 @@ foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
     foreach cell $cells {
         set name [[$cell getMaster] getName]
         if {[regexp {^(BUF|INV|HB|TAPCELL)} $name]} continue
+        # filler cells, which the final stage puts in every gap of every
+        # row, are no logic
+        if {$name in $::env(FILL_CELLS)} continue
         if {[overlaps [cell_box $cell] $channel]} {
             incr misplaced
             if {$misplaced <= 5} {
@@ -138,6 +141,7 @@ puts [format "spine %.2f to %.2f um, %.2f um wide" [um $spine_x0] [um $spine_x1]
 set spine [list $spine_x0 $row_y0 $spine_x1 $row_y1]
 set cell_area 0.0
 foreach cell $cells {
+    if {[[$cell getMaster] getName] in $::env(FILL_CELLS)} continue
     if {[overlaps [cell_box $cell] $spine]} {
         set master [$cell getMaster]
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -299,10 +303,16 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    # every wire op's layer: a path's, a point's or a via's top layer
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        set layer [$decoder getLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        if {[$layer getRoutingLevel] > $top_level} {
+            fail "net [$net getName] is routed on [$layer getName]"
             break
         }
     }
