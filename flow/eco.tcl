@@ -29,9 +29,10 @@ if {[info exists ::env(LEGALIZER_REACH)]} {
 # from M6 to M7 and back to a dead end on M6. Destroying the net's wire and
 # routing again (a trial) took the router back over the whole top: 1,594
 # violations after its first pass, 1,592 after the next, then DRT-1231 (a
-# scan pin without an access point). So the pieces that lead nowhere are
+# scan pin without an access point). So pieces that lead nowhere are
 # removed instead, and a violation that this does not cover stays for the
-# sign-off DRC.
+# sign-off DRC. (That jog turned out to land on a tile pin that the router's
+# wire does not name, so it is now left: see flow/route_stub.tcl.)
 source flow/route_stub.tcl
 set route_report $reports/route_drc.rpt
 if {![file exists $route_report]} {

@@ -7,10 +7,12 @@
 # start, or a junction, to the next path); every path with a segment or a
 # via on the violation's layer that touches the violation's box is dropped,
 # and the wire is written again from the paths that are left. The repair is
-# refused (an error) when a dropped path carries a pin or a later path
-# branches from it, so a net's pins stay on the paths that are kept; the
-# sign-off LVS checks the result. A violation that names no signal net is
-# left and listed.
+# not made, and the violation is left and listed, when a path to remove
+# carries a pin, touches the box of any pin of the net (a router does not
+# always name the pin that a path lands on: in top_route_3 the first version
+# of this ECO, without that test, cut repeater_yq[30] from a tile pin, which
+# the sign-off LVS found as an open), or has a kept path branching from it.
+# A violation that names no signal net is left and listed.
 
 # the router's violations: a list of {type layer box nets}
 proc read_route_violations {file} {
@@ -130,8 +132,8 @@ proc decode_paths {wire} {
     return $paths
 }
 
-# does a path put metal of the layer into the box? A segment is taken at
-# its layer's width, a via at its own box on the layer.
+# does a path put metal of the layer (any layer if the layer is "") into the
+# box? A segment is taken at its layer's width, a via at its own boxes.
 proc path_touches {path layer box} {
     lassign $box bx1 by1 bx2 by2
     set tech [ord::get_db_tech]
@@ -144,7 +146,7 @@ proc path_touches {path layer box} {
             JUNCTION - SHORT { set cur $lname; set last [lrange $args 2 3] }
             POINT - POINT_EXT {
                 set pt [lrange $args 0 1]
-                if {$last ne {} && $cur eq $layer} {
+                if {$last ne {} && ($layer eq "" || $cur eq $layer)} {
                     set half [expr {[[$tech findLayer $cur] getWidth] / 2}]
                     lassign $last x1 y1
                     lassign $pt x2 y2
@@ -157,7 +159,7 @@ proc path_touches {path layer box} {
                 set last $pt
             }
             RECT {
-                if {$cur eq $layer} {
+                if {$layer eq "" || $cur eq $layer} {
                     lassign $last x y
                     lassign $args dx1 dy1 dx2 dy2
                     set sx1 [expr {$x + min($dx1, $dx2)}]
@@ -172,7 +174,7 @@ proc path_touches {path layer box} {
                 lassign $last x y
                 foreach vbox [$via getBoxes] {
                     set vl [$vbox getTechLayer]
-                    if {$vl eq "NULL" || [$vl getName] ne $layer} continue
+                    if {$vl eq "NULL" || ($layer ne "" && [$vl getName] ne $layer)} continue
                     set sx1 [expr {$x + [$vbox xMin]}]
                     set sx2 [expr {$x + [$vbox xMax]}]
                     set sy1 [expr {$y + [$vbox yMin]}]
@@ -269,24 +271,44 @@ proc remove_violating_stubs {violations} {
             if {$dropped eq {}} {
                 error "routing ECO: no path of [$net getName] touches the $type on $layer at $box"
             }
+            # A router does not always name the pin that a path lands on, so
+            # a dropped path must not touch the box of any pin of the net.
+            set pins {}
+            foreach iterm [$net getITerms] {
+                set r [$iterm getBBox]
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                    [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+            }
+            foreach bterm [$net getBTerms] {
+                set r [$bterm getBBox]
+                lappend pins [$bterm getName] [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+            }
+            set reason ""
             set lost {}
             foreach path $dropped {
                 foreach op $path {
                     lassign $op kind lname args id
-                    if {$kind in {ITERM BTERM}} { error "routing ECO: a dropped path of [$net getName] carries a pin" }
+                    if {$kind in {ITERM BTERM}} { set reason "a path to remove carries a pin" }
                     if {$id >= 0} { lappend lost $id }
+                }
+                foreach {pin pin_box} $pins {
+                    if {[path_touches $path "" $pin_box]} { set reason "a path to remove touches pin $pin" }
                 }
             }
             foreach path $kept {
                 set op [lindex $path 0]
                 if {[lindex $op 0] in {JUNCTION SHORT} && [lindex $op 2 0] in $lost} {
-                    error "routing ECO: a kept path of [$net getName] branches from a dropped one"
+                    set reason "a path to keep branches from one to remove"
                 }
+            }
+            if {$reason ne ""} {
+                puts "routing ECO: $type on $layer at $box, [$net getName]: $reason; left"
+                continue
             }
             encode_paths $net $kept
             puts "routing ECO: $type on $layer at $box: [llength $dropped] of [llength $paths] paths of [$net getName] removed"
+            incr repaired
         }
-        incr repaired
     }
     return $repaired
 }
