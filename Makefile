@@ -174,8 +174,9 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 # At the top the macros' LEFs are read too, the tile's cell comes from the
 # tile's own GDS, and the SRAMs, which the platform gives no layout, stay
 # empty cells (black boxes), by name. KLayout's note that it joined a
-# router path whose end segment is shorter than its half width (17 M2 and M1
-# jogs at the top) is allowed: the drc check judges the shapes.
+# router path whose end segment is shorter than its half width stops the
+# stage: in top_route_3 the 17 paths so joined were missing from the GDS
+# as the sign-off LVS read it.
 MACRO_GDS_FILES := $(if $(TILE_CELL),build/$(TILE_CELL)/final.gds)
 GDS_EMPTY_CELLS := $(if $(SRAM_CELLS),^($(subst $(eval) ,|,$(strip $(SRAM_CELLS))))$$)
 gds: $(BUILD)/final.gds
@@ -188,7 +189,6 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 	    -rd in_files="$(GDS_FILES) $(MACRO_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 	@! grep -i 'warn\|error' $(LOGS)/gds.log | grep -v 'DEF UNITS does not match' \
-	    | grep -v 'Joining path (or parts of it) because of short-edged begin or end segments' \
 	    | grep -v "^\\[WARNING\\] LEF Cell '[^']*' ignored. Matches GDS_ALLOW_EMPTY.$$"
 
 # parasitics of the routed level, for its views and flat timing above it
