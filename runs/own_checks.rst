@@ -67,6 +67,14 @@ must reject. Every run below ended with a non-zero exit.
        ``report.json``
      - ``FAIL  VSS drop, tile and top  not reported by both levels``,
        ``ir_sum: FAIL (1 of 2 items)``
+   * - ``scripts/check_top_floorplan.tcl``
+     - the script sourced in an OpenROAD session (``make LEVEL=jizera_iqc
+       shell``) with ``CHECK_ODB`` on top_route_3's final database, where
+       signals are routed on M7, and ``TOP_LAYER`` set to M6 before it (the
+       routed-layer test, which first ran on a routed top in that run)
+     - ``FAIL routing layers M2-M7 reach above M6``,
+       ``FAIL net _001662_ is routed on M7``, and one such line for each
+       net on M7
 
 Results on the placed tile
 ==========================

@@ -76,6 +76,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched on the placed database, after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["link_out_index[3]"]
+reason = "the interface carries the link word's index in bits 2:0, and bit 3 of link_out_index is always 0 (Jizera-IQC interface, Top ports)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
