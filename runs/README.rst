@@ -182,10 +182,10 @@ tree is built.
      - 12,299 (placed)
    * - `top_route_3 <top_route_3.rst>`_
      - jizera_iqc
-     - global route with setup and hold repair; detailed route stopped twice (DRT-0206 on the 257 east-edge output pins), then a third killed for want of memory at its 2nd iteration (a CI check ran beside it)
-     - -111.3 (global route)
-     - -2,965.3
-     - -5.8
+     - routed (60 iterations, 1 violation), routing ECO, filled, GDS, first whole sign-off run
+     - -104.5 (extracted)
+     - -1,765.5
+     - -26.6 (extracted)
      - 0
-     - 26,829 after the third route's first pass, 3,405 after its 1st iteration
-     - not reported
+     - 1 router violation; 86,834 DRC markers beyond the stock classes in 414 of 2,070 windows; LVS 1 open, 5 shorts, 17 wires missing from the GDS
+     - 134,136 (cells and taps)

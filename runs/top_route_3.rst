@@ -219,13 +219,258 @@ route peaks near 38 GB of the machine's 48, so nothing else of size may
 run beside it. It is to be run again from the globally routed database,
 which the build cache keeps when the machine is kept.
 
+Fourth detailed route
+=====================
+
+The same stage and database as the third attempt, run alone on the
+machine (``make LEVEL=jizera_iqc THREADS=8 build/jizera_iqc/routed.odb``,
+14 router threads), from the kept globally routed database::
+
+    [INFO DRT-0199]   Number of violations = 26829.
+    [INFO DRT-0199]   Number of violations = 3405.
+    [INFO DRT-0199]   Number of violations = 2452.
+    [INFO DRT-0199]   Number of violations = 102.
+    [INFO DRT-0199]   Number of violations = 1.
+    ... (the same to the 60th iteration)
+    [INFO DRT-0267] cpu time = 15:20:24, elapsed time = 01:16:12, memory = 33745.82 (MB), peak = 39348.06 (MB)
+    Total wire length = 1486399 um.
+    Total number of vias = 1147962.
+    [INFO ANT-0002] Found 0 net violations.
+
+The first two iterations repeat the third attempt's counts exactly, as a
+run at a fixed thread count should. The one violation left
+(``reports/route_drc.rpt``)::
+
+    violation type: Short
+        srcs: net:repeater_yq\[30\] net:VSS
+        bbox = (262.1680, 30.4210) - (262.1760, 30.5710) on Layer M7
+
+The router's wire of ``repeater_yq[30]`` shows what it is: from the net's
+M2 trunk a path runs up through M3, M4 and M5 to M6 at (262.332, 30.544),
+west on M6 to 262.160, up a VIA67 to a 96 nm M7 jog down to 30.448, and
+down a VIA67 to M6 again, where nothing else of the net is. The jog and its
+vias touch a VSS strap on M7 by 8 nm. The net's four pins are elsewhere;
+the piece leads nowhere.
+
+Routing ECO
+===========
+
+First trial (not committed): the ECO stage destroyed the net's wire and ran
+the detailed router again on the routed database. The router took the
+whole top again, keeping most routes::
+
+    [INFO DRT-0199]   Number of violations = 1594.
+    [INFO DRT-0199]   Number of violations = 1592.
+    [INFO DRT-0267] cpu time = 05:38:57, elapsed time = 00:25:51, memory = 37455.04 (MB), peak = 40478.78 (MB)
+    [ERROR DRT-1231] Pin u_adaptation.u_tap_unit.g_out\[0\].g_in\[0\].g_lag\[1\].gradient\[11\]$_DFF_P_/SI does not have access point
+
+It stopped at the start of its 2nd iteration, after 55 minutes, with 1,592
+violations.
+
+The committed ECO (``flow/route_stub.tcl``, sourced by ``flow/eco.tcl``)
+reads the router's report, and for each violation that names a signal net
+drops that net's wire paths with metal of the violation's layer in its box,
+then writes the wire again from the paths left. It refuses (an error) when
+a dropped path carries a pin or a kept path branches from one. Writing a
+wire again unchanged gave the same raw wire data on 228 sampled nets of the
+top. On this database::
+
+    routing ECO: the detailed route left 1 violations
+    routing ECO: Short on M7 at 262168 30421 262176 30571: 3 of 76 paths of repeater_yq\[30\] removed
+    routing ECO: 1 of 1 violations repaired
+
+The M6 piece from (262.160, 30.544) to (262.332, 30.544) stays, as a stub of
+the net. The sign-off routing, drc and lvs checks judge the result.
+
+Routed timing
+=============
+
+From the ECO stage (extracted, before the fill), commit 9e63f1b::
+
+    routed, extracted: setup -104.5 ps at SS, hold -26.6 ps
+    tns max -1824.8
+    timing missed on the routed database; ECO repair not enabled (ECO_REPAIR), database passed on
+
+From ``make LEVEL=jizera_iqc routed-report`` on the final database and its
+SPEF::
+
+    ss: 121767 cells and taps, 134136 um2, utilization 66.9% of a 200641 um2 core
+    ss: setup worst slack -104.5 ps, tns -1765.5 ps; hold worst slack -17.9 ps
+    ss: clock latency at 8111 register pins 439.3 to 792.9 ps, mean 697.8 ps, skew 353.6 ps
+    ss: clock slew at register pins at most 446.6 ps (u_adaptation.u_delay_lines.g_line[0].u_delay_line.write_data[15]$_DFF_P_/CLK)
+    tt: setup worst slack 62.6 ps, tns 0.0 ps; hold worst slack -12.8 ps
+    ff: setup worst slack 131.3 ps, tns 0.0 ps; hold worst slack -26.6 ps
+    ff: clock latency at 8111 register pins 267.1 to 546.6 ps, mean 447.5 ps, skew 279.5 ps
+    register sites: 638 of 640 pipeline registers (99.7%) within 1.0 um of their scripted sites in final.odb
+
+The worst setup endpoints are the delay lines' write registers (lines 2 and
+3, -104.5 to -84.6 ps at SS). The worst hold endpoints at SS are scan
+inputs of the sample repeaters (``repeater_yq[104]``, -17.9 ps) and of the
+delay lines' write registers.
+
+GDS
+===
+
+The first GDS attempt stopped: the stage read neither the macros' LEFs nor
+any macro layout::
+
+    [ERROR] LEF Cell 'fakeregfile_64x64' has no matching GDS/OAS cell. Cell will be empty.
+    [ERROR] LEF Cell 'fakeregfile_128x64' has no matching GDS/OAS cell. Cell will be empty.
+    [ERROR] LEF Cell 'iqc_tile' has no matching GDS/OAS cell. Cell will be empty.
+
+The GDS stage now reads the macros' LEFs, merges the tile's own GDS
+(``build/iqc_tile/final.gds``) and lets the two SRAM cells, for which the
+platform has no layout, stay empty by name; the sign-off treats them as
+black boxes. KLayout also notes that it joined 17 router paths whose end
+segment is shorter than half the wire's width; those notes are allowed and
+the drc check judges the shapes::
+
+    [WARNING] LEF Cell 'fakeregfile_64x64' ignored. Matches GDS_ALLOW_EMPTY.
+    [WARNING] LEF Cell 'fakeregfile_128x64' ignored. Matches GDS_ALLOW_EMPTY.
+    [INFO] No orphan cells in the final layout
+
+Layout
+======
+
+.. image:: top_route_3.png
+
+The final database (``scripts/layout_picture.tcl``), with the pipeline
+registers in red: the eight tiles in their row, the spine between them with
+the five SRAMs, the link and register-port logic in the north band and the
+capture and collectors in the south band.
+
+Sign-off run
+============
+
+``signoff run signoff/jizera_iqc.toml`` (signoff 1.6d, whole, patience 3)
+on the final database and GDS of this run: eco, final and GDS stages at
+commit 9e63f1b, whose routing ECO removed the jog above. It ran from
+22:35; at 00:10 its routing check (the router's checker, region by
+region) was still running, so the run has no verdict in this record. The
+checks that had ended::
+
+    PASS  lock, design, equiv, bench, coverage, crossings, rtl, gatesim, mutants,
+          placement, power, corners, grid, constrained, exceptions, sdc, macros
+    N/A   rebuilt, frozen, antenna
+    OPEN  size         cells: 85967 cells (at most 54000), buffers and ties aside
+    OPEN  slack        setup/func/SS -104.5 ps (75 endpoints); hold/func/FF -26.6 ps (355 endpoints);
+                       hold SS -17.9 ps, TT -12.8 ps; pulse_width/func/SS -19.0 ps at a delay line's write register
+    OPEN  clocks       port_skew/func/SS 57.1 ps at out_yq[35] (58 of 792 port registers);
+                       slew/func/TT 401.42 ps at a delay line's write register (219 of 8176 pins)
+    FAIL  structure    constant_output link_out_index[3]; unread_input: 47 (in_xi[0], in_xi[2], ...)
+    FAIL  lvs          gds/wires 17; shorts 5; opens 1 (repeater_yq[30])
+    FAIL  drc          gds/wires 17; six rules beyond the stock classes (below)
+    FAIL  electrical   slew/func/SS 337 pins over 0.32 ns (collected_yi[6] D 1.099 ns);
+                       capacitance 15 pins over 92.16 fF (place16942/Y 107.9 fF)
+    FAIL  parasitics   repeater_yq[30] partial
+    FAIL  ir           drop/VDD 5.29% at delay line 3's SRAM; drop/VSS 15.1% at wire23893 (243.432, 30.24)
+
+The power check passes: the top's own instances sum to 100.6 mW in its
+``power/instances.tsv``, each SRAM 5.5 mW, and each tile counts the 32.56 mW
+of its own run (the run's note). Its power figure in ``report.json`` was not
+read, as the run had not ended.
+
+``link_out_index[3]`` is 0 by the interface and is now listed under
+``[[allow]]``. The 47 unread inputs, the electrical misses (the tiles'
+outputs into the collectors), the IR drop on the VSS rail at the tile row's
+south edge and the clock slew at the delay lines have not been diagnosed.
+
+Three findings of this run are the project's own faults, and were mended
+in the flow after it, but not yet run:
+
+- **Open on repeater_yq[30]** (lvs, opens): ``u_tile_2/in_yq[14] on M5 at
+  262.176 30.360 um does not reach _130873_/Y``. The jog that the routing
+  ECO removed was the net's landing on the tile pin, which the router's
+  wire does not name. The ECO now also refuses a path that touches the box
+  of any pin of its net, and on this routed database leaves the short
+  (``a path to remove touches pin u_tile_2/in_yq[14]; left``). The same
+  open is why the flat timing found two pins without parasitics
+  (``_130873_/Y`` and ``u_tile_2/hold7088/A``).
+- **17 wires missing from the GDS** (lvs and drc, gds/wires): they are the
+  17 router paths that KLayout joined because their end segment, written
+  with no extension, is shorter than half the wire's width, for example::
+
+      - net29369 ( u_tap_broadcast.applied_taps\[49\]$_SDFF_PN0_ SI ) ( hold29377 Y ) + USE SIGNAL
+        + ROUTED M1 ( 441045 176697 ) VIA12 ( 440040 * ) ( 440037 * 0 ) ;
+
+  The GDS stage had been set to allow that note; it now stops on it again.
+  How to write such a path so that the GDS keeps it is not yet found.
+- **Five shorts** (lvs): ``VSS to net19745 to net19750 to net19753, net17881
+  to net17882 to net17897, net17884 to net17899, net17627 to net17646,
+  net17624 to net17625 to net17644``. The router's own last report had only
+  the one M7 short. Their places were not read in this session, so it is
+  not known whether they are the joined paths.
+
+DRC beyond the stock classes (414 of 2,070 windows)::
+
+    fail rule/V1.M2.EN.2: 79872 of 'enclosure of V1 by M2 on one side : 5nm' at (458.40, 165.59) ...
+    fail rule/M3.S.6: 6139 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (452.04, 159.74) ...
+    fail rule/M2.S.6: 797 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (452.04, 161.56) ...
+    fail rule/V1.S.3: 23 of ...
+    fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (460.00, 181.36) ...
+    fail rule/M2.S.2: 1 of 'Min. spacing between two M2' ... at (455.14, 166.76)
+    note: 208817 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The tile's own run (tile_route_2) has none of these rules beyond the stock
+classes. The markers named first lie in the spine's north half (x 449 to
+461 um); their cause was not diagnosed in this session.
+
+The project's own checks
+========================
+
+Run on this run's final netlist, SPEF and database (the tile's from
+tile_route_2)::
+
+    flat_timing func ss: FAIL (3 of 7 items)   setup -104.5 ps (TNS -2,988.6 ps), hold -17.9 ps
+    flat_timing func ff: FAIL (2 of 7 items)   setup +132.3 ps, hold -27.5 ps (TNS -4,828.5 ps)
+    flat_timing func tt: FAIL (5 of 12 items)  setup +45.1 ps, hold -11.4 ps; clock slew at TT
+    flat_timing shift ss: FAIL (2 of 7 items)  setup +653.7 ps, hold -17.9 ps
+    flat_timing shift ff: FAIL (2 of 7 items)  setup +724.7 ps, hold -27.5 ps (TNS -4,828.5 ps)
+    flat_timing shift tt: FAIL (5 of 12 items) setup +700.0 ps, hold -11.4 ps; clock slew at TT
+
+Every run also failed its parasitics item on two pins of the net that the
+routing ECO cut open (above).
+
+Flat clock figures (func, SS)::
+
+    core_clk latency, top     8098 registers, 657.4 to 792.0 ps, mean 698.0 ps, skew 134.6 ps
+    core_clk latency, tiles   26432 registers, 677.9 to 816.6 ps, mean 733.6 ps, skew 138.6 ps
+    core_clk latency, all     34530 registers, 657.4 to 816.6 ps, mean 725.2 ps, skew 159.2 ps
+
+At TT the clock slew misses its 60 ps limit at the top's registers
+(401.4 ps at ``u_adaptation.u_delay_lines.g_line[0].u_delay_line.write_data[15]$_DFF_P_/CLK``),
+its clock gates (94.9 ps at ``u_output_capture.u_output_gate.u_icg/CLK``)
+and its SRAM clock pins (302.7 ps at delay line 1's ``wclk``); the tiles'
+pins meet it (43.1 ps). The top's largest buffer-input slew is 174.7 ps at
+``wire24956/A``, a buffer that the design repair put on a long wire. The
+tree's cause was not read in this session.
+
+The floorplan check on the final database (``make LEVEL=jizera_iqc
+routed-check``) first counted the filler cells as logic in the channels and
+stopped at a Tcl call that does not exist (``$wire getShapes``), which had
+never run before a routed top. Both are mended (see the project's own
+checks record). It then gives one failure: a delay line's write register
+(``u_adaptation.u_delay_lines.g_line\[1\].u_delay_line.write_data\[20\]``)
+lies in the channel beside the spine at 367.79 um. Channels are 4.00 to
+4.16 um, the spine's utilization is 49.3% of its rows, every edge register
+is in its column, all 8,176 flip-flops are scan flip-flops and stitched
+(seven core_clk chains of 1,156 to 1,157 and one cfg_clk chain of 78).
+
 Not checked
 ===========
 
-Nothing after the global route: no routed database, extraction, GDS,
-sign-off run or the project's own checks at the top. The register sites,
-SLVT share and cell count of this placement were not reported. The port
-pins are placed with their centres off their tracks by the floorplan
-(DRT-0422 for every port); the route stage mends only those outside the
-gcell grid, and the floorplan's pin placement is not yet changed, since
-that would rebuild the top from its floorplan.
+- The run's routing check and verdict (still running when this was written).
+- The scan shift simulation through the routed top's 40 chains
+  (``scripts/scan_shift.sh jizera_iqc``), still running when this was
+  written.
+- ``scripts/ir_sum.py``, which reads the top run's ``report.json``, written
+  only at the run's end.
+- The flow as it now stands (the routing ECO that refuses a cut at a pin,
+  and the GDS stage that stops on joined paths) has not run on this
+  design: the next run of ``make top-final`` redoes eco, final, GDS and
+  SPEF, and the GDS stage will stop on the 17 joined paths until they are
+  written otherwise.
+- The ECO repair of timing on the routed database (ECO_REPAIR) was not run.
+- Port pins are still placed by the floorplan with their centres off their
+  tracks (DRT-0422 for every port); only the east-edge pins outside the
+  gcell grid are mended, in the route stage.

@@ -27,24 +27,30 @@ complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
 the specification's RTL freeze section). The tile is routed to GDS and its
 whole `signoff run` gives SIGNOFF PASS (run tile_route_2, run again on the
 frozen RTL). The top is placed, has its clock trees (padded to the latest
-sink group, once on placement and once on global-route parasitics) and is
-globally routed without overflow, with setup and hold repaired there
-(run top_route_3: setup -111.3 ps, TNS -2,965.3 ps, hold -5.8 ps at global
-route). Its detailed routing has not yet produced a database: with the
-SRAMs now on the M4 tracks their pins are reached, but the router stopped
-twice on the east-edge output pins, which lay outside its gcell grid and
-off the M4 track. The route stage now redraws them: its third attempt
-passed the router's connectivity check after the first pass (26,829
-violations, 3,405 after the 1st iteration), and was then killed for want
-of memory (35.4 GB resident) while a CI check ran beside it. So the top has no routed
-database, GDS or whole sign-off run yet. Its early sign-off check passes.
+sink group, once on placement and once on global-route parasitics), is
+routed to one router violation after 60 iterations (run top_route_3: an M7
+short at a tile pin), filled and streamed to GDS, and has had its first
+whole `signoff run`, which had not ended when this was written: its routing
+check was still running. Of the checks that had ended, structure, lvs, drc,
+electrical, parasitics and ir fail, and size, slack and clocks are open (on
+the pending list). Routed and extracted, the top misses setup by 104.5 ps
+at SS and hold by 26.6 ps at FF, its clock slew at TT is far over the SDC's
+60 ps at the delay lines' registers and SRAMs, its GDS lacks 17 router
+paths that KLayout joined, and DRC beyond the stock classes finds 86,834
+markers in six rules, the first of them in the spine, whose cause is not
+yet found. A routing ECO of that run cut one net from a tile pin (an open
+in LVS); the flow now refuses such a cut, but has not been run again since.
 Open items stand in `signoff/pending` with their figures.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, with the clock trees'
 latency, skew and clock-pin slew; the IR sum of both levels against 3% a
-rail) are written and were seen to fail on bad inputs (`runs/own_checks.rst`);
-they wait on the routed top.
+rail; the floorplan and scan checks on the final database) were seen to
+fail on bad inputs (`runs/own_checks.rst`). On the routed top
+(top_route_3) flat timing fails in every mode and corner with the slack and
+slew above, and the floorplan check fails on one delay-line register in a
+channel; the scan shift through the routed top and the IR sum had not
+finished when this was written.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -77,7 +83,17 @@ they wait on the routed top.
 | top setup at SS after the tree and repair | met | -46.6 ps (placement parasitics); -111.3 ps, TNS -2,965.3 ps at global route | top_route_3 |
 | top hold after the tree | met | -137.4 ps after the tree's repair (placement parasitics); -5.8 ps at global route after hold repair (510 buffers), on 17 link inputs | top_route_3 |
 | top global route | no overflow | 0 overflow, 14.8% of the resources | top_route_3 |
-| top routing, DRC, LVS, IR, power | see the sign-off runs | detailed route stopped twice (DRT-0206) on the 257 east-edge output pins, outside the gcell grid and off the M4 track; the third route, with them redrawn, reached 3,405 violations after its 1st iteration and was killed for want of memory; DRC, LVS, IR and power not run | top_route_3 |
+| top detailed route | no violations | 1 after 60 iterations (an M7 short at a tile pin), 1 h 16 min, peak 39.3 GB | top_route_3 |
+| top setup at SS, routed and extracted | met | -104.5 ps, TNS -1,765.5 ps (delay lines' write registers) | top_route_3 |
+| top hold at FF, routed and extracted | met | -26.6 ps | top_route_3 |
+| top clock slew at registers, TT | at most 60 ps | 401.4 ps at a delay line's write register; 302.7 ps at an SRAM clock pin; tiles 43.1 ps | top_route_3 (flat timing) |
+| top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
+| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um; one delay-line register in the channel at 367.79 um | top_route_3 |
+| top sign-off, whole run | SIGNOFF PASS | not ended when written; lock, design, equiv, bench, coverage, crossings, rtl, gatesim, mutants, placement, power, corners, grid, constrained, exceptions, sdc and macros pass; structure, lvs, drc, electrical, parasitics and ir fail; size, slack and clocks open; routing still running | top_route_3 |
+| top DRC beyond the stock classes | none | 86,834 markers in six rules (79,872 V1.M2.EN.2) in 414 of 2,070 windows; 17 wires missing from the GDS | top_route_3 |
+| top LVS | clean | 1 open (repeater_yq[30], cut by the routing ECO), 5 shorts, 17 wires missing from the GDS | top_route_3 |
+| top power | measured | power check passes; the top's own instances sum to 100.6 mW in its power/instances.tsv, and each tile counts 32.56 mW of its own run | top_route_3 |
+| top IR drop | at most 2.0% (3% a rail with the tile) | VDD 5.29% at delay line 3's SRAM, VSS 15.1% on the tile row's south edge | top_route_3 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
