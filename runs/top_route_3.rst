@@ -345,7 +345,7 @@ Sign-off run
 ``signoff run signoff/jizera_iqc.toml`` (signoff 1.6d, whole, patience 3)
 on the final database and GDS of this run: eco, final and GDS stages at
 commit 9e63f1b, whose routing ECO removed the jog above. It ran from
-22:35; at 00:10 its routing check (the router's checker, region by
+22:35; at 00:20 its routing check (the router's checker, region by
 region) was still running, so the run has no verdict in this record. The
 checks that had ended::
 
