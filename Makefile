@@ -155,7 +155,7 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 
 # timing ECO on the routed database, passed on unchanged when timing is met
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl flow/route_stub.tcl flow/common.tcl $(SDC_FILE) FORCE
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl flow/route_stub.tcl flow/extract.tcl flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -45,22 +45,22 @@ if {[llength $violations] > 0} {
     puts "routing ECO: $repaired of [llength $violations] violations repaired"
 }
 
-# parasitics of the routed wires, as the extraction stage makes them
+# Parasitics of the routed wires, as the extraction stage makes them. In
+# a session, OpenRCX orders every wire again and drops the router's patches
+# (RECT pieces that fill a metal's minimum area): in top_route_3, 176,163 of
+# them, which left 79,872 V1.M2.EN.2 and 6,139 M3.S.6 markers in the sign-off
+# DRC. So the database is written first and extracted by flow/extract.tcl in
+# a session of its own.
 proc extract_routed {name} {
-    set rc [open $::env(SET_RC_TCL)]
-    foreach line [split [read $rc] \n] {
-        if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kohm]} {
-            set layer [[ord::get_db_tech] findLayer $cut]
-            if {$layer ne "NULL"} {
-                $layer setResistance [expr {1000.0 * $kohm}]
-            }
-        }
-    }
-    close $rc
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set odb $::env(BUILD)/$name.odb
+    write_db $odb
     set spef $::env(BUILD)/$name.spef
-    write_spef $spef
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl \
+        >@ stdout 2>@ stderr
+    unset ::env(EXTRACT_ODB) ::env(EXTRACT_SPEF)
+    if {![file exists $spef]} { error "extraction wrote no $spef" }
     read_spef -corner ss $spef
     read_spef -corner ff $spef
 }
@@ -75,7 +75,7 @@ report_tns -digits 1
 
 if {$setup >= 0 && $hold >= 0} {
     puts "timing met on the routed database; no ECO"
-    write_db $::env(BUILD)/eco.odb
+    file rename -force $::env(BUILD)/eco_before.odb $::env(BUILD)/eco.odb
     exit
 }
 # The repair below is taken only with ECO_REPAIR=1 in the environment
@@ -89,7 +89,7 @@ if {$setup >= 0 && $hold >= 0} {
 # passed, so the repair is not yet part of the default flow.
 if {![info exists ::env(ECO_REPAIR)]} {
     puts "timing missed on the routed database; ECO repair not enabled (ECO_REPAIR), database passed on"
-    write_db $::env(BUILD)/eco.odb
+    file rename -force $::env(BUILD)/eco_before.odb $::env(BUILD)/eco.odb
     exit
 }
 
@@ -165,4 +165,5 @@ extract_routed eco_after
 lassign [slack_figures] setup hold
 puts [format "after the ECO, extracted: setup %.1f ps at SS, hold %.1f ps" $setup $hold]
 report_tns -digits 1
-write_db $::env(BUILD)/eco.odb
+file delete $::env(BUILD)/eco_before.odb
+file rename -force $::env(BUILD)/eco_after.odb $::env(BUILD)/eco.odb

@@ -81,6 +81,21 @@ what = "constant_output"
 names = ["link_out_index[3]"]
 reason = "the interface carries the link word's index in bits 2:0, and bit 3 of link_out_index is always 0 (Jizera-IQC interface, Top ports)"
 
+[[allow]]
+what = "unread_input"
+names = ["in_xi[0]", "in_xi[2]", "in_xi[3]", "in_xi[4]", "in_xi[6]", "in_xi[7]", "in_xq[0]", "in_xq[1]", "in_xq[2]", "in_xq[3]", "in_xq[4]", "in_xq[5]", "in_xq[6]", "in_xq[7]", "in_yi[0]", "in_yi[1]", "in_yi[2]", "in_yi[3]", "in_yi[4]", "in_yi[5]", "in_yi[6]", "in_yi[7]", "in_yq[0]", "in_yq[1]", "in_yq[2]", "in_yq[3]", "in_yq[4]", "in_yq[5]", "in_yq[6]", "in_yq[7]"]
+reason = "sample 0 of each rail word (bits 7:0) is the oldest history sample, which only TAPS = 3 reads; at TAPS = 2 tile k takes samples k+1 to k+5, so synthesis keeps no load on these bits (Jizera-IQC architecture, Tile and Top ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field is wider than 16 bits (the radius is the widest), so bits 31:16 of a write are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["link_in_index[3]"]
+reason = "the interface carries the link word's index in bits 2:0, and bit 3 of link_in_index is always 0 (Jizera-IQC interface, Top ports)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
