@@ -193,7 +193,14 @@ register that the session sees, which here includes the tiles' registers.
 Pulse width and slack are judged at every corner, not setup at the slow and
 hold at the fast corner only.
 
-``scripts/ir_sum.py`` has not yet seen a top run. It reads the drop at the
-tiles from the top run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` at
-the rows of the tile instances, which ``power/instances.tsv`` names, and
-fails if there are none.
+``scripts/ir_sum.py`` reads the drop at the tiles from the top run's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` at the rows of the tile
+instances, which ``power/instances.tsv`` names, and fails if there are none.
+On top_route_3's whole sign-off run it gave VDD 0.400% + 3.110% = 3.510% and
+VSS 0.412% + 2.678% = 3.090%, both over 3.0%.
+
+``scripts/scan_shift.sh jizera_iqc`` passed on top_route_3's final
+database: all 40 chains returned their pattern in a run of 50 minutes. The
+netlists leave out cells without connections (fillers and taps, about 2
+million at the top), without which an earlier run had not ended after 50
+minutes.

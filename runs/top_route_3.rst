@@ -415,21 +415,116 @@ The tile's own run (tile_route_2) has none of these rules beyond the stock
 classes. The markers named first lie in the spine's north half (x 449 to
 461 um); their cause was not diagnosed in this session.
 
+Router patches lost in extraction
+=================================
+
+The V1.M2.EN.2, M2.S.6 and M3.S.6 markers and the 17 joined paths have one
+cause. The ECO stage extracted the routed database in the same session in
+which it then wrote ``eco.odb``, and OpenRCX orders every wire again as it
+extracts, which drops the router's patches (the RECT pieces that fill a
+metal's minimum area) from the wire. A probe counted 4,839 patches in the
+first 3,000 nets of ``routed.odb`` and none in the same nets after
+``extract_parasitics``; DEF written from ``routed.odb`` has 176,163 RECT
+pieces, from ``eco.odb`` 3. Without its patch, the M2 of a V1 and V2 stack
+is only the cut's 28 x 18 nm pad::
+
+    19 VIA_VIA12 box (-36,-44;36,44) (458.388,165.58;458.406,165.602)
+    21 VIA_VIA12 box (-36,-36;36,36) (458.388,165.582;458.406,165.6)
+    20 VIA_VIA12 box (-56,-36;56,36) (458.383,165.582;458.411,165.6)
+    20 VIA_VIA23 box (-56,-36;56,36) (458.383,165.582;458.411,165.6)
+
+(KLayout's shapes at the first V1.M2.EN.2 marker in ``final.gds``, layer,
+cell, box in database units and in um.) The tile's ECO stage had written its
+database without extracting, so the tile kept its patches.
+
+The ECO stage now writes the database first and extracts it with
+``flow/extract.tcl`` in an OpenROAD session of its own (commit 0db4731).
+Eco, final, GDS and SPEF were run again on the same routed database: the
+final DEF has 177,145 RECT pieces and the GDS stage gave no note of a
+joined path.
+
+LVS shorts at the tiles' pins
+=============================
+
+The five shorts come from the tile's abstract. The sign-off LVS takes a
+block's pin as all of the block's metal that is joined to what lies under
+its LEF shapes, and ``scripts/abstract_pins.py`` had made pieces of other
+nets' wires part of some pins. It measured a via landing after the
+obstruction zones of the neighbouring pins had cut it, so a 1.07 um M4 wire
+of ``coef_taps[246]``, cut by the zone of ``coef_taps[251]``, became a
+0.077 um "landing" of ``coef_taps[250]``, and supply pins, whose zone is the
+whole tile, took short pieces of signal wires under their stripes. Every pin
+shape of the abstract was compared with the tile's DEF net by net (a probe
+script, not kept in the repository): 45 pin shapes lay on another net's
+metal. In the abstract that the top was routed against::
+
+    coef_taps[250]  M4 RECT 66.984 172.032 67.061 172.056   end of coef_taps[246]'s wire
+    coef_taps[188]  M4 RECT 51.144 172.032 51.293 172.056   end of coef_taps[183]'s wire
+    VSS             M5 RECT 16.656 0.993 16.680 1.043       in_xi[36]'s wire (and 24 more)
+
+Two of the shorts (VSS with the input nets, and ``coef_taps[246]`` with
+``[250]``) exist only in how LVS reads the pins, since no top metal touches
+the other net. The third is real metal: the router landed each tile's
+``coef_taps[188]`` net on ``coef_taps[183]``'s wire (``NEW M4 ( 62076 202284
+0 ) ( 62181 * )`` in tile 0), so in all eight tiles ``coef_taps[188]`` is
+undriven and ``coef_taps[183]`` has two drivers. The report names at most
+four nets a short, so the VSS short, which joins 72 top nets, looked small.
+
+The script now measures the whole shape, lets only the pin whose own zone
+holds it take a landing, and gives supply pins none, with a landing limit
+of 0.25 um (commit 70d7a95). On the same inputs 1,178 shapes join 560 pins,
+and every pin shape lies on its own net. The top has to be routed again on
+the new abstract.
+
+Second whole sign-off run
+=========================
+
+``signoff run signoff/jizera_iqc.toml -j 6`` again, on eco, final, GDS and
+SPEF redone at commit 0db4731 from the same routed database, with the
+unread inputs listed under ``[[allow]]``. A first start, beside three probe
+sessions, was stopped by the kernel's out-of-memory killer (the sign-off
+process held 19.7 GB); the run that finished began at 02:00 and took two
+hours::
+
+    SIGNOFF FAIL jizera_iqc (not signed off): 20 passed; failed: parasitics, record;
+        open: size, routing, ir, drc, lvs, slack, clocks, electrical;
+        not applicable: frozen, antenna, rebuilt, faults
+
+    OPEN  routing   rules/Short/M7: 1, VSS and repeater_yq[30] at 262.172 30.496 um
+    OPEN  drc       rule/M7.AUX.3: 2 of 'M7 may not bend' at (262.17, 30.42), (262.17, 30.57)
+    OPEN  lvs       shorts: 5 (above); gds/wires and opens pass
+    FAIL  parasitics  pending/*: nothing fails under the pending row jizera_iqc:parasitics
+    ERROR record    runs/signoff.csv has no row for jizera_iqc
+
+Structure, which failed in the first run, passes with 47 inputs listed (30
+bits of each rail word's oldest sample, which only TAPS = 3 reads, 16 upper
+bits of the register write data and ``link_in_index[3]``). The DRC is down
+from 86,834 markers to the two at the M7 short, and the 17 wires are in the
+GDS. Slack, clocks, electrical and ir give the figures of the first run
+(table in the README). The parasitics row is taken off the pending list,
+and the run's figures are written to ``runs/signoff.csv`` by a run with
+``--record`` of the checks that give them.
+
 The project's own checks
 ========================
 
 Run on this run's final netlist, SPEF and database (the tile's from
-tile_route_2)::
+tile_route_2), after the second eco, final and GDS::
 
-    flat_timing func ss: FAIL (3 of 7 items)   setup -104.5 ps (TNS -2,988.6 ps), hold -17.9 ps
-    flat_timing func ff: FAIL (2 of 7 items)   setup +132.3 ps, hold -27.5 ps (TNS -4,828.5 ps)
-    flat_timing func tt: FAIL (5 of 12 items)  setup +45.1 ps, hold -11.4 ps; clock slew at TT
-    flat_timing shift ss: FAIL (2 of 7 items)  setup +653.7 ps, hold -17.9 ps
-    flat_timing shift ff: FAIL (2 of 7 items)  setup +724.7 ps, hold -27.5 ps (TNS -4,828.5 ps)
-    flat_timing shift tt: FAIL (5 of 12 items) setup +700.0 ps, hold -11.4 ps; clock slew at TT
+    flat_timing func ss: FAIL (2 of 7 items)   setup -104.5 ps (TNS -2,988.6 ps), hold -17.9 ps
+    flat_timing func ff: FAIL (1 of 7 items)   setup +132.3 ps, hold -27.5 ps (TNS -4,828.5 ps)
+    flat_timing func tt: FAIL (4 of 12 items)  setup +45.1 ps, hold -11.4 ps; clock slew at TT
+    flat_timing shift ss: FAIL (1 of 7 items)  setup +653.7 ps, hold -17.9 ps
+    flat_timing shift ff: FAIL (1 of 7 items)  setup +724.7 ps, hold -27.5 ps (TNS -4,828.5 ps)
+    scan_shift jizera_iqc: PASS               40 chains (32 tile chains of 826, seven of 1,156 to 1,157, one of 78)
+    ir_sum: FAIL (2 of 2 items)               VDD 0.400% + 3.110% = 3.510%, VSS 0.412% + 2.678% = 3.090%, at most 3.0%
 
-Every run also failed its parasitics item on two pins of the net that the
-routing ECO cut open (above).
+The parasitics item of the first pass, on the net that the routing ECO had
+cut, now passes. The scan shift first ran on netlists with every filler and
+tap cell (about 2 million at the top), and had not ended after 50 minutes;
+cells without connections are now left out, and the top's run took 50
+minutes. The IR sum adds each level's drop at the tile's place (the top's
+worst is 5.286% and 15.147% elsewhere).
 
 Flat clock figures (func, SS)::
 
@@ -459,18 +554,12 @@ is in its column, all 8,176 flip-flops are scan flip-flops and stitched
 Not checked
 ===========
 
-- The run's routing check and verdict (still running when this was written).
-- The scan shift simulation through the routed top's 40 chains
-  (``scripts/scan_shift.sh jizera_iqc``), still running when this was
-  written.
-- ``scripts/ir_sum.py``, which reads the top run's ``report.json``, written
-  only at the run's end.
-- The flow as it now stands (the routing ECO that refuses a cut at a pin,
-  and the GDS stage that stops on joined paths) has not run on this
-  design: the next run of ``make top-final`` redoes eco, final, GDS and
-  SPEF, and the GDS stage will stop on the 17 joined paths until they are
-  written otherwise.
-- The ECO repair of timing on the routed database (ECO_REPAIR) was not run.
+- ``scripts/flat_timing.sh tt shift`` on the second pass (it was running
+  when this was written; the first pass gave setup +700.0 ps and hold
+  -11.4 ps with the clock slew miss at TT).
+- The ECO repair of timing on the routed database (ECO_REPAIR) was not run
+  on this routed database.
 - Port pins are still placed by the floorplan with their centres off their
   tracks (DRT-0422 for every port); only the east-edge pins outside the
   gcell grid are mended, in the route stage.
+- The tile's own sign-off has not been run on the corrected abstract.
