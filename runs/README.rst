@@ -182,10 +182,10 @@ tree is built.
      - 12,299 (placed)
    * - `top_route_3 <top_route_3.rst>`_
      - jizera_iqc
-     - routed (60 iterations, 1 violation), routing ECO, filled, GDS, first whole sign-off run
+     - routed (60 iterations, 1 violation), filled, GDS, two whole sign-off runs (SIGNOFF FAIL)
      - -104.5 (extracted)
      - -1,765.5
      - -26.6 (extracted)
      - 0
-     - 1 router violation; 86,834 DRC markers beyond the stock classes in 414 of 2,070 windows; LVS 1 open, 5 shorts, 17 wires missing from the GDS
+     - 1 router violation; 2 DRC markers beyond the stock classes (86,834 in the first pass, lost router patches); LVS 5 shorts from the tile abstract
      - 134,136 (cells and taps)

@@ -26,21 +26,23 @@ The design is **not signed off**. The RTL, reference model and testbench are
 complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
 the specification's RTL freeze section). The tile is routed to GDS and its
 whole `signoff run` gives SIGNOFF PASS (run tile_route_2, run again on the
-frozen RTL). The top is placed, has its clock trees (padded to the latest
-sink group, once on placement and once on global-route parasitics), is
-routed to one router violation after 60 iterations (run top_route_3: an M7
-short at a tile pin), filled and streamed to GDS, and has had its first
-whole `signoff run`, which had not ended when this was written: its routing
-check was still running. Of the checks that had ended, structure, lvs, drc,
-electrical, parasitics and ir fail, and size, slack and clocks are open (on
-the pending list). Routed and extracted, the top misses setup by 104.5 ps
-at SS and hold by 26.6 ps at FF, its clock slew at TT is far over the SDC's
-60 ps at the delay lines' registers and SRAMs, its GDS lacks 17 router
-paths that KLayout joined, and DRC beyond the stock classes finds 86,834
-markers in six rules, the first of them in the spine, whose cause is not
-yet found. A routing ECO of that run cut one net from a tile pin (an open
-in LVS); the flow now refuses such a cut, but has not been run again since.
-Open items stand in `signoff/pending` with their figures.
+frozen RTL). The top is placed, has its clock trees, is routed to one router
+violation after 60 iterations (run top_route_3: an M7 short at a tile pin),
+filled, streamed to GDS and extracted, and its whole `signoff run` has ended
+with SIGNOFF FAIL: 20 checks pass, and routing, drc, lvs, slack, clocks,
+electrical, ir and size stay open on the pending list. Routed and extracted,
+the top misses setup by 104.5 ps at SS and hold by 26.6 ps at FF, its clock
+slew at TT is far over the SDC's 60 ps at the delay lines' registers and
+SRAMs, its static IR drop is 5.29% (VDD) and 15.1% (VSS) against 2%, and
+337 pins miss the slew limit. DRC beyond the stock classes is down to the
+two markers of the M7 short, since the ECO no longer drops the router's
+patches. The five LVS shorts come from the tile's abstract, whose pins had
+taken pieces of other nets' wires; the abstract is mended, and the top must
+be routed again on it.
+
+A rebuild of the top (top_route_4) takes the fixes for the grid, the clock
+tree, the electrical and timing repair and the abstract. When this was
+written it had reached the global route; it has not been routed.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, with the clock trees'
@@ -48,9 +50,9 @@ latency, skew and clock-pin slew; the IR sum of both levels against 3% a
 rail; the floorplan and scan checks on the final database) were seen to
 fail on bad inputs (`runs/own_checks.rst`). On the routed top
 (top_route_3) flat timing fails in every mode and corner with the slack and
-slew above, and the floorplan check fails on one delay-line register in a
-channel; the scan shift through the routed top and the IR sum had not
-finished when this was written.
+slew above, the floorplan check fails on one delay-line register in a
+channel, the IR sum fails (3.51% on VDD and 3.09% on VSS at the tiles), and
+the scan shift through all 40 chains passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,11 +91,12 @@ finished when this was written.
 | top clock slew at registers, TT | at most 60 ps | 401.4 ps at a delay line's write register; 302.7 ps at an SRAM clock pin; tiles 43.1 ps | top_route_3 (flat timing) |
 | top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um; one delay-line register in the channel at 367.79 um | top_route_3 |
-| top sign-off, whole run | SIGNOFF PASS | not ended when written; lock, design, equiv, bench, coverage, crossings, rtl, gatesim, mutants, placement, power, corners, grid, constrained, exceptions, sdc and macros pass; structure, lvs, drc, electrical, parasitics and ir fail; size, slack and clocks open; routing still running | top_route_3 |
-| top DRC beyond the stock classes | none | 86,834 markers in six rules (79,872 V1.M2.EN.2) in 414 of 2,070 windows; 17 wires missing from the GDS | top_route_3 |
-| top LVS | clean | 1 open (repeater_yq[30], cut by the routing ECO), 5 shorts, 17 wires missing from the GDS | top_route_3 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; routing, drc, lvs, slack, clocks, electrical, ir and size open; record had no row yet | top_route_3 (second pass through eco, final and GDS) |
+| top DRC beyond the stock classes | none | 2 markers (M7.AUX.3) at the M7 short; 86,834 in the first pass, from router patches that the ECO's extraction dropped | top_route_3 |
+| top LVS | clean | 5 shorts, from pins of the tile abstract that took other nets' wires (abstract mended, not yet routed) | top_route_3 |
 | top power | measured | power check passes; the top's own instances sum to 100.6 mW in its power/instances.tsv, and each tile counts 32.56 mW of its own run | top_route_3 |
-| top IR drop | at most 2.0% (3% a rail with the tile) | VDD 5.29% at delay line 3's SRAM, VSS 15.1% on the tile row's south edge | top_route_3 |
+| top IR drop | at most 2.0% (3% a rail with the tile) | VDD 5.29% at delay line 3's SRAM, VSS 15.1% on the tile row's south edge; at the tiles 3.51% and 3.09% with the tile's own drop (`scripts/ir_sum.py`) | top_route_3 |
+| top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc`) | top_route_3 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
