@@ -15,3 +15,19 @@ iqc_tile,setup_slack_ns,0.089603
 iqc_tile,synth_cells,63309
 iqc_tile,timed_endpoints,13496
 iqc_tile,wire_length_um,267827
+jizera_iqc,bench_latency_cycles,13
+jizera_iqc,bench_rail_samples_per_cycle,8
+jizera_iqc,bench_sustained_end_ns,5118.5
+jizera_iqc,bench_sustained_start_ns,1405.5
+jizera_iqc,cell_area_um2,13959
+jizera_iqc,core_area_um2,200641
+jizera_iqc,die_area_um2,201853
+jizera_iqc,excepted_endpoints,284
+jizera_iqc,exceptions,14
+jizera_iqc,hold_slack_ns,-0.026621
+jizera_iqc,max_delays_ns,8.8
+jizera_iqc,period_ns,1
+jizera_iqc,power_mw,376.048
+jizera_iqc,setup_slack_ns,-0.104505
+jizera_iqc,synth_cells,87599
+jizera_iqc,timed_endpoints,42888
