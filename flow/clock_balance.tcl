@@ -7,8 +7,8 @@
 # gets pad buffers at its input, top down: a branch whose latest sink group
 # is early by at least one pad's delay gets as many pads as fit, and its
 # sub-branches then count from that. A sink group is the registers that one
-# net of the tree drives directly, or all the registers behind one clock
-# gate. The target is the latest group mean, less a small share of outliers
+# net of the tree drives directly, behind a clock gate too. The target is the
+# latest group mean, less a small share of outliers
 # (settings below). Up to six passes, each on arrivals estimated again, take
 # up what the pads' own delays leave. Arrivals are estimated with placement
 # parasitics at the slow corner, as the rest of the tree step.
@@ -23,10 +23,14 @@ set ::pad_passes 6
 
 # Clock pins of hardened blocks count as sinks with the block's internal
 # latency added (::cb_offsets, master name -> ps, set by the caller); other
-# blocks' clock pins (the SRAMs) count as they are. ::cb_parasitics says
+# blocks' clock pins (the SRAMs) count as they are. Registers whose names
+# match a pattern of ::cb_register_leads (pattern -> ps) count as that much
+# later than they are, so the rest of the tree is padded past them and they
+# end up early by that lead. ::cb_parasitics says
 # how arrivals are estimated: placement, or global_routing, where each pass
 # runs inside an incremental global route.
 if {![info exists ::cb_offsets]} { set ::cb_offsets {} }
+if {![info exists ::cb_register_leads]} { set ::cb_register_leads {} }
 if {![info exists ::cb_parasitics]} { set ::cb_parasitics placement }
 proc cb_estimate {} {
     if {$::cb_parasitics eq "global_routing"} {
@@ -81,6 +85,12 @@ proc cb_arrival {iterm} {
     if {[dict exists $::cb_offsets $master]} {
         set arrival [expr {$arrival + [dict get $::cb_offsets $master]}]
     }
+    set name [[$iterm getInst] getName]
+    foreach {pattern lead} $::cb_register_leads {
+        if {[string match $pattern $name]} {
+            return [expr {$arrival + $lead}]
+        }
+    }
     return $arrival
 }
 proc cb_mean {values} {
@@ -113,8 +123,10 @@ proc cb_tree {net} {
     list $registers $branches
 }
 
-# group means below a tree: one for the registers of each net, except that
-# everything behind a clock gate is one group
+# group means below a tree, one for the registers of each net
+# Behind a clock gate the leaves are groups of their own as well: taken as
+# one group, the 256 output registers behind u_output_gate spread over 38 ps
+# at TT in top_route_3, and out_yq[35] missed the port skew by 7 ps at SS.
 proc cb_flat_arrivals {tree} {
     lassign $tree registers branches
     set arrivals [lmap iterm $registers {cb_arrival $iterm}]
@@ -130,13 +142,7 @@ proc cb_groups {tree} {
         lappend means [cb_mean [lmap iterm $registers {cb_arrival $iterm}]]
     }
     foreach branch $branches {
-        lassign $branch iterm subtree
-        if {[cb_is_gate [$iterm getInst]]} {
-            set arrivals [cb_flat_arrivals $subtree]
-            if {[llength $arrivals]} { lappend means [cb_mean $arrivals] }
-        } else {
-            lappend means {*}[cb_groups $subtree]
-        }
+        lappend means {*}[cb_groups [lindex $branch 1]]
     }
     return $means
 }
@@ -167,10 +173,7 @@ proc cb_pass {tree target shift pad_delay} {
             cb_pad [list [cb_name $iterm]] $::pad_branch_cell [cb_location $iterm]
             incr cb_pads
         }
-        # Below a clock gate the registers are one group and take no pads.
-        if {![cb_is_gate [$iterm getInst]]} {
-            cb_pass $subtree $target [expr {$shift + max(0, $count) * $pad_delay}] $pad_delay
-        }
+        cb_pass $subtree $target [expr {$shift + max(0, $count) * $pad_delay}] $pad_delay
     }
     if {[llength $registers] && [llength $branches]} {
         set mean [cb_mean [lmap iterm $registers {cb_arrival $iterm}]]

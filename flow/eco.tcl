@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 # hold margin of the ECO's repair in ps
-set hold_margin 5
+set hold_margin 10
 set reach {}
 if {[info exists ::env(LEGALIZER_REACH)]} {
     set reach [list -max_displacement $::env(LEGALIZER_REACH)]
@@ -115,10 +115,16 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Setup is mended by sizing, Vt swaps and pin swaps only, so no cell is
+# added. On top_route_3's routed database this took setup from -104.5 to
+# +8.9 ps with 308 cells changed, in a trial that was not routed again. With
+# buffering allowed the resizer crashed there (signal 11 in makeBufferedNet)
+# after 250 iterations. Hold repair may not take setup below zero.
 if {$setup < 0} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+        -max_utilization $::env(MAX_UTILIZATION)
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
 # Only new and resized cells may move: the others are locked while the
 # legalizer runs, and get their own status back after it.
 set locked {}

@@ -36,6 +36,15 @@ if {[info exists ::env(TILE_CELL)]} {
     set ::cb_parasitics global_routing
     set ::cb_prefix clock_pad_route
     set ::cb_offsets [dict create $::env(TILE_CELL) [block_latency $::env(TILE_CELL)]]
+    # The input and output columns are balanced to arrive early by
+    # PORT_REGISTER_LEAD. Global-route parasitics put the spine's clock about
+    # 85 ps later at SS than the routed wires do, and the edge columns only
+    # about 50 ps later, so a tree balanced here left the columns 52 ps behind
+    # the spine at SS and 58 ps at FF after routing (top_route_3).
+    set ::cb_register_leads {}
+    foreach pattern [concat $::env(WEST_REGISTERS) $::env(EAST_REGISTERS)] {
+        lappend ::cb_register_leads $pattern $::env(PORT_REGISTER_LEAD)
+    }
     # insert_buffer legalizes each new buffer with the detailed placer's
     # grid, which crashes (signal 8 in pointOffMacro) until the placer has
     # run once in the session; the database is legal, so this moves nothing.
@@ -54,15 +63,38 @@ if {[info exists ::env(TILE_CELL)]} {
 # setup unchanged at -88.8 ps, on top_route_2's globally routed database).
 # The repair runs outside the router's incremental mode: inside it, the
 # incremental end failed with congestion (GRT-0116, top_route_3).
-repair_design
+# Setup repair runs without buffer removal: in top_route_3 it took out the
+# repeaters that place21599 drove toward collected_yi[6] and upsized it to a
+# BUFx24, which left 775 um of bare wire at 1,453 ps of slew.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+        -skip_buffer_removal
 }
 global_route -start_incremental
 detailed_placement {*}$reach
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose
+
+# electrical repair on the legal placement
+# The legalizer carries a repair buffer that was placed over a tile to a band,
+# up to 100 um away, and so leaves the net across the tile bare. In
+# top_route_3, 89 of the 337 slew misses at sign-off were on such nets, 86 of
+# them across tile_2 and tile_3. So the nets are repaired again once the
+# cells are legal, twice, since the second round's buffers over a tile move
+# too.
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    global_route -start_incremental
+    detailed_placement {*}$reach
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/congestion_electrical_$round.rpt
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_global.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -81,10 +81,18 @@ export M7_STRAP_WIDTH := 0.544
 export M7_STRAP_SPACING := 0.544
 export M7_STRAP_PITCH := 10.8
 export M7_STRAP_OFFSET := 2.7
-export MESH_STRAP_WIDTH := 1.6
-export MESH_STRAP_SPACING := 1.6
-export MESH_STRAP_PITCH := 21.6
+# M8 and M9 carry no signals, so their straps are as wide as the layers allow
+# (2.0 um) at the wide-metal spacing of 1.0 um. A bump then sits within 3 um
+# of a strap of its own rail.
+export MESH_STRAP_WIDTH := 2.0
+export MESH_STRAP_SPACING := 1.0
+export MESH_STRAP_PITCH := 6.0
 export MESH_STRAP_OFFSET := 5.4
+# M5 straps over the SRAMs, across their M4 supply pins
+export SRAM_STRAP_WIDTH := 0.12
+export SRAM_STRAP_SPACING := 0.072
+export SRAM_STRAP_PITCH := 1.08
+export SRAM_STRAP_OFFSET := 0.3
 
 # routing layers
 # Top signals may use M7, which crosses the tiles upright. M8 and M9 carry
@@ -111,6 +119,13 @@ SETUP_MARGIN := 0
 HOLD_MARGIN := 10
 MAX_UTILIZATION := 70
 
+# electrical repair margins, in percent
+# Routed and extracted, top_route_3's capacitances came out up to 17% over
+# the global route's estimate, and slews on nets across a tile up to 1.7
+# times it.
+export SLEW_MARGIN := 30
+export CAP_MARGIN := 20
+
 # scan
 # Each tile chain is a chain of its own on ports 0 to 31. The top's flops
 # form seven core_clk chains on ports 32 to 38 and one cfg_clk chain on 39.
@@ -121,17 +136,39 @@ SCAN_NOT_LAST := u_sync_*.meta*
 # clock trees
 # The register tree spans the die, so it is sized with M6's wire RC and
 # buffered every 100 um, which took its mean latency at SS from 1,050 to
-# 630 ps against the tile's 30 um in a trial. The SRAMs' clock pins go on its
-# leaves after it is built.
+# 630 ps against the tile's 30 um in a trial. The SRAMs' clock pins get a
+# buffer each, fed from above the nearest leaf, once it is built.
 CLOCK_TREE_TCL := flow/top_clock_tree.tcl
 CLOCK_WIRE_LAYER := M6
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CLOCK_BUFFER_DISTANCE := 100
-CLOCK_CLUSTER_SIZE := 30
-CLOCK_CLUSTER_DIAMETER := 40
 CLOCK_MAX_WIRE := 150
 TREE_HOLD_MARGIN := 16
+
+# clock leaves and slew
+# Leaves of 30 flops on a BUFx8 over 40 um reached 65 to 100 ps of clock slew
+# at SS once routed (top_route_3), against the limit of 60 ps. Leaves of 20 on
+# a BUFx12 over 30 um, and a slew target of 40 ps on placement parasitics,
+# leave room for the routed wires. Clock gates are clustered as tightly.
+CLOCK_CLUSTER_SIZE := 20
+CLOCK_CLUSTER_DIAMETER := 30
+export CLOCK_LEAF_BUFFER := BUFx12_ASAP7_75t_L
+export CLOCK_LEAF_SIZES := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_GATE_CLUSTER_SIZE := 4
+export CLOCK_GATE_CLUSTER_DIAMETER := 60
+export CLOCK_SLEW_TARGET := 40
+export SRAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+
+# The input and output columns are balanced to arrive this much ahead of
+# the rest of the tree at global route, in ps. Routed, the spine's clock came
+# out about 85 ps earlier at SS than the global route's estimate and the
+# columns only about 50 ps earlier (top_route_3).
+export PORT_REGISTER_LEAD := 50
+
+# The routed top is repaired once more on its extracted parasitics, by
+# sizing for setup and by buffers for hold (flow/eco.tcl).
+export ECO_REPAIR := 1
 
 # routing and extraction
 ROUTING_ADJUSTMENT := 0.25

@@ -203,15 +203,17 @@ foreach {name x y orient} $sram_places {
 
 # rows
 # Rows are cut around the SRAMs with their halos, which keep cells clear of
-# the M4 pins, before the tiles are placed. The tiles then cut rows at their
-# own edges only.
+# the M4 pins, before the tiles are placed. The tiles then cut rows with a
+# row of halo above and below. The tile blocks M5, so the M5 straps stop at
+# its edge, and a rail lying on that edge got M2 to M5 vias only in the
+# channels and the spine (VSS drop 15.1% along it in top_route_3).
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach name $tiles {
     regexp {(\d+)$} $name -> index
     place_macro -macro_name $name -location [list [dict get $tile_x $index] $tile_y] -orientation R0 -exact
     [$block findInst $name] setPlacementStatus FIRM
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+cut_rows -halo_width_x 0 -halo_width_y $row_height
 
 # channels
 # Channels carry only wires and supply straps, so their rows are removed.

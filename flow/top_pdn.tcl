@@ -10,7 +10,9 @@ set_voltage_domain -power VDD -ground VSS
 # top grid
 # M1 and M2 rails and M5 and M6 straps wherever there are rows, as in the
 # tile. M7 straps run across the tiles and the spine alike, and the M8 and M9
-# mesh above them carries the supply from the bump sites on M9.
+# mesh above them carries the supply from the bump sites on M9. The bumps
+# stand 50 um apart, so most of the drop is the spreading from each bump
+# through the mesh, and the mesh is made as dense as M8 and M9 allow.
 define_pdn_grid -name core -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width $::env(POWER_RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $::env(POWER_RAIL_WIDTH) -followpins
@@ -38,9 +40,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells $::env(TILE_CELL) -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: the M5 straps cross their M4 supply pins
+# SRAMs
+# The core's M5 straps cross an SRAM's 8.4 um width only once or twice a
+# rail, so the SRAM grid adds its own M5 straps across the M4 supply pins and
+# joins them to the M6 straps above.
 define_pdn_grid -name srams -macro -cells $::env(SRAM_CELLS) -halo {0 0 0 0}
+add_pdn_stripe -grid srams -layer M5 -width $::env(SRAM_STRAP_WIDTH) -spacing $::env(SRAM_STRAP_SPACING) \
+    -pitch $::env(SRAM_STRAP_PITCH) -offset $::env(SRAM_STRAP_OFFSET)
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 check_supplies
