@@ -8,8 +8,11 @@ each pin the bloated obstructions are replaced by the exact shapes of an
 abstract written with no bloat, and an exact shape that overlaps the pin on
 its layer, which is the pin's own net, becomes part of the pin. So does a
 via landing on the layer above or below that lies over the pin's shapes: a
-shape no larger than LANDING_UM either way. The abstract has no cuts, so
-that last step is an inference, and LVS of the level above checks it.
+shape no larger than LANDING_UM either way, whole and not as cut by a zone,
+found in that pin's own zone. The abstract has no cuts, so that last step
+is an inference, and LVS of the level above checks it. Supply pins take no
+landings: their stripes cross the whole block, and a small shape under one
+is another net's landing.
 
 Only the pin layers and the layers next to them are rewritten.
 
@@ -30,6 +33,11 @@ def read_pins(text):
             elif words[:1] == ["RECT"]:
                 pins.setdefault(match.group(1), []).append((layer, tuple(map(float, words[1:5]))))
     return pins
+
+
+def read_supplies(text):
+    return {m.group(1) for m in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.S | re.M)
+            if re.search(r"^    USE (POWER|GROUND) ;", m.group(2), re.M)}
 
 
 def read_obstructions(text):
@@ -73,6 +81,7 @@ def main(bloated_path, exact_path, out_path, margin, landing):
     bloated = open(bloated_path).read()
     exact = open(exact_path).read()
     pins = read_pins(bloated)
+    supplies = read_supplies(bloated)
     if not pins or pins != read_pins(exact):
         raise SystemExit("abstract_pins: the two abstracts have no pins or different pins")
     metals = sorted({int(layer[1:]) for shapes in pins.values() for layer, _ in shapes})
@@ -112,20 +121,22 @@ def main(bloated_path, exact_path, out_path, margin, landing):
             if owner:
                 joined.setdefault(owner[0], []).append((layer, part))
             else:
-                added.append((layer, part))
+                added.append((layer, part, box, name))
 
     # via landings over a pin's shapes on the layers beside it
+    # a wire that passes under a pin is cut into short pieces by the zones of the pins beside it,
+    # so the size is taken from the whole exact shape and only the pin's own zone may claim it
     landings = []
-    for layer, part in added:
-        if part[2] - part[0] > landing or part[3] - part[1] > landing:
+    for layer, part, box, zone_name in added:
+        if box[2] - box[0] > landing or box[3] - box[1] > landing or zone_name in supplies:
             landings.append(None)
             continue
-        owner = [pin for pin, shapes in joined.items()
+        owner = [pin for pin in pins
                  if any(abs(int(layer[1:]) - int(pin_layer[1:])) == 1 and overlaps(part, pin_box)
-                        for pin_layer, pin_box in shapes + pins[pin])]
-        landings.append(owner[0] if len(owner) == 1 else None)
+                        for pin_layer, pin_box in joined.get(pin, []) + pins[pin])]
+        landings.append(zone_name if owner == [zone_name] and zone_name in joined else None)
     added_kept = []
-    for (layer, part), owner in zip(added, landings):
+    for (layer, part, _, _), owner in zip(added, landings):
         if owner:
             joined[owner].append((layer, part))
         else:
@@ -153,4 +164,4 @@ if __name__ == "__main__":
     if len(sys.argv) not in (4, 5, 6):
         raise SystemExit(__doc__)
     main(sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4]) if len(sys.argv) > 4 else 0.3,
-         float(sys.argv[5]) if len(sys.argv) > 5 else 0.2)
+         float(sys.argv[5]) if len(sys.argv) > 5 else 0.25)

@@ -37,11 +37,13 @@ chains="${SCAN_CHAINS_TSV:-build/$level/scan_chains.tsv}"
 # netlists
 # The kit ships Verilog models of its RVT cells only. The LVT and SLVT cells
 # have the same functions, so the netlists are simulated with RVT names.
+# Instances without connections (fillers and taps, about 2 million at the
+# top) are left out: with them, one run of the top had not ended after 50 minutes.
 write_netlist() {
   echo "read_db $1
 write_verilog $2.openroad.v" > "$2.tcl"
   openroad -no_init -no_splash -threads 2 -exit "$2.tcl" > "$2.log" 2>&1 || fail "netlist of $1 not written"
-  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$2.openroad.v" > "$2.v"
+  sed -E -e '/^ *[A-Za-z0-9_]+ [^ ]+ \(\);$/d' -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$2.openroad.v" > "$2.v"
 }
 write_netlist "$odb" "$folder/$level"
 netlists=("$folder/$level.v")
@@ -76,7 +78,11 @@ if grep -q "will not be driven" "$folder/build.log"; then
 fi
 
 status=0
-(cd "$folder" && timeout 3600 vvp -n scan_shift.vvp > run.log 2>&1) || status=$?
+# The top's run (about 314,000 cells with its tiles) had not ended within
+# an hour, so it may take four.
+limit=3600
+[ "$level" = jizera_iqc ] && limit=14400
+(cd "$folder" && timeout "$limit" vvp -n scan_shift.vvp > run.log 2>&1) || status=$?
 grep -v '\$finish' "$folder/run.log" || true
 [ "$status" -eq 124 ] && fail "time-out"
 [ "$status" -eq 0 ] || fail "simulator exit $status"
