@@ -63,14 +63,7 @@ if {[info exists ::env(TILE_CELL)]} {
 # setup unchanged at -88.8 ps, on top_route_2's globally routed database).
 # The repair runs outside the router's incremental mode: inside it, the
 # incremental end failed with congestion (GRT-0116, top_route_3).
-# Setup repair runs without buffer removal: in top_route_3 it took out the
-# repeaters that place21599 drove toward collected_yi[6] and upsized it to a
-# BUFx24, which left 775 um of bare wire at 1,453 ps of slew.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-        -skip_buffer_removal
-}
 global_route -start_incremental
 detailed_placement {*}$reach
 global_connect
@@ -95,6 +88,23 @@ for {set round 1} {$round <= 2} {incr round} {
 check_placement -verbose
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_global.rpt
+
+# setup repair, last
+# Run before the electrical rounds (a trial of top_route_4), setup repair
+# reached -46.7 ps and the rounds' buffers and moves took it back to
+# -83.2 ps. Buffer removal stays off: in top_route_3 it took out the
+# repeaters that place21599 drove toward collected_yi[6] and upsized it to
+# a BUFx24, which left 775 um of bare wire at 1,453 ps of slew.
+if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+        -skip_buffer_removal
+    global_route -start_incremental
+    detailed_placement {*}$reach
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/congestion_setup.rpt
+    check_placement -verbose
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
