@@ -127,8 +127,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
     make tile-place        # tile placed, with its reports
     make top-place         # top placed with the tile's views
     make top-bumps         # the modelled bump sites as the top's power sources
-    make top-final         # top routed, filled, streamed and extracted, with its reports
-    ECO_REPAIR=1 make top-final   # the same with timing repair on the routed database (flow/eco.tcl; not yet passed)
+    make top-final         # top routed, repaired on its extracted parasitics (flow/eco.tcl), filled, streamed and extracted
     make signoff           # both levels to GDS, sign-off and the project's checks (hours)
     bash .ci/run           # the CI run: function checks, tile placement, early sign-off
 
