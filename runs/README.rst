@@ -189,3 +189,12 @@ tree is built.
      - 0
      - 1 router violation; 2 DRC markers beyond the stock classes (86,834 in the first pass, lost router patches); LVS 5 shorts from the tile abstract
      - 134,136 (cells and taps)
+   * - `top_route_4 <top_route_4.rst>`_
+     - jizera_iqc
+     - global route; detailed route started
+     - -125.2 (global route)
+     - -2,465.8
+     - -38.8 (global route)
+     - 0
+     - not routed when written
+     - not read

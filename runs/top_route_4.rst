@@ -91,3 +91,47 @@ The tiles' clock pins arrive at 437.9 to 462.2 ps against the target of
 447.4 ps. The tree is about 75 ps later than in the first attempt (mean
 656.6 ps), and the tree's hold repair stopped at -42.9 ps with 40 buffers
 (RSZ-0064), where the first attempt ended at +14.5 ps.
+
+Global route
+============
+
+No overflow (14.82% of the resources used). From the global route stages'
+logs, global-route parasitics at SS and FF::
+
+    clock core_clk before padding: group means 740.7 to 992.9 ps; registers 740.7 to 993.0 ps, mean 840.6 ps, 8116 pins
+    clock core_clk after padding: 326 pads; group means 954.4 to 1007.1 ps; registers 909.6 to 1011.4 ps, mean 968.8 ps, 8116 pins
+    worst slack max -270.2          (after the padding, before repair)
+    worst slack min -62.5
+    [INFO RSZ-0034] Found 1301 slew violations.
+    [INFO RSZ-0038] Inserted 1095 buffers in 801 nets.
+    [INFO RSZ-0034] Found 181 slew violations.        (first round once legal)
+    [INFO RSZ-0034] Found 163 slew violations.        (second round)
+        final |       0 |    1396 |       64 |      6 |    48 |    +0.0% |  -84.766 |   -77580.6 |     -714.3 |     19 | u_adaptation.u_error_unit.g_power\[0\].quadrature\[7\]$_DFF_P_/D
+    worst slack max -91.6           (setup repair, legalized)
+    tns max -872.4
+    [INFO RSZ-0032] Inserted 3883 hold buffers.
+    worst slack max -125.2          (after hold repair, in a session of its own)
+    tns max -2465.8
+    worst slack min -38.8
+
+The group means include the 50 ps lead of the port columns. After the two
+electrical rounds 31 slew and capacitance misses stand on global-route
+parasitics (worst 449.7 ps at ``wire23679/A``), against 127 at the end of
+top_route_3's global route. Setup at SS ends 13.9 ps worse than
+top_route_3's (-111.3 ps) and hold 33 ps worse (-5.8 ps): the tree is about
+130 ps later, the hold repair needed 3,883 buffers against 510, and they
+cost 33.6 ps of setup. The worst setup endpoints after setup repair are the
+error unit's reads, which top_route_3 found to be an artefact of the global
+route's estimate (they met timing once routed).
+
+Not checked
+===========
+
+- Detailed routing was started at 04:57 (commit 05f15c3 of the run's
+  branch, whose flow is the same as main's at commit e2cfbe3); its result
+  is not in this record.
+- The ECO repair, fill, GDS and sign-off of this run.
+- Why the tree came out about 75 ps later than in the first attempt, and
+  why its hold repair stopped at -42.9 ps.
+- The tile's own views and sign-off on the corrected abstract: the run
+  reads the corrected abstract as a copy beside the tile's other views.

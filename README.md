@@ -41,8 +41,11 @@ taken pieces of other nets' wires; the abstract is mended, and the top must
 be routed again on it.
 
 A rebuild of the top (top_route_4) takes the fixes for the grid, the clock
-tree, the electrical and timing repair and the abstract. When this was
-written it had reached the global route; it has not been routed.
+tree, the electrical and timing repair and the abstract. It reached the
+global route with no overflow, setup -125.2 ps and hold -38.8 ps on the
+global route's estimates (top_route_3: -111.3 ps and -5.8 ps), and 31 slew
+and capacitance misses left against 127; its detailed route had not ended
+when this was written.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, with the clock trees'
