@@ -191,10 +191,10 @@ tree is built.
      - 134,136 (cells and taps)
    * - `top_route_4 <top_route_4.rst>`_
      - jizera_iqc
-     - global route; detailed route started
+     - global route; first pass of the detailed route (29,168 violations), then stopped
      - -125.2 (global route)
      - -2,465.8
      - -38.8 (global route)
      - 0
-     - not routed when written
+     - not routed
      - not read

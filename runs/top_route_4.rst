@@ -127,9 +127,11 @@ route's estimate (they met timing once routed).
 Not checked
 ===========
 
-- Detailed routing was started at 04:57 (commit 05f15c3 of the run's
-  branch, whose flow is the same as main's at commit e2cfbe3); its result
-  is not in this record.
+- The detailed route. It was started at 04:57 (commit 05f15c3, whose flow
+  is main's at commit e2cfbe3): the first pass ended after 26.5 minutes
+  with 29,168 violations (top_route_3: 26,829) at 37.8 GB, and the run was
+  stopped 10 minutes into the first iteration, at 39.9 GB, since it could
+  not end within the working session. The global-routed database is kept.
 - The ECO repair, fill, GDS and sign-off of this run.
 - Why the tree came out about 75 ps later than in the first attempt, and
   why its hold repair stopped at -42.9 ps.

@@ -44,8 +44,9 @@ A rebuild of the top (top_route_4) takes the fixes for the grid, the clock
 tree, the electrical and timing repair and the abstract. It reached the
 global route with no overflow, setup -125.2 ps and hold -38.8 ps on the
 global route's estimates (top_route_3: -111.3 ps and -5.8 ps), and 31 slew
-and capacitance misses left against 127; its detailed route had not ended
-when this was written.
+and capacitance misses left against 127. Its detailed route was stopped
+after the first pass (29,168 violations), as it could not end within the
+working session.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, with the clock trees'
