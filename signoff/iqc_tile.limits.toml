@@ -17,8 +17,14 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
 [limits]
-ir_drop_pct = 1.0
+# static drop, 3% a rail in all: 0.6% inside a tile and 2.4% in the top grid
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline: 1:2 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14840

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# planned size, corrected from the first synthesis of the frozen RTL (87,612
+# cells: the regressor's Farrow interpolators and the 32 gradient multipliers)
+cells = 88000
 
 [timing]
 
@@ -45,7 +47,8 @@ input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
 
 [limits]
-ir_drop_pct = 2.0
+# static drop, 3% a rail in all: 2.4% in the top grid and 0.6% inside a tile
+ir_drop_pct = 2.4
 
 [power]
 macro_mw = { fakeregfile_64x64 = 3.0, fakeregfile_128x64 = 3.0 }
@@ -61,3 +64,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline: 4:1, with the eight tiles in one row
+[[goal]]
+figure = "die_area_um2"
+max = 201900
