@@ -53,7 +53,7 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan scan pdn registers gpl chains place report views check picture early clean shell FORCE
+.PHONY: all synth floorplan scan pdn registers gpl chains place report views views-copy check picture early clean shell FORCE
 .PHONY: cts grt route eco final gds spef routed-report routed-check routed-picture bumps
 all: place
 
@@ -205,11 +205,23 @@ routed-report: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef
 	  REPORT_CORNER=$$corner $(OPENROAD) $(ROUTED_REPORT_TCL) 2>&1 | tee $(LOGS)/report_routed_$$corner.log || exit 1; \
 	done
 
-# the hand-off views (a partition only) and reports of the routed level
-final: $(BUILD)/final.gds $(if $(filter iqc_tile,$(LEVEL)),$(BUILD)/views/$(DESIGN).lef) routed-report
+# the hand-off views and reports of the routed level
+final: $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).lef routed-report
 
 # abstract and timing views for the level above, one corner a session
 views: $(BUILD)/views/$(DESIGN).lef
+ifeq ($(LEVEL),jizera_iqc)
+# The top's views are for the chip. Its Liberty is timed on the tile's, and
+# its abstract takes its supply pins from the bump sites of BUMP_FILE.
+$(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/top_views.tcl scripts/top_abstract.py \
+    scripts/abstract_pins.py $(BUMP_FILE) $(SDC_FILE) $(SS_LIB_FILES) $(FF_LIB_FILES) $(TT_LIB_FILES) FORCE
+	$(stage_hash)
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
+	VIEW_CORNER=ss $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_ss.log
+	VIEW_CORNER=ff $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_ff.log
+	VIEW_CORNER=tt $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_tt.log
+	python3 scripts/top_abstract.py $(BUILD)/views/$(DESIGN)_cover.lef $(BUILD)/views/$(DESIGN)_exact.lef $(BUMP_FILE) $@
+else
 $(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/views.tcl scripts/abstract_pins.py $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
@@ -217,6 +229,22 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
 	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
 	VIEW_CORNER=tt $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_tt.log
 	python3 scripts/abstract_pins.py $(BUILD)/views/$(DESIGN)_bloated.lef $(BUILD)/views/$(DESIGN)_exact.lef $@
+endif
+
+# The top's abstract and Liberty files are committed, and sign-off compares
+# them with the ones just built. After a routed run of the top, copy them
+# with the run's name: make top-views-copy RUN=top_route_5
+TOP_VIEWS := $(foreach view,.lef _ss.lib _tt.lib _ff.lib,jizera_iqc$(view))
+views-copy:
+	@[ "$(LEVEL)" = jizera_iqc ] || { echo "views-copy: only the top's views are committed"; exit 1; }
+	@[ -n "$(RUN)" ] || { echo "views-copy: name the run, as in RUN=top_route_5"; exit 1; }
+	@for view in $(TOP_VIEWS); do [ -s $(BUILD)/views/$$view ] || { echo "views-copy: $(BUILD)/views/$$view missing"; exit 1; }; done
+	mkdir -p views/jizera_iqc
+	cp $(addprefix $(BUILD)/views/,$(TOP_VIEWS)) views/jizera_iqc/
+	printf '%s\n' "Written by flow/top_views.tcl and scripts/top_abstract.py (make top-views) from the routed" \
+	    "top of $(RUN), and copied here by make top-views-copy. The Liberty files are timed in the" \
+	    "functional mode with no driver on the clock ports, and carry no derate or clock uncertainty." \
+	    > views/jizera_iqc/README
 
 # floorplan and scan targets on the placed database
 check: $(BUILD)/placed.odb
@@ -261,13 +289,14 @@ shell:
 # Both levels are rebuilt to GDS, then judged by the sign-off command and the
 # project's own checks. Every check runs even after one fails, so that a run
 # lists all the open work. SIGNOFF OPEN exits 0, but only SIGNOFF PASS counts.
-# Flat timing reads both routed netlists and SPEF files, and the IR sum reads
-# the two sign-off runs, so the own checks come last.
+# Flat timing and the top's view check read both routed netlists and SPEF
+# files, and the IR sum reads the two sign-off runs, so the own checks come
+# last.
 OWN_CHECKS := "scripts/scan_shift.sh iqc_tile" "scripts/scan_shift.sh jizera_iqc" \
     scripts/four_state.sh scripts/check_figures.py scripts/loop_latency.sh \
     "$(MAKE) -s tile-routed-check" "$(MAKE) -s top-routed-check" \
     $(foreach mode,func shift,$(foreach corner,ss ff tt,"scripts/flat_timing.sh $(corner) $(mode)")) \
-    scripts/ir_sum.py
+    scripts/check_top_views.py scripts/ir_sum.py
 
 .PHONY: signoff
 signoff:

@@ -44,7 +44,12 @@ if {$mode eq "func"} {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The views for the chip are written without a driver on the clock ports,
+# because write_timing_model would add its delay to every arc of the model.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(IDEAL_CLOCK_PORT)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk cfg_clk}]
+}
 set_load 4 [all_outputs]
 
 # port budgets

@@ -175,9 +175,12 @@ testbench.
        power and see only the top's cells and the SRAMs.
      - serious
      - Each tile instance draws the power of the tile's own sustained-workload
-       run at its M6 supply pins, which is how sign-off counts a hardened
-       block by default. The top run fails if a tile instance has none.
-     - static IR drop of the top
+       run at its supply pins, which is how sign-off counts a hardened block
+       by default. Sign-off only notes a tile run without power, so the IR
+       sum fails when any of the eight tile instances has no power, or other
+       power than the tile run's, in either rail's analysis of the top.
+     - static IR drop of the top, ``scripts/ir_sum.py`` (seen to fail on
+       bad inputs by ``tests/ir_sum/ir_sum_test.py``)
    * - S4
      - The 320 ps left inside the block for a link output had no room for
        clock insertion delay. With the tree balanced to the farthest tile, the

@@ -10,15 +10,18 @@ under the tiles and leave at the east edge. The tap broadcast leaves the
 spine in a band above the tiles and drops into each tile's north edge. The
 spine holds the rest of the top's logic and the five SRAMs.
 
-Figures marked *estimate* are planned values. They stand until the run that
-measures them is recorded in ``runs/``, and the outline is then derived again
-from the measured figures.
+Sizes below are those of the built design, each with the run that measured
+it (records in ``runs/``). Figures marked *estimate* were not measured. The
+flow derives both outlines from the synthesized netlists with the settings
+in ``flow/iqc_tile.mk`` and ``flow/jizera_iqc.mk``, so a change of the RTL
+moves them.
 
 Tile
 ====
 
 The tile core is sized for 58% utilization by standard cells at the routed
-stage, with an outline of 1:2 (width to height).
+stage, with an outline of 1:2 (width to height). The specification's
+ceiling on the tile's die area is 14,840 um2.
 
 .. list-table::
    :header-rows: 1
@@ -27,34 +30,44 @@ stage, with an outline of 1:2 (width to height).
      - value
      - basis
    * - cells
-     - 28,000
-     - planned routed size (estimate)
-   * - scan flip-flops
-     - 4,500 x 0.3645 um2 = 1,640 um2
-     - planned count (estimate), ``SDFHx1`` in the cell LEF
-   * - other cells
-     - 23,500 x 0.11 um2 = 2,585 um2
-     - average of an adder and XOR mix (estimate)
-   * - routed cell area
-     - 4,225 um2, 0.151 um2 a cell
-     -
-   * - core area at 58%
-     - 7,284 um2
+     - 63,309, of which 3,304 flip-flops and 103 clock gates
+     - synthesis (first_synthesis, tile_place_2)
+   * - scan netlist area
+     - 7,762 um2
+     - LEF areas, each ``DFFHQNx1`` counted as the ``SDFHx1`` that
+       replaces it (tile_place_2)
+   * - routed cell area planned
+     - 7,762 x 1.08 = 8,383 um2
+     - 8% growth for the clock tree, hold buffers and repair
+       (``AREA_GROWTH``)
+   * - core at 58%
+     - 14,453 um2
      -
    * - core on the placement grid
-     - 60.48 x 122.04 um
-     - 1,120 sites of 0.054 um, 452 rows of 0.270 um
+     - 85.05 x 171.18 um, 14,559 um2
+     - 1,575 sites of 0.054 um, 634 rows of 0.270 um (tile_place_2)
    * - outline
-     - 61.56 x 123.12 um
-     - core plus 0.54 um margins, exactly 1:2
+     - 86.13 x 172.26 um, 14,837 um2
+     - core plus 0.54 um margins, exactly 1:2 (tile_place_2)
+   * - routed cells
+     - 8,344 um2, 7.5% above the scan netlist
+     - tile_route_2
+   * - routed utilization
+     - 57.8% (cells and taps, 8,409 um2)
+     - tile_route_2
 
-The flow sizes the core from the cell area of the scan netlist, grown by 12%
-for the clock tree, hold buffers and repair (estimate), at 58%. It takes whole
-sites across and whole rows up. The 0.54 um margins keep the rows on the
-track pattern and the outline at exactly 1:2. The first synthesis gives the
-flip-flop count and the area of the scan netlist, and the first trial run
-gives the real growth. Both are recorded in ``runs/``, and the top's
-dimensions below follow the outline that results.
+The flow sizes the core from the cell area of the scan netlist, grown by 8%,
+at 58%. It takes whole sites across and whole rows up. The 0.54 um margins
+keep the rows on the track pattern and the outline at exactly 1:2. The first
+trial used 12% growth and gave a die of 87.75 x 175.50 um (tile_gpl_1). The
+routed tile grew by 7.5% and reached 57.8% (tile_route_2), so the 8% stands.
+
+An outline that keeps 1:2 on whole sites and rows moves in steps of five
+sites across and two rows up. The next one is 86.40 x 172.80 um
+(14,930 um2), over the ceiling, so the ceiling holds the tile to its present
+outline. The flow's sizing keeps that outline while the scan netlist stays at
+or below 7,779 um2, which is 17 um2 (0.2%) above the present netlist. Beyond
+that, the flow's sizing gives a die over the ceiling.
 
 Samples enter at the south edge, where the four Farrow units sit. The FIR
 products lie in the middle and the coefficient registers along the north
@@ -63,67 +76,85 @@ registers. The placement script places every pipeline register of the Farrow
 and FIR datapaths in bit-ordered columns before the rest of the logic is
 placed, and finds them by name pattern. After routing and repair, at least
 90% of those registers must lie within 1 um of their scripted sites. Every
-full run reports the share. The top's tap accumulators are placed the same
-way in the spine.
+full run reports the share (2,408 of 2,408 in tile_route_2). The top's tap
+accumulators are placed the same way in the spine.
 
 Top outline
 ===========
 
-The top is 628.48 x 157.12 um (4:1). The height is set by the tile and the
-two bands, and the width follows at 4:1. The spine takes the width that the
-tiles, channels and edge columns leave.
+The top is 898.56 x 224.64 um (4:1, 201,853 um2, top_route_2), against the
+specification's ceiling of 201,900 um2 on its die area. Its width is set by
+the tile row, the channels, the edge columns and the spine that the top's
+logic and SRAMs need, and the height follows at 4:1 on whole rows. The tiles
+and the two bands need only 207.34 um of height, so the bands take the
+17.30 um that the 4:1 outline leaves, half each on whole rows.
 
 .. list-table::
    :header-rows: 1
 
    * - element
      - width (um)
-   * - west column (input registers)
-     - 10
+   * - margin and west column (input registers)
+     - 10.800
    * - T0 to T3
-     - 4 x 61.56 = 246.24
-   * - channels west of the spine
-     - 4 x 4 = 16
+     - 4 x 86.130 = 344.520
+   * - channels between T0 to T3
+     - 3 x 4.158 = 12.474
+   * - channel west of the spine
+     - 4.000
    * - spine
-     - 84
-   * - channels east of the spine
-     - 4 x 4 = 16
+     - 155.134
+   * - channel east of the spine
+     - 4.000
+   * - channels between T4 to T7
+     - 3 x 4.158 = 12.474
    * - T4 to T7
-     - 4 x 61.56 = 246.24
-   * - east column (output registers)
-     - 10
+     - 4 x 86.130 = 344.520
+   * - east column (output registers) and margin
+     - 10.638
    * - die width
-     - 628.48
+     - 898.560
 
 .. list-table::
    :header-rows: 1
 
    * - element
      - height (um)
-   * - north band
-     - 13
-   * - tiles and spine
-     - 123.12
+   * - margin
+     - 0.54
    * - south band
-     - 21
+     - 29.70
+   * - tiles and spine
+     - 172.26
+   * - north band
+     - 21.60
+   * - margin
+     - 0.54
    * - die height
-     - 157.12 = 628.48 / 4
+     - 224.64 = 898.56 / 4
 
-.. list-table:: Placed positions (lower left corner, um)
+.. list-table:: Placed positions in top_route_2 (lower left corner, um)
    :header-rows: 1
 
    * - instance
      - x
      - y
    * - T0, T1, T2, T3
-     - 10.00, 75.56, 141.12, 206.68
-     - 21.00
+     - 10.800, 101.088, 191.376, 281.664
+     - 30.240
    * - spine
-     - 272.24 to 356.24
-     - 21.00 to 144.12
+     - 371.794 to 526.928
+     - 30.240 to 202.500
    * - T4, T5, T6, T7
-     - 360.24, 425.80, 491.36, 556.92
-     - 21.00
+     - 530.928, 621.216, 711.504, 801.792
+     - 30.240
+
+Tiles start on a 0.432 um grid (whole M5 tracks and whole sites), laid out
+from both edge columns inward. The settings ask for 10 um edge columns and
+4 um channels (``EDGE_COLUMN_WIDTH``, ``CHANNEL_WIDTH``), and the grid makes
+the channels between tiles 4.158 um and the edge columns 10.26 um (west) and
+10.10 um (east) inside the core. The spine takes what is left between T3 and
+T4.
 
 The 10 um columns at the west and east edges hold the input and output
 registers beside their pins, so that the port paths stay short. The
@@ -134,8 +165,8 @@ so the detailed route stage draws them again 0.48 um deep and centred on
 their M4 track, 9 nm from where the floorplan put them (run top_route_3).
 The final pin shapes are those in the routed top's DEF and GDS. The plain
 channels between neighbouring tiles, and between the tiles and the spine, are
-4 um wide against a limit of 12 um. They hold only wires, buffers and the
-top's supply straps.
+4.16 um and 4.00 um wide against a limit of 12 um. They hold only wires,
+buffers and the top's supply straps.
 
 North band
 ----------
@@ -173,8 +204,11 @@ and the drops to the tile pins.
      - 12.9, set to 13 um
      - 18.8, set to 19 um
 
-The link pins and registers sit in the band above the spine, where the bus
-does not run.
+The 13 um is the floorplan's least north band (``NORTH_BAND``). The built
+band is 21.60 um (top_route_2), since the 4:1 outline leaves height to
+spare. The global route of the top had no overflow (top_route_3,
+top_route_4). The link pins and registers sit in the band above the spine,
+where the bus does not run.
 
 South band
 ----------
@@ -212,19 +246,21 @@ cut is between T3 and the spine.
      - 20.2, set to 21 um
      - 21.3, set to 22 um
 
-At ``TAPS`` = 3 both bands and the tile grow, and the outline is derived
-again.
+The 21 um is the floorplan's least south band (``SOUTH_BAND``). The built
+band is 29.70 um (top_route_2). At ``TAPS`` = 3 both bands and the tile
+grow, and the outline is derived again.
 
 Spine
 -----
 
-The spine is 84 x 123.12 um between the innermost channels and the two bands.
-It holds the link, the tap and skew units, the error unit and regressor, the
-log and register file, and the five SRAMs. The SRAMs stand in two columns at
-the west and east sides of the spine with their pin edges facing the logic
-between them. Every signal pin of a fakeregfile is on M4 at its west edge in
-R0, so the west column is mirrored (MY) and the east column stays R0. The log
-sits at the south end of the west column, nearer the register port.
+The spine is 155.13 x 172.26 um between the innermost channels and the two
+bands (top_route_2). It holds the link, the tap and skew units, the error
+unit and regressor, the log and register file, and the five SRAMs. The SRAMs
+stand in two columns at the west and east sides of the spine with their pin
+edges facing the logic between them. Every signal pin of a fakeregfile is on
+M4 at its west edge in R0, so the west column is mirrored (MY) and the east
+column stays R0. The log sits at the south end of the west column, nearer
+the register port.
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +270,25 @@ sits at the south end of the west column, nearer the register port.
      - size (um)
      - column, from north
      - orientation
+     - origin in top_route_3 (um)
    * - ``u_delay_line[0]``, ``u_delay_line[1]``
      - ``fakeregfile_64x64``
      - 8.36 x 28.0
      - west, first and second
      - MY
+     - (379.836, 166.320), (379.836, 103.680)
    * - ``u_log``
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - west, third
      - MY
+     - (379.836, 38.880)
    * - ``u_delay_line[2]``, ``u_delay_line[3]``
      - ``fakeregfile_64x64``
      - 8.36 x 28.0
      - east, first and second
      - R0
+     - (510.516, 166.320), (510.516, 103.680)
 
 Each SRAM keeps an 8 um halo for access to its M4 pins, and its origin
 lies on a 2.16 um grid counted from the die's origin, which is whole rows
@@ -258,29 +298,49 @@ from the core's corner (0.54 um up) the pins stood 12 nm off the tracks,
 and detailed routing stopped at every SRAM's pin edge (``top_route_2``; in
 ``top_route_1`` the failure was put down to the cells within 7 um of delay
 line 2's pins, and the halo went from 2 to 8 um). The SRAM inputs need hold
-buffers at every corner, and these are placed just outside the halo. The table below is the first plan; the
-floorplan script sizes the spine from the synthesized netlist and the halo,
-which gives a spine of 155.13 um and a die of 898.56 x 224.64 um for the
-frozen RTL.
+buffers at every corner, and these are placed just outside the halo.
+
+The floorplan script sizes the spine from the top's scan netlist and the
+SRAMs with their halos, over the height of the tile row.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - spine area
-     - 84 x 123.12 = 10,342 um2
-   * - SRAMs with halo
-     - 4 x 12.36 x 32.0 + 12.36 x 37.6 = 2,047 um2
-   * - free for cells
-     - 8,295 um2
-   * - top cells
-     - about 30,000 at 0.144 um2, 4,300 um2 (estimate)
-   * - spine utilization
-     - at most 52% (estimate)
+     - run
+   * - top cells, tiles and SRAMs apart
+     - 87,612, of which 8,176 flip-flops
+     - top_place_8
+   * - spine logic: the scan netlist's cell area grown by 12% (``AREA_GROWTH``)
+       at 60% (``SPINE_UTILIZATION``)
+     - 21,403 um2
+     - top_route_2
+   * - SRAMs with their 8 um halos
+     - 4 x 24.36 x 44.0 + 24.36 x 49.6 = 5,496 um2
+     -
+   * - spine width wanted
+     - (21,403 + 5,496) / 172.26 = 156.15 um
+     - top_route_2
+   * - die width wanted
+     - 742.12 + 156.15 = 898.27 um
+     -
+   * - spine as placed
+     - 155.13 um, 26,723 um2
+     - top_route_2
+   * - spine utilization, routed
+     - 49.3% of its rows
+     - top_route_3
 
-The top's planned size is corrected from the first synthesis, whose figures
-are recorded in ``runs/``.
+The die width wanted is the spine plus 742.12 um of margins, edge columns,
+tiles and 4 um channels, and the first 4:1 outline on whole rows that is at
+least as wide is 898.56 x 224.64 um. The spine comes out 1.02 um narrower than
+wanted, since the tile grid widens the edge columns and the channels between
+tiles by 1.31 um and the die has only 0.29 um to spare. The next larger outline, 899.64 x 224.91 um (202,338 um2), is over the
+ceiling of 201,900 um2. The spine may therefore grow by 0.29 um, which is
+50 um2 of spine logic or 27 um2 (0.2%) of the top's scan netlist, before the
+floorplan script makes a die over the ceiling. The planned size of the top
+is given in *Jizera-IQC specification*, Planned sizes.
 
 Pins and layers
 ===============
@@ -355,10 +415,13 @@ There is one supply pair, ``VDD`` and ``VSS``.
    * - top
      - its own M1 and M2 rails with M5 and M6 straps, M5 straps across the
        SRAMs onto their M4 supply pins, M7 straps that drop onto the tiles'
-       M6 pins and onto the top's M6, and an M8 and M9 mesh
+       M6 pins and onto the top's M6, and an M8 and M9 mesh of 2.0 um
+       straps every 6.0 um
 
 The static IR drop of 3% per rail is shared between the levels, since their
-drops add. It is analysed at the typical corner (0.70 V).
+drops add. It is analysed at the typical corner (0.70 V). The first split
+gave the tile 1.0% and the top 2.0%. The routed tile measured 0.41%
+(tile_route_2), so the tile's share is 0.6% and the top's 2.4%.
 
 .. list-table::
    :header-rows: 1
@@ -367,18 +430,31 @@ drops add. It is analysed at the typical corner (0.70 V).
      - share
      - drop
      - fed at
+     - measured
    * - tile
-     - 1.0%
-     - 7 mV
+     - 0.6%
+     - 4.2 mV
      - its M6 supply pins
-   * - top
-     - 2.0%
-     - 14 mV
+     - VDD 0.400%, VSS 0.412% (tile_route_2)
+   * - top, at the tiles
+     - 2.4%
+     - 16.8 mV
      - the bump sites on M9
+     - VDD 3.110%, VSS 2.678% (top_route_3)
    * - sum
      - 3.0%
      - 21 mV
      -
+     - VDD 3.510%, VSS 3.090% (top_route_3)
+
+Each level's sign-off run holds its worst drop anywhere to its own share. The
+drops add only where the tile is fed, so the IR sum (``scripts/ir_sum.py``)
+reads the top's drop at each tile's supply terminal from the top run's
+voltage files and the tile run's worst drop on the same rail. It fails when
+the tile's part exceeds its share, the top's part at the tiles exceeds its
+share or the two exceed 3%, and takes the shares from each level's sign-off
+limits. In top_route_3 the top's worst drop lay elsewhere (VDD 5.29% at delay
+line 3's SRAM, VSS 15.1% on the tile row's south edge).
 
 The top is fed at modelled bump sites on M9. Each rail has a site every 50 um
 in both directions, and the ``VSS`` sites are offset from the ``VDD`` sites by
@@ -390,8 +466,14 @@ Feeding every M9 strap end to end is not used, since it hides the drop across
 the mesh.
 
 In the top analysis each tile instance draws the power of the tile's own
-sustained-workload run at its M6 supply pins, and each SRAM counts as 3 mW.
-The top run fails if a tile instance has no power of its own.
+sustained-workload run at its supply pins, 32.56 mW in top_route_3 from
+tile_route_2's run. Each SRAM draws its Liberty power (about 5.5 mW in
+top_route_3) and the specification's 3 mW besides. The sign-off command
+counts a hardened block this way by default, but where the tile's own run
+gives no power figure it only writes a note, and the tile then draws what its
+Liberty view states, which is nothing. The IR sum therefore also fails when
+any of the eight tile instances draws no power in either rail's analysis, or
+other power than the tile run's.
 
 Clocking
 ========
@@ -495,8 +577,9 @@ Tile port budgets
 
 Every tile port is registered at the pin, so each path across the tile edge
 is one wire between a register in the top and a register in the tile. The
-first budgets come from the longest such wire in the floorplan, at 600 ps/mm
-for M4 and M5 wire with repeaters (estimate). That figure follows from the
+first budgets came from the longest such wire in the first floorplan (a die
+of 628.48 x 157.12 um, before the sample repeaters and output collectors),
+at 600 ps/mm for M4 and M5 wire with repeaters (estimate). That figure follows from the
 platform's M4 and M5 resistance and capacitance (20 and 19 ohm/um, 0.19 and
 0.17 fF/um) with LVT buffers of ``BUFx6f`` to ``BUFx12f`` every 100 um at SS,
 which give 510 to 610 ps/mm.
@@ -552,8 +635,14 @@ which give 510 to 610 ps/mm.
 The margin of 100 ps or more covers detours, the branches of each bus to
 several tiles and repeaters displaced in a crowded band. ``rst_n`` and the
 functional timing of ``scan_*`` take the 600 ps of the south edge, and their
-routes from the spine are shorter. The budgets are
-derived again from the wire lengths of the placed top.
+routes from the spine are shorter.
+
+The built top is 898.56 um wide, and the sample repeaters and output
+collectors now end the sample and output buses, so the routes above are no
+longer those of the top. The budgets stand in the tile's SDC and have not yet
+been derived again from the routed top's wire lengths. The top's own timing
+on the tile's Liberty view covers these paths, and in top_route_3 the worst
+of them, from T0's outputs to the collectors, had -10.7 ps at global route.
 
 Checks
 ======
@@ -574,7 +663,9 @@ Checks
      - tile port-budget timing report
    * - link branch arrival
      - top timing with propagated clocks at SS
-   * - IR split
-     - static IR drop of the tile and of the top
+   * - die-area ceilings
+     - sign-off goals of the tile and of the top
+   * - IR split and the tiles' power in the top analysis
+     - static IR drop of the tile and of the top, and the IR sum
    * - register sites
      - register-site report of every full run

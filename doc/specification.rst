@@ -43,18 +43,60 @@ Parameters
      - 8
      - output positions of a slice, one tile each
 
-``TAPS`` is a constant in ``rtl/iqc_pkg.sv``. It was set from the first
-synthesis, where the tile came to 46,203 cells at 2 and 68,012 at 3, so 2 is
-nearest the planned 28,000.
+``TAPS`` is a constant in ``rtl/iqc_pkg.sv``. The first synthesis of the
+tile gave 46,203 cells at 2 and 68,012 at 3 (run first_synthesis), so 2,
+nearest the first estimate of 28,000 cells, was kept. It is also the
+smallest value at which the skew unit has a tap centroid to measure.
 
-The planned sizes are corrected from that synthesis. With the project's
-delay-mapped synthesis the tile is 63,309 cells (3,304 flip-flops) and the top
-87,612 cells (8,176 flip-flops, with the register stages of the RTL freeze)
-besides its eight tiles, against the first
-estimates of 28,000 and 30,000. The multiplier arrays set both: eight Farrow
-interpolators and 32 FIR products in the tile, and the regressor's eight
-Farrow interpolators and 32 gradient products in the top. Rails 0 and 1 form polarization
-X, rails 2 and 3 polarization Y; ``pol(i)`` is ``i / 2``.
+Rails 0 and 1 form polarization X and rails 2 and 3 polarization Y, so
+``pol(i)`` is ``i / 2``.
+
+Planned sizes
+=============
+
+The planned sizes are corrected from the first synthesis of the frozen RTL
+with the project's delay-mapped synthesis (``flow/synth.tcl``). The
+requirements had estimated 28,000 cells a tile and 18,000 for the top, about
+242,000 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - flip-flops
+     - run
+   * - ``iqc_tile``
+     - 63,000
+     - 63,309
+     - 3,304
+     - first_synthesis
+   * - ``jizera_iqc``, tiles and SRAMs apart
+     - 88,000
+     - 87,612
+     - 8,176
+     - top_place_8
+   * - eight tiles and the top
+     - 594,000
+     - 594,084
+     - 34,608
+     -
+
+The multiplier arrays set both levels. The tile holds eight Farrow
+interpolators of about 2,900 cells each and 32 FIR products of about 600
+(run first_synthesis). The top repeats the eight Farrow interpolators in its
+regressor and adds the tap unit's 32 gradient multipliers of 12 x 11 bits
+with their 20-bit accumulators, which update one sample position a cycle.
+This is the function as required, at the smallest ``TAPS`` that keeps the
+skew unit working, so no function is cut and no logic is added to reach a
+size.
+
+The sign-off size check allows 1.5 times the specification's planned cells
+of a level. The top's limit is its corrected size of 88,000 cells, which
+allows 132,000. The tile's limit stays at 56,000 cells, which allows 84,000
+and which the tile's 63,309 meet. The outlines and their die-area ceilings
+are derived in *Jizera-IQC floorplan, clocking and power*.
 
 Number formats
 ==============

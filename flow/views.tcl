@@ -9,13 +9,18 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-read_spef $views/$::env(DESIGN).spef
 
 # functional mode on the built tree, without a driver on the clock port
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set ::env(IDEAL_CLOCK_PORT) 1
 read_sdc $::env(SDC_FILE)
+
+# write_timing_model adds the SDC's output load to the load of every output
+# table (11.5 ps too much on a top output at SS), so the outputs carry none
+# here, and the parasitics are read after the load is set.
+set_load 0 [all_outputs]
+read_spef $views/$::env(DESIGN).spef
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $views/$::env(DESIGN)_$corner.lib
 if {$corner eq "ss"} {

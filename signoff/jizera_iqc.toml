@@ -70,6 +70,15 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# views for the chip, copied from the build by make top-views-copy
+[[rebuilt]]
+committed = "views/jizera_iqc/jizera_iqc.lef"
+built = "build/jizera_iqc/views/jizera_iqc.lef"
+
+[[rebuilt]]
+committed = "views/jizera_iqc/jizera_iqc_*.lib"
+built = "build/jizera_iqc/views/jizera_iqc_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

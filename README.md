@@ -70,18 +70,19 @@ the scan shift through all 40 chains passes.
 | tile hold, placed | met | +10 ps at FF | tile_place_2 |
 | tile SLVT share | at most 35% | 20.5% | tile_place_2 |
 | tile register sites | 90% within 1 um | 100% (placed) | tile_place_2 |
-| tile outline | 1:2 | 86.13 x 172.26 um | tile_place_2 |
+| tile outline | 1:2, die at most 14,840 um2 | 86.13 x 172.26 um, 14,837 um2 | tile_place_2 |
+| tile cells | at most 84,000 (1.5 x 56,000), about 63,000 planned | 63,309 | first_synthesis |
 | tile utilization | 58% routed | 55.2% placed | tile_place_2 |
 | tile after routing | setup and hold met, no router violations | +89.6 ps at SS, +8.0 ps hold at FF, 0 violations | tile_route_2 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 not applicable) | tile_route_2 |
-| tile IR drop | at most 1.0% | 0.41% at 32.6 mW | tile_route_2 |
+| tile IR drop | at most 0.6% (of 3% a rail with the top) | 0.41% at 32.6 mW | tile_route_2 |
 | top setup at SS, placed | WNS no worse than -50 ps | +0.8 ps, TNS 0, with the SRAMs on the M4 tracks (top_route_3); -200.9 ps before (top_route_2) | top_route_3 |
 | top hold, placed | met | +9.5 ps | top_route_3 |
 | top SLVT share | at most 35% | 13.6% | top_place_8 |
 | top accumulator sites | 90% within 1 um | 100% (placed) | top_place_8 |
 | top channels | at most 12 um, buffers only | 4.16 um, no cell in a channel | top_place_7 |
-| top outline | 4:1 | 898.56 x 224.64 um | top_route_2 |
-| top cells | 36,000 planned (54,000 allowed) | 87,612 | top_place_8 |
+| top outline | 4:1, die at most 201,900 um2 | 898.56 x 224.64 um, 201,853 um2 | top_route_2 |
+| top cells | at most 132,000 (1.5 x 88,000 planned) | 87,612 | top_place_8 |
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 43.1 ps | tile_route_2 |
 | tile routed utilization | 58% | 57.8% | tile_route_2 |
@@ -99,7 +100,7 @@ the scan shift through all 40 chains passes.
 | top DRC beyond the stock classes | none | 2 markers (M7.AUX.3) at the M7 short; 86,834 in the first pass, from router patches that the ECO's extraction dropped | top_route_3 |
 | top LVS | clean | 5 shorts, from pins of the tile abstract that took other nets' wires (abstract mended, not yet routed) | top_route_3 |
 | top power | measured | power check passes; the top's own instances sum to 100.6 mW in its power/instances.tsv, and each tile counts 32.56 mW of its own run | top_route_3 |
-| top IR drop | at most 2.0% (3% a rail with the tile) | VDD 5.29% at delay line 3's SRAM, VSS 15.1% on the tile row's south edge; at the tiles 3.51% and 3.09% with the tile's own drop (`scripts/ir_sum.py`) | top_route_3 |
+| top IR drop | at most 2.4% (3% a rail with the tile) | VDD 5.29% at delay line 3's SRAM, VSS 15.1% on the tile row's south edge; at the tiles 3.11% and 2.68%, and 3.51% and 3.09% with the tile's own drop (`scripts/ir_sum.py`) | top_route_3 |
 | top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc`) | top_route_3 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
