@@ -55,6 +55,10 @@ SETUP_MARGIN := 0
 HOLD_MARGIN := 10
 MAX_UTILIZATION := 70
 
+# electrical repair margins at global route, in percent
+export SLEW_MARGIN := 0
+export CAP_MARGIN := 0
+
 # scan
 SCAN_CHAINS := 4
 SCAN_NOT_LAST :=

@@ -96,9 +96,12 @@ export SRAM_STRAP_OFFSET := 0.3
 
 # routing layers
 # Top signals may use M7, which crosses the tiles upright. M8 and M9 carry
-# only the supply mesh.
+# only the supply mesh. Clock nets stay on M5 to M7, so that the tree's wires
+# are no more resistive than M5, with which the tree is sized. On M4 to M7
+# the tree, sized with M6, came out 100 to 140 ps later at global route than
+# at the tree step (top_route_3, top_route_4).
 SIGNAL_LAYERS := M2-M7
-CLOCK_LAYERS := M4-M7
+CLOCK_LAYERS := M5-M7
 TOP_LAYER := M7
 
 # floorplan checks and placement report of the top
@@ -134,17 +137,23 @@ export SCAN_DOMAINS := core_clk:7:32 cfg_clk:1:39
 SCAN_NOT_LAST := u_sync_*.meta*
 
 # clock trees
-# The register tree spans the die, so it is sized with M6's wire RC and
-# buffered every 100 um, which took its mean latency at SS from 1,050 to
-# 630 ps against the tile's 30 um in a trial. The SRAMs' clock pins get a
-# buffer each, fed from above the nearest leaf, once it is built.
+# The trees below the trunk's taps are sized with M5's wire RC and buffered
+# every 100 um. The SRAMs' clock pins get a buffer each, fed from above the
+# nearest leaf, once the trees are built.
 CLOCK_TREE_TCL := flow/top_clock_tree.tcl
-CLOCK_WIRE_LAYER := M6
+CLOCK_WIRE_LAYER := M5
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CLOCK_BUFFER_DISTANCE := 100
 CLOCK_MAX_WIRE := 150
-TREE_HOLD_MARGIN := 16
+
+# hold margin of the repair after the tree and at global route, in ps
+# At 16 ps the tree step's repair put in 10,955 hold buffers on the trunk,
+# and top_route_4 had 18,169 by the end of global route, 8,314 of them on
+# the scan chains' shift paths and 3,831 behind the sample inputs. At 10 ps
+# it put in 6,664 (trials on top_route_4's placed database). The routed top
+# is repaired again on its extracted parasitics (flow/eco.tcl).
+TREE_HOLD_MARGIN := 10
 
 # clock leaves and slew
 # Leaves of 30 flops on a BUFx8 over 40 um reached 65 to 100 ps of clock slew
@@ -175,15 +184,18 @@ ROUTING_ADJUSTMENT := 0.25
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# tile clock trunk in the south band: one root buffer at the clock pin, a
-# chain of buffers to each tile's pin and pad buffers to its target arrival,
-# in ps
+# clock trunk in the south band: a root buffer at the clock pin, a chain to
+# each edge column with a stage every TRUNK_STAGE_LENGTH um, and the taps
+# and tile clock pins that hang on it
+# A stage every 70 um keeps the chain's delay in its cells, like the pads'
+# that balance it, so that the two scale alike between corners. A chain of
+# BUFx24 every 150 um was bound by its wires, and the input column's clock,
+# balanced at SS, came out 92 ps later than the spine's at FF (a trial on
+# top_route_4's placed database).
 export TRUNK_HEIGHT := 12
-export TRUNK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export TRUNK_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export TRUNK_STAGE_LENGTH := 70
 export TRUNK_BUFFER := BUFx12_ASAP7_75t_L
-export TRUNK_PAD_BUFFER := BUFx4_ASAP7_75t_L
-export TRUNK_STAGES := 6
-export TRUNK_TOLERANCE := 10
 
 # modelled bump sites on M9, pitch and pad in um
 export BUMP_PITCH := 50

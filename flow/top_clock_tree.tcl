@@ -11,8 +11,7 @@ set reach [list -max_displacement $::env(LEGALIZER_REACH)]
 # delay the register tree to match it, which took the registers' mean
 # latency from 763 to 1,015 ps at SS. So the SRAMs' clock pins are taken off
 # before the tree is built and put on the register tree after it, each SRAM
-# behind a buffer of its own, and the tiles get a trunk of their own in the
-# south band.
+# behind a buffer of its own, and the tiles hang on the trunk below.
 set sram_pins {}
 set tile_pins {}
 foreach inst [$block getInsts] {
@@ -35,11 +34,176 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $sram_pins] SRAM and [llength $tile_pins] tile clock pins taken off $::env(CLOCK_PORT)"
 
-# trees
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc add_clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+proc centroid {iterms} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [pin_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / $dbu / [llength $iterms]}] [expr {$sum_y / $dbu / [llength $iterms]}]
+}
+
+# trunk
+# In top_route_4 the tree builder split the clock at the pin: the clock
+# gates went on a macro tree of their own and the ungated registers on
+# another, each behind its own chain of delay buffers, so two registers side
+# by side in the spine shared only the first 57 ps of some 700 ps and the
+# derate charged about 60 ps of pessimism to every path between them, setup
+# and hold alike. So the trunk is built here: a root buffer at the clock pin
+# drives a tap in the spine and a chain along the south band to each edge
+# column. Every sink outside the spine takes a tap on the chain stage
+# nearest to it, and the tiles' clock pins hang on the chain itself. The
+# tree builder builds only below the taps, and the balancing pads go in
+# ahead of each tap, where all of its sinks share them.
+set dbu [$block getDbUnitsPerMicron]
+set port_net [$block findNet $::env(CLOCK_PORT)]
+set port_box [[lindex [[$block findBTerm $::env(CLOCK_PORT)] getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set trunk_y $::env(TRUNK_HEIGHT)
+
+# spine between the inner tiles, columns beyond the outer ones
+set die_x [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set spine_west 0
+set spine_east $die_x
+set column_west $die_x
+set column_east 0
+foreach iterm $tile_pins {
+    set box [[$iterm getInst] getBBox]
+    set x_min [expr {[$box xMin] / double($dbu)}]
+    set x_max [expr {[$box xMax] / double($dbu)}]
+    if {$x_max < $root_x} {
+        set spine_west [expr {max($spine_west, $x_max)}]
+    } else {
+        set spine_east [expr {min($spine_east, $x_min)}]
+    }
+    set column_west [expr {min($column_west, $x_min)}]
+    set column_east [expr {max($column_east, $x_max)}]
+}
+
+set sinks {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        $iterm disconnect
+    }
+}
+set root_net [add_clock_buffer clock_root $::env(TRUNK_ROOT_BUFFER) $root_x $trunk_y $port_net]
+
+# chains, each ending at its column's sinks
+set chains {}
+foreach side {west east} {
+    set column {}
+    foreach iterm $sinks {
+        set x [expr {[lindex [pin_center $iterm] 0] / double($dbu)}]
+        if {($side eq "west" && $x < $column_west) || ($side eq "east" && $x > $column_east)} {
+            lappend column $iterm
+        }
+    }
+    set end_x [expr {$side eq "west" ? $column_west : $column_east}]
+    if {[llength $column]} {
+        set end_x [lindex [centroid $column] 0]
+    }
+    set stages [expr {max(1, int(ceil(abs($end_x - $root_x) / $::env(TRUNK_STAGE_LENGTH))))}]
+    set net $root_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$root_x + ($end_x - $root_x) * $stage / double($stages)}]
+        set net [add_clock_buffer clock_trunk_${side}_$stage $::env(TRUNK_BUFFER) $x $trunk_y $net]
+        dict lappend chains $side [list $stage $x $net]
+    }
+}
+proc nearest_stage {chains x} {
+    set side [expr {$x < $::root_x ? "west" : "east"}]
+    set best ""
+    foreach stage [dict get $chains $side] {
+        lassign $stage index stage_x net
+        if {$best eq "" || abs($x - $stage_x) < $best_distance} {
+            set best_distance [expr {abs($x - $stage_x)}]
+            set best [list $side $index $net]
+        }
+    }
+    return $best
+}
+
+# taps
+# The spine's tap also takes the sinks in the bands within half a stage of
+# the spine, since most of their paths lead into it.
+set reach_x [expr {$::env(TRUNK_STAGE_LENGTH) / 2.0}]
+set groups {}
+foreach iterm $sinks {
+    set x [expr {[lindex [pin_center $iterm] 0] / double($dbu)}]
+    if {$x >= $spine_west - $reach_x && $x <= $spine_east + $reach_x} {
+        dict lappend groups center $iterm
+    } else {
+        lassign [nearest_stage $chains $x] side index
+        dict lappend groups ${side}_$index $iterm
+    }
+}
+set taps {}
+dict for {name members} $groups {
+    if {$name eq "center"} {
+        set feed $root_net
+    } else {
+        regexp {^(west|east)_(\d+)$} $name -> side index
+        set feed [lindex [lsearch -inline -index 0 [dict get $chains $side] $index] 2]
+    }
+    lassign [centroid $members] tap_x tap_y
+    set tap [add_clock_buffer clock_tap_$name $::env(TRUNK_BUFFER) $tap_x $tap_y $feed]
+    foreach iterm $members {
+        $iterm connect $tap
+    }
+    lappend taps [$tap getName]
+    puts [format "tap %s at %.1f, %.1f um from %s: %d sinks" $name $tap_x $tap_y [$feed getName] [llength $members]]
+}
+
+# Each tile's clock pin goes on the chain net nearest to it. The balancing
+# below counts it with the tile's internal latency, so that the tile's
+# registers arrive with the top's.
+foreach iterm $tile_pins {
+    set pin_x [expr {[lindex [pin_center $iterm] 0] / double($dbu)}]
+    set net [lindex [nearest_stage $chains $pin_x] 2]
+    $iterm connect $net
+    puts [format "%s: clock pin on %s" [[$iterm getInst] getName] [$net getName]]
+}
+set reach [list -max_displacement $::env(LEGALIZER_REACH)]
+detailed_placement {*}$reach
+estimate_parasitics -placement
+
+# trees below the taps and behind every clock gate
 # The tree builder takes the 204 clock gates for macros and clusters them
 # four at a time over up to 345 um unless told otherwise, which left gate
-# clock pins at 95 ps of slew at TT in top_route_3.
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) \
+# clock pins at 95 ps of slew at TT in top_route_3. With its nets named, it
+# builds a tree behind a clock gate only if that net is named too.
+set clock_nets $taps
+lappend clock_nets [[[$block findBTerm cfg_clk] getNet] getName]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+        lappend clock_nets [$gated getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $clock_nets] \
+    -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -buf_list $::env(CLOCK_BUFFERS) \
     -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE) \
     -sink_clustering_enable \
@@ -52,8 +216,7 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -dont_use_dummy_load
 
 # The tree builder's buffers are legalized first, since it places some over
-# the tiles and the legalizer moves them far; the tree is then padded to the
-# latest sink group's arrival (flow/clock_balance.tcl).
+# the tiles and the legalizer moves them far.
 detailed_placement {*}$reach
 
 # wide leaves
@@ -63,10 +226,6 @@ detailed_placement {*}$reach
 # out_yq[35] 57 ps after the port registers' mean at SS in top_route_3. So a
 # sink farther from its leaf buffer than the cluster diameter moves to the
 # nearest other leaf of the same tree, if that one is nearer.
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set leaf_buffers {}
 foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} continue
@@ -125,13 +284,12 @@ foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match "clknet_leaf_*_$::env(CLOCK_PORT)_regs" [$net getName]]} continue
+    if {$net eq "NULL" || ![string match "clknet_leaf_*clock_tap_*" [$net getName]]} continue
     lappend leaves [list {*}[pin_center $iterm] $net]
 }
 if {![llength $leaves]} {
-    error "no leaf net of the core_clk register tree found"
+    error "no leaf net of an ungated core_clk tree found"
 }
-set dbu [$block getDbUnitsPerMicron]
 set srams {}
 foreach iterm $sram_pins {
     dict lappend srams [$iterm getInst] $iterm
@@ -209,19 +367,13 @@ repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
 detailed_placement {*}$reach
 estimate_parasitics -placement
 
+
 source flow/clock_balance.tcl
+set tile_latency [block_latency $::env(TILE_CELL)]
+set ::cb_offsets [dict create $::env(TILE_CELL) $tile_latency]
 puts [balance_clock_tree $::env(CLOCK_PORT)]
 
-
-# tile trunk
-# Each tile's clock pin is reached by a chain of its own from one root buffer
-# beside the clock pin, in the south band, so that the chains can be padded
-# one by one. The target arrival at a tile's pin is the register tree's mean
-# latency less the tile's internal latency, which is the mean of the minimum
-# and maximum clock tree paths of its slow view.
-set tile_lib [lsearch -inline -glob $::env(SS_LIB_FILES) *$::env(TILE_CELL)_ss.lib]
-set tile_latency [expr {([clock_tree_path $tile_lib min] + [clock_tree_path $tile_lib max]) / 2.0}]
-
+# tile pins against the registers
 proc register_latencies {} {
     set latencies {}
     foreach pin [all_registers -clock $::env(CLOCK_PORT) -clock_pins] {
@@ -230,87 +382,14 @@ proc register_latencies {} {
     }
     return $latencies
 }
-
-set port_box [[lindex [[$block findBTerm $::env(CLOCK_PORT)] getBPins] 0] getBBox]
-set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set trunk_y [expr {$::env(TRUNK_HEIGHT)}]
-foreach iterm $tile_pins {
-    $iterm connect [$block findNet $::env(CLOCK_PORT)]
-}
-# The database edits above leave the estimated parasitics behind
-# (EST-0104 in insert_buffer), so they are estimated again first.
-estimate_parasitics -placement
-insert_buffer -buffer_cell $::env(TRUNK_ROOT_BUFFER) -net $::env(CLOCK_PORT) \
-    -load_pins [lmap iterm $tile_pins {string cat [[$iterm getInst] getName] / $::env(CLOCK_PORT)}] \
-    -location [list $root_x $trunk_y] -buffer_name tile_clock_root -net_name tile_clock
-set stages $::env(TRUNK_STAGES)
-foreach iterm $tile_pins {
-    set tile [[$iterm getInst] getName]
-    regexp {(\d+)$} $tile -> index
-    lassign [pin_center $iterm] pin_x
-    set pin_x [expr {$pin_x / double($dbu)}]
-    set net [[$iterm getNet] getName]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set x [expr {$root_x + ($pin_x - $root_x) * $stage / double($stages)}]
-        insert_buffer -buffer_cell $::env(TRUNK_BUFFER) -net $net -load_pins $tile/$::env(CLOCK_PORT) \
-            -location [list $x $trunk_y] -buffer_name tile_clock_${index}_$stage -net_name tile_clock_${index}_$stage
-        set net [[$iterm getNet] getName]
-    }
-}
-detailed_placement {*}$reach
-estimate_parasitics -placement
 set latencies [register_latencies]
 set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-set target [expr {$register_mean - $tile_latency}]
 puts [format "register tree at SS: mean latency %.1f ps at %d pins; tile internal latency %.1f ps; tile pin target %.1f ps" \
-    $register_mean [llength $latencies] $tile_latency $target]
-
-# padding
-# A tile that is early gets pad buffers at its pin: as many as its shortfall
-# takes at the delay of one pad, measured on the first, then one at a time
-# while it is still early by more than the tolerance.
-proc tile_arrival {tile} {
-    get_property [get_pins $tile/$::env(CLOCK_PORT)] arrival_max_rise
-}
-proc add_pad {tile index count} {
-    global trunk_y dbu pads
-    set iterm [[[ord::get_db_block] findInst $tile] findITerm $::env(CLOCK_PORT)]
-    lassign [pin_center $iterm] pin_x
-    for {set n 0} {$n < $count} {incr n} {
-        incr pads($tile)
-        insert_buffer -buffer_cell $::env(TRUNK_PAD_BUFFER) -load_pins $tile/$::env(CLOCK_PORT) \
-            -location [list [expr {$pin_x / double($dbu)}] [expr {$trunk_y + 4}]] \
-            -buffer_name tile_clock_${index}_pad$pads($tile) -net_name tile_clock_${index}_pad$pads($tile)
-    }
-}
-set tiles {}
+    $register_mean [llength $latencies] $tile_latency [expr {$register_mean - $tile_latency}]]
 foreach iterm $tile_pins {
     set tile [[$iterm getInst] getName]
-    regexp {(\d+)$} $tile -> index
-    lappend tiles $tile $index
-    set pads($tile) 0
+    puts [format "%s: clock pin at %.1f ps at SS" $tile [get_property [get_pins $tile/$::env(CLOCK_PORT)] arrival_max_rise]]
 }
-lassign $tiles first first_index
-set before [tile_arrival $first]
-add_pad $first $first_index 1
-estimate_parasitics -placement
-set pad_delay [expr {max(5.0, [tile_arrival $first] - $before)}]
-puts [format "one pad buffer adds %.1f ps at SS" $pad_delay]
-foreach {tile index} $tiles {
-    set shortfall [expr {$target - [tile_arrival $tile]}]
-    if {$shortfall > $::env(TRUNK_TOLERANCE)} {
-        add_pad $tile $index [expr {int(round($shortfall / $pad_delay))}]
-    }
-}
-estimate_parasitics -placement
-foreach {tile index} $tiles {
-    while {[tile_arrival $tile] < $target - $::env(TRUNK_TOLERANCE) && $pads($tile) < 60} {
-        add_pad $tile $index 1
-        estimate_parasitics -placement
-    }
-    puts [format "%s: clock pin at %.1f ps at SS, target %.1f ps, %d pad buffers" $tile [tile_arrival $tile] $target $pads($tile)]
-}
-detailed_placement {*}$reach
 
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
 detailed_placement {*}$reach
