@@ -190,11 +190,15 @@ testbench.
      - serious
      - Ports are timed with propagated clocks, and their budgets count from
        the mean clock arrival at the port registers, as sign-off measures
-       them. The link registers sit at the north edge above the spine on an
-       early branch of the tree with a stated maximum arrival at SS, and the
-       paths from the main tree into them are budgeted.
+       them. The link registers sit on the spine's tap at that mean arrival.
+       A sibling slice built alike clocks its link registers at the same
+       insertion delay, so the delays cancel on a hop between slices as long
+       as the chip brings ``core_clk`` to the slices' pins at equal arrival,
+       which the integration notes ask for. The early branch first planned
+       here is not built (floorplan document, Link registers).
      - top timing with propagated clocks at SS (link port slack, clock
-       arrival at the link registers)
+       arrival at the link registers), in the top's sign-off and in flat
+       timing
    * - S5
      - When the host keeps ``reg_req`` high after ``reg_ack``, a core reset
        could make the port repeat an acknowledged write, or carry out one

@@ -478,90 +478,74 @@ other power than the tile run's.
 Clocking
 ========
 
-``core_clk`` enters at the south edge below the spine. The top's registers
-and clock gates are clocked by a tree that the tree builder makes, sized
-with M6 wire RC, with a buffer every 100 um and no leaf wire over 150 um.
-The tree builder treats each clock gate as a macro sink and balances its
-gated tree against the ungated registers with chains of delay buffers, and
-legalization moves some of its buffers, placed over the tiles, far away.
-On the top this left the registers' arrivals spread over about 270 ps at SS
-(``top_cts_2``), the gated registers the latest.
+``core_clk`` enters at the south edge below the spine and drives one root
+buffer beside its pin. From the root a chain of ``BUFx12`` runs along the
+south band to each edge column, a stage every 70 um. The spine's registers
+and clock gates, and the sinks of the bands within 35 um of the spine, take
+a tap fed straight from the root. Every other sink takes a tap on the chain
+stage nearest to it: the input and output columns at the chains' ends, and
+the few registers of the bands above and below the tiles on the stages in
+between. Each tile's clock pin hangs on the chain net nearest to it. The
+tree builder builds only below the taps and behind the clock gates, with
+M5's wire RC, a buffer every 100 um and no leaf wire over 150 um, and clock
+nets are routed on M5 to M7 (``flow/top_clock_tree.tcl``).
 
-So the legal tree is padded (``flow/clock_balance.tcl``): top down, every
+Left to itself, the tree builder split the clock at the pin. The 204 clock
+gates went on a macro tree of their own and the ungated registers on
+another, each behind its own chain of delay buffers. Two registers side by
+side in the spine then shared only the first 57 to 65 ps of some 700 ps of
+clock at SS, and the 5% derate charged each path between them about 64 ps,
+setup and hold alike (``top_route_4``). On the trunk, the sinks of one tap
+share the clock down to the tap, and the pads that balance a tap against
+the others stand in front of it, where all of its sinks share them.
+
+The chain's stage length keeps its delay in its cells, like that of the pads
+that balance it, so that both scale alike between corners. A chain of
+``BUFx24`` every 150 um was bound by its wires: the input column, balanced at
+SS, came out 92 ps later than the spine at FF (a trial on ``top_route_4``'s
+placed database).
+
+The legal tree is padded (``flow/clock_balance.tcl``): top down, every
 branch whose latest sink group is early by at least a pad's delay gets pad
-buffers at its input, a sink group being the registers on one net or all
-the registers behind one clock gate. The target is the 99th percentile of
-the group means, and passes repeat until none adds a pad. In
-``top_route_2`` this took 247 pads and brought the group means from 487 to
-754 ps to 707 to 742 ps, and the registers to 695 to 782 ps (mean 722 ps),
-at SS with placement parasitics. The latest group sets the latency, so the
-tree arrives late; within a group the spread stays as the tree builder
-made it.
+buffers at its input, a sink group being the registers on one net. A tile's
+clock pin counts at its arrival plus the tile's internal latency, the mean
+of the minimum and maximum clock tree paths in the tile's slow view
+(284 ps). The target is the 99th percentile of the group means, and passes
+repeat until none adds a pad. On top_route_4's placed database the tree
+builder's trees below the taps arrived at 241 to 670 ps at SS, the padding
+took the group means to 623 to 655 ps (mean 639 ps) with 649 pads, and the
+tiles' pins came to 342 to 359 ps, within 13 ps of their target.
 
-The tree is sized and padded with M6's wire RC, but the router takes M4 to
-M7, and on the global route's parasitics the registers spread again, from
-729 to 998 ps. So the global route stage pads the tree once more on its own
-parasitics, with each tile's clock pin counted at its pin arrival plus the
-tile's internal latency: 187 pads brought the group means to 870 to
-982 ps (``top_route_2``).
+The global route stage pads the tree once more on its own parasitics, with
+the tiles counted the same way, and balances the input and output columns
+to arrive 50 ps ahead of the rest (``PORT_REGISTER_LEAD``). Routed, the
+spine's clock came out about 85 ps earlier at SS than the global route's
+estimate and the columns only about 50 ps earlier (``top_route_3``).
 
-The tiles are not on that tree. Each tile's clock pin, at the middle of its
-south edge, is reached by a trunk of its own in the south band: one root
-buffer beside the ``core_clk`` pin drives eight chains of six buffers, one
-chain to each tile. Pad buffers at each tile's pin then bring its arrival to
-the register tree's mean latency less the tile's internal latency, which is
-the mean of the minimum and maximum clock tree paths in the tile's slow view
-(284 ps). The tile's registers then clock with the top's.
+The SRAM clock pins are taken off the tree before it is built. Each SRAM
+then gets a buffer of its own beside its pins, fed from the net above the
+register leaf nearest to it, so that it arrives with that leaf.
 
-The SRAM clock pins hang on the leaves of the register tree, each on the
-leaf of its nearest register. Left to itself, the tree builder would put
-them and the tiles on one macro tree and delay the register tree to match
-it, by about 250 ps.
+Link registers
+--------------
 
-Link branch
------------
+The link ports leave about 320 ps inside the block after the 650 ps port
+delay and the 30 ps setup uncertainty. Sign-off counts the port delay from
+the mean clock arrival at the port registers, and the link registers sit on
+the spine's tap at that mean arrival. A sibling slice built alike clocks its
+link registers at the same insertion delay, so on a hop between two slices
+the insertion delays cancel, and each block keeps its 320 ps, provided the
+chip brings ``core_clk`` to the slices' pins at equal arrival. A difference
+between two neighbours' pin arrivals comes out of the hop's margin (the
+integration notes' Coefficient link section).
 
-The link ports leave about 320 ps inside the block after the 650 ps output
-delay and the 30 ps setup uncertainty. Sign-off counts that budget from the
-mean clock arrival at the link registers, but the neighbouring slice sees the
-clock at the ``core_clk`` pin, so clock insertion delay on the link output
-registers is taken from the 320 ps. The link input and output registers
-therefore sit at the north edge above the spine, on an early branch of the
-tree that leaves the root ahead of the trunk.
-
-.. list-table::
-   :header-rows: 1
-
-   * - link output, from the ``core_clk`` pin (SS)
-     - ps
-   * - period less uncertainty and output delay (1000 - 30 - 650)
-     - 320
-   * - clock-to-output of ``SDFHx1``
-     - 80
-   * - port buffer and pin wire
-     - 30
-   * - 5% derate on both
-     - 6
-   * - left for the clock arrival, with its own 5% derate
-     - 194
-   * - stated maximum arrival at the link registers
-     - 180
-
-The link registers are timed with propagated clocks, so placement with ideal
-clocks no longer shows slack that the tree takes away. The early branch is
-about 170 ps ahead of the main tree at SS (estimate). Paths from the main
-tree into the link registers therefore have about 800 ps, and they hold only
-the snapshot latch load and the word select. Paths out of the early branch
-into the main tree need hold delay of the arrival difference at FF, which
-hold repair adds.
-
-The early branch is not built. With the padded tree at about 720 ps at SS
-after the tree step, and 870 to 982 ps once padded again on the global
-route (``top_route_2``), a branch at the stated 180 ps would be 540 to
-700 ps ahead of the registers that the link registers feed, and each such
-path would need that difference as hold delay at FF. The link registers are on the register tree, so the stated
-maximum arrival of 180 ps is missed and the link budget holds only inside
-the sign-off command's count from the mean arrival.
+The first plan put the link registers on an early branch with a stated
+maximum arrival of 180 ps at SS, on the view that the neighbouring slice
+sees the clock at its pin. A neighbour built alike sees it at its own
+insertion delay, not at its pin, so the early branch would have given the
+link's outputs time that its inputs lose. It would also have put 450 to
+550 ps of clock difference onto every path between the link registers and
+the registers that they feed, as hold delay at FF. It is not built.
 
 Other clocks
 ------------
