@@ -25,7 +25,7 @@ ROUTED_REPORT_TCL ?= scripts/report_routed.tcl
 export FLOW_HOME LEVEL THREADS BUILD DESIGN
 export TECH_LEF SC_LEF_FILES SS_LIB_FILES FF_LIB_FILES TT_LIB_FILES DFF_LIB_FILE
 export DONT_USE_CELLS SYNTH_DONT_USE_CELLS TIE_HI_CELL TIE_LO_CELL TAP_CELL HOLD_BUFFER_CELL
-export SITE ROW_HEIGHT SITE_WIDTH MAKE_TRACKS_TCL SET_RC_TCL PLATFORM_DIR GDS_FILES KLAYOUT_PROPERTIES
+export SITE ROW_HEIGHT SITE_WIDTH MAKE_TRACKS_TCL SET_RC_TCL PLATFORM_DIR GDS_FILES
 export RTL_FILES SDC_FILE CLOCK_PORT CLOCK_PERIOD
 export SYNTH_OPTIONS SYNTH_ABC_SCRIPT SYNTH_ABC_LIB_FILES
 export TARGET_UTILIZATION AREA_GROWTH OUTLINE_ASPECT CORE_MARGIN TAP_DISTANCE
@@ -54,7 +54,7 @@ define stage_hash
 endef
 
 .PHONY: all synth floorplan scan pdn registers gpl chains place report views views-copy check picture early clean shell FORCE
-.PHONY: cts grt route eco final gds spef routed-report routed-check routed-picture bumps
+.PHONY: cts grt route eco final gds spef routed-report routed-check routed-picture routed-paths bumps
 all: place
 
 # Timing repair after the tree may be skipped for a first pass that only has
@@ -254,15 +254,16 @@ check: $(BUILD)/placed.odb
 routed-check: $(BUILD)/final.odb
 	CHECK_ODB=$< CHECK_STAGE=final $(OPENROAD) $(CHECK_TCL) 2>&1 | tee $(LOGS)/check_final.log
 
-# layout picture of the placed database
+# layout pictures of the placed and the final database, and the final
+# database's worst setup and hold paths on its extracted parasitics
+PICTURE_WIDTH ?= $(if $(filter iqc_tile,$(LEVEL)),720,1920)
 picture: $(BUILD)/placed.odb
-	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/placed.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
-
-# layout picture of the final database
-# The picture script writes and deletes a DEF named after the picture, so the
-# name must differ from the final DEF's.
+	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) scripts/layout_picture.tcl
 routed-picture: $(BUILD)/final.odb
-	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/routed.png PICTURE_SIZE=480 $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_ODB=$< PICTURE_PNG=$(BUILD)/routed.png PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) scripts/layout_picture.tcl
+routed-paths: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef
+	PICTURE_ODB=$< PICTURE_SPEF=$(BUILD)/views/$(DESIGN).spef PICTURE_PATHS=1 PICTURE_PNG=$(BUILD)/routed_paths.png \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/routed_paths.log
 
 # modelled bump sites, written as the sign-off command's power sources
 bumps: $(BUILD)/pdn.odb
