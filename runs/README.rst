@@ -198,3 +198,12 @@ tree is built.
      - 0
      - not routed
      - not read
+   * - `tile_route_4 <tile_route_4.rst>`_
+     - iqc_tile
+     - rebuilt on the shared flow: routed, filled, GDS and views, full sign-off (SIGNOFF PASS)
+     - +94.2 (extracted)
+     - 0
+     - +9.7 (extracted)
+     - 0
+     - 0 router violations, 0 DRC markers beyond the stock classes
+     - 8,343

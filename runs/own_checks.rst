@@ -187,6 +187,31 @@ threads. Most of the time goes into reading the SDC, whose port budgets time
 the whole design once, and into the path searches through the tile pins.
 ``ss shift`` and ``ff shift`` were not run on the placed top.
 
+``scripts/ir_sum.py`` now also holds each level to its own share of the 3%
+(0.6% in the tile, 2.4% in the top grid, from the limits files) and fails
+when any of the eight tiles draws no power, or other power than the tile's
+own run, in either rail's analysis of the top. ``tests/ir_sum/ir_sum_test.py``
+runs it on one good and 24 doctored inputs (a missing report or section, a
+tile without power, a share over its limit, unparsed lines and others) and
+expects the given failure line and exit 1 on each; it passes 25 of 25 and
+runs in CI. On top_route_3's sign-off runs the script fails 4 of 9 items:
+the top's drop at the tiles is over its 2.4% share on both rails.
+
+``scripts/check_top_views.py`` compares the top's Liberty port arcs at each
+corner with flat timing of the routed top within 5 ps.
+``tests/check_top_views/check_top_views_test.py`` runs it on a cut-down
+Liberty and flat table as given (passes) and on 17 doctored copies (an arc
+off by 8 ps, a missing arc, another corner's library, an unparsed or cut
+line, a load outside the table and others), each of which fails with the
+expected line; it runs in CI. On top_route_3's routed top the check fails
+at every corner: ``scan_in[0]`` to ``[31]`` reach the tiles on unbuffered
+wires with up to 593 ps of slew at ``u_tile_6/scan_in[3]`` at SS, and the
+tile's Liberty gives those pins one setup and hold value, taken at a sharp
+edge, so the model's scan arcs are 52 to 61 ps off flat timing. Every other
+arc agrees within 0.6 ps (2.9 ps for the scan outputs). The Liberty written
+by ``write_timing_model`` carries no derate and no clock uncertainty, so
+the check compares both sides without them.
+
 Two differences from the sign-off command's top run are intended. The port
 budgets of the top's SDC count from the mean clock arrival over every
 register that the session sees, which here includes the tiles' registers.
