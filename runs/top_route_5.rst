@@ -214,3 +214,57 @@ Hold repair at the tree step is mostly on the scan chains' shift paths and
 is set by the margin: in trial d, 4,075 of the 5,068 endpoints under 16 ps
 at FF were shift paths, nearly all within 10 ps of the margin. At 10 ps
 (trial d) the tree step put in 6,664 buffers.
+
+Global route
+============
+
+Trial d's tree went on through the global route stage (``flow/global_route.tcl``
+and ``flow/global_route_hold.tcl``), with no overflow on any layer (14.8% of
+the resources, as before). On the global route's parasitics the tree came
+out close to its estimate, since its wires now stay on M5 to M7 and were
+sized with M5's RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, global route
+     - top_route_4
+     - top_route_5
+   * - group means before the stage's padding
+     - 740.7 to 992.9 ps (mean 840.6 ps)
+     - 617.5 to 718.3 ps (mean 645.5 ps)
+   * - after its padding
+     - 954.4 to 1,007.1 ps (mean 968.8 ps), 326 pads
+     - 657.6 to 697.2 ps (mean 672.0 ps), 201 pads
+   * - setup after repair, before hold repair
+     - -91.6 ps, TNS -872.4 ps
+     - -95.0 ps, TNS -817.8 ps
+   * - hold before its session
+     - -63.6 ps
+     - -20.3 ps
+   * - hold buffers in that session
+     - 6,303
+     - 232
+   * - at the end: setup, TNS, hold
+     - -125.2 ps, -2,465.8 ps, -38.8 ps
+     - -101.1 ps, -1,687.4 ps, +9.4 ps
+   * - slew and capacitance misses
+     - 31
+     - 16
+
+The 28 setup misses left lie in the spine: the delay line 3 write
+registers, the error unit's power registers and four link output
+registers. A probe on the stage's parasitics expanded the worst::
+
+    u_adaptation.u_delay_lines.position[0] -> g_line[3].u_delay_line.write_data[38]   -95.0 ps
+    launch 679.3 ps, capture 595.2 ps (early), common pin clock_tap_center/Y at 252.5 ps, CRPR 28.4 ps
+    data 968 ps, of it 167.5 ps at place18619 (264.5, 220.9 um) and 149.2 ps at wire23591 (296.7, 29.2 um)
+
+The reconvergence credit is now 28.4 ps against 8.7 ps, since both ends
+share the clock down to the spine's tap. The data path is what misses: the
+``position`` net leaves the south band at about x = 285 um, climbs through
+the channel beside T3 to a repair buffer in the north band at y = 221 um,
+and comes back down to the window select at y = 7 um, about 400 um of wire
+for a path whose ends lie 10 um apart. The buffer tree was built over the
+tiles, and the legalizer carried its buffers into the bands. The same
+climb shows in top_route_3's routed paths (``make routed-paths``).

@@ -73,9 +73,9 @@ the scan shift through all 40 chains passes.
 | tile outline | 1:2, die at most 14,840 um2 | 86.13 x 172.26 um, 14,837 um2 | tile_place_2 |
 | tile cells | at most 84,000 (1.5 x 56,000), about 63,000 planned | 63,309 | first_synthesis |
 | tile utilization | 58% routed | 55.2% placed | tile_place_2 |
-| tile after routing | setup and hold met, no router violations | +89.6 ps at SS, +8.0 ps hold at FF, 0 violations | tile_route_2 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed, 7 not applicable) | tile_route_2 |
-| tile IR drop | at most 0.6% (of 3% a rail with the top) | 0.41% at 32.6 mW | tile_route_2 |
+| tile after routing | setup and hold met, no router violations | +94.2 ps at SS, +9.7 ps hold at FF, 0 violations | tile_route_4 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | tile_route_4 |
+| tile IR drop | at most 0.6% (of 3% a rail with the top) | 0.40% (VDD) and 0.41% (VSS) at 32.6 mW | tile_route_4 |
 | top setup at SS, placed | WNS no worse than -50 ps | +0.8 ps, TNS 0, with the SRAMs on the M4 tracks (top_route_3); -200.9 ps before (top_route_2) | top_route_3 |
 | top hold, placed | met | +9.5 ps | top_route_3 |
 | top SLVT share | at most 35% | 13.6% | top_place_8 |
@@ -84,8 +84,8 @@ the scan shift through all 40 chains passes.
 | top outline | 4:1, die at most 201,900 um2 | 898.56 x 224.64 um, 201,853 um2 | top_route_2 |
 | top cells | at most 132,000 (1.5 x 88,000 planned) | 87,612 | top_place_8 |
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
-| tile clock slew at registers, TT | at most 60 ps | 43.1 ps | tile_route_2 |
-| tile routed utilization | 58% | 57.8% | tile_route_2 |
+| tile clock slew at registers, TT | at most 60 ps | 42.5 ps | tile_route_4 |
+| tile routed utilization | 58% | 57.8% | tile_route_4 |
 | top clock tree, SS | tiles balanced to the tile's internal latency | sink groups 698 to 731 ps after the tree (placement parasitics), 811 to 850 ps after padding again on the global route; tile pins 436 to 445 ps against a target of 430 ps after the tree | top_route_3 |
 | top setup at SS after the tree and repair | met | -46.6 ps (placement parasitics); -111.3 ps, TNS -2,965.3 ps at global route | top_route_3 |
 | top hold after the tree | met | -137.4 ps after the tree's repair (placement parasitics); -5.8 ps at global route after hold repair (510 buffers), on 17 link inputs | top_route_3 |
@@ -132,7 +132,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
     make tile-place        # tile placed, with its reports
     make top-place         # top placed with the tile's views
     make top-bumps         # the modelled bump sites as the top's power sources
-    make top-final         # top routed, repaired on its extracted parasitics (flow/eco.tcl), filled, streamed and extracted
+    make top-final         # top routed, repaired on its extracted parasitics (flow/eco.tcl), filled, streamed, extracted, views for the chip
+    make top-views-copy RUN=top_route_N   # copy the top's LEF and Liberty files to views/jizera_iqc for the release
+    make top-routed-paths  # picture of the worst setup and hold paths over the floorplan
     make signoff           # both levels to GDS, sign-off and the project's checks (hours)
     bash .ci/run           # the CI run: function checks, tile placement, early sign-off
 
