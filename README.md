@@ -135,6 +135,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
     make top-final         # top routed, repaired on its extracted parasitics (flow/eco.tcl), filled, streamed, extracted, views for the chip
     make top-views-copy RUN=top_route_N   # copy the top's LEF and Liberty files to views/jizera_iqc for the release
     make top-routed-paths  # picture of the worst setup and hold paths over the floorplan
+    scripts/drop_map.py build/signoff/jizera_iqc VDD drop.png   # static IR drop map of a sign-off run
     make signoff           # both levels to GDS, sign-off and the project's checks (hours)
     bash .ci/run           # the CI run: function checks, tile placement, early sign-off
 
