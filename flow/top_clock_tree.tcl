@@ -45,7 +45,9 @@ proc add_clock_buffer {name master x y input} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    # A net named like an instance has its SPEF nodes (net:1) read as that
+    # instance's pins (STA-1652), and loses its parasitics.
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output

@@ -268,3 +268,26 @@ and comes back down to the window select at y = 7 um, about 400 um of wire
 for a path whose ends lie 10 um apart. The buffer tree was built over the
 tiles, and the legalizer carried its buffers into the bands. The same
 climb shows in top_route_3's routed paths (``make routed-paths``).
+
+Detailed route
+==============
+
+The detailed route ran alone on the machine (14 threads, 2 h 14 min,
+41.3 GB peak). Its first pass left 24,679 violations (top_route_4: 29,168;
+top_route_3: 20,076), again mostly on M2 and M3 and of the same kinds
+(end-of-line keep-outs 6,681 and shorts 2,440 on M2, metal spacing 1,788 on
+M3). The optimization passes took that to 3,198, 2,132, 139, 33, 21 and 19,
+and the stubborn-tile passes that follow to 11 and at last 5, where the
+router stopped. Every violation left, and every one of the last 19, lies on
+the tiles' south edge (y = 30.2 to 30.6 um) on M6 and M7, where nets that
+land on the tiles' pins meet the top's M7 VSS straps. The final report::
+
+    Short          (208.320, 30.325) - (208.352, 30.475) on M7   repeater_xi[53] and VSS
+    Short          (834.880, 30.421) - (834.912, 30.571) on M7   net19990 and VSS
+    Metal Spacing  (262.112, 30.325) - (262.168, 30.475) on M7   net19730 and VSS
+    Metal Spacing  (553.760, 30.325) - (553.768, 30.475) on M7   repeater_xq[67] and VSS
+    Metal Spacing  (845.912, 30.325) - (845.952, 30.475) on M7   net4664 and VSS
+
+top_route_3 left one violation of the same kind (an M7 short at
+``u_tile_2/in_yq[14]``). Where the first pass's violations lie was not
+mapped before the run.

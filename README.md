@@ -24,39 +24,29 @@ coefficients at the north edge.
 
 The design is **not signed off**. The RTL, reference model and testbench are
 complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
-the specification's RTL freeze section). The tile is routed to GDS and its
-whole `signoff run` gives SIGNOFF PASS (run tile_route_2, run again on the
-frozen RTL). The top is placed, has its clock trees, is routed to one router
-violation after 60 iterations (run top_route_3: an M7 short at a tile pin),
-filled, streamed to GDS and extracted, and its whole `signoff run` has ended
-with SIGNOFF FAIL: 20 checks pass, and routing, drc, lvs, slack, clocks,
-electrical, ir and size stay open on the pending list. Routed and extracted,
-the top misses setup by 104.5 ps at SS and hold by 26.6 ps at FF, its clock
-slew at TT is far over the SDC's 60 ps at the delay lines' registers and
-SRAMs, its static IR drop is 5.29% (VDD) and 15.1% (VSS) against 2%, and
-337 pins miss the slew limit. DRC beyond the stock classes is down to the
-two markers of the M7 short, since the ECO no longer drops the router's
-patches. The five LVS shorts come from the tile's abstract, whose pins had
-taken pieces of other nets' wires; the abstract is mended, and the top must
-be routed again on it.
+the specification's RTL freeze section). The tile, rebuilt on the shared
+flow and the corrected abstract at commit `7d6eb81`, is routed to GDS and
+its whole `signoff run` gives SIGNOFF PASS (run tile_route_4). The top is
+not closed: its last whole `signoff run` (top_route_3) ended with SIGNOFF
+FAIL, and the rebuild of its clock tree (top_route_5) is routed and judged
+in its run record.
 
-A rebuild of the top (top_route_4) takes the fixes for the grid, the clock
-tree, the electrical and timing repair and the abstract. It reached the
-global route with no overflow, setup -125.2 ps and hold -38.8 ps on the
-global route's estimates (top_route_3: -111.3 ps and -5.8 ps), and 31 slew
-and capacitance misses left against 127. Its detailed route was stopped
-after the first pass (29,168 violations), as it could not end within the
-working session.
+The top's clock now runs on a trunk: a root buffer at the pin, a tap for
+the spine and a chain to each edge column, with the tiles and the band
+registers on the chain (the floorplan document, Clocking). In top_route_4 the
+tree builder had split the clock at the pin, so neighbouring registers
+shared 57 to 65 ps of some 700 ps of clock and the derate took about 64 ps
+from each path between them. On the trunk the tree arrives at 672 ps at
+global route against 969 ps, hold needed 232 buffers there against 6,303,
+and setup at global route is -101.1 ps against -125.2 ps. Setup still
+misses in the spine, where the delay-line select and the error unit's
+inputs climb through the north band and back (top_route_5).
 
 The project's own checks across the hierarchy (flat timing in sta over both
-netlists and SPEF files at each corner and mode, with the clock trees'
-latency, skew and clock-pin slew; the IR sum of both levels against 3% a
-rail; the floorplan and scan checks on the final database) were seen to
-fail on bad inputs (`runs/own_checks.rst`). On the routed top
-(top_route_3) flat timing fails in every mode and corner with the slack and
-slew above, the floorplan check fails on one delay-line register in a
-channel, the IR sum fails (3.51% on VDD and 3.09% on VSS at the tiles), and
-the scan shift through all 40 chains passes.
+netlists and SPEF files at each corner and mode, the IR sum of both levels
+against their shares of 3% a rail, the floorplan and scan checks on the
+final database, and the check of the top's Liberty against flat timing)
+were seen to fail on bad inputs (`runs/own_checks.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
