@@ -291,3 +291,130 @@ land on the tiles' pins meet the top's M7 VSS straps. The final report::
 top_route_3 left one violation of the same kind (an M7 short at
 ``u_tile_2/in_yq[14]``). Where the first pass's violations lie was not
 mapped before the run.
+
+ECO and final
+=============
+
+The ECO stage's repair was left out of this run (``ECO_REPAIR`` unset), so
+that the sign-off run fitted in the working session: the stage extracted
+the routed database, reported it and passed it on. Its route-stub repair
+left the five violations, since each path to remove touches a tile pin::
+
+    routing ECO: 0 of 5 violations repaired
+    routed, extracted: setup -103.2 ps at SS, hold -39.3 ps
+
+Those figures are not to be trusted. The trunk's nets had been created with
+the names of the buffers that drive them, and the SPEF reader took each
+net's nodes (``clock_trunk_west_4:49``) for pins of the buffer of that name
+and dropped them (``STA-1652 ... pin clock_trunk_west_4:49 not found``, over
+a thousand times), so the trunk's wires were timed without their
+parasitics. The 26 such nets were renamed (``_net`` appended) in the ECO
+database before the final stage, which then filled it and wrote the DEF,
+netlist and GDS, and the extraction stage wrote the SPEF anew; commit
+028177b names them so in the flow.
+
+Routed and extracted
+====================
+
+Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``;
+the tiles are tile_route_2's layout, the top this run's final database),
+with the ECO's repair left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - top_route_3 (after its ECO)
+     - top_route_5 (no ECO repair)
+   * - setup at SS
+     - -104.5 ps, TNS -1,765.5 ps
+     - -64.9 ps, TNS -2,054.0 ps
+   * - hold at SS
+     - -17.9 ps
+     - -5.4 ps (one endpoint)
+   * - hold at FF
+     - -26.6 ps
+     - -3.8 ps (four endpoints, TNS -8.0 ps)
+   * - top registers' clock at SS, mean and spread
+     - 698 ps
+     - 571.1 ps, 528.4 to 611.1 ps
+   * - tiles' registers' clock at SS, mean
+     - 733.6 ps
+     - 612.6 ps
+   * - top registers' clock at FF, mean
+     - not read
+     - 345.4 ps (tiles 371.0 ps)
+   * - clock slew at the top's registers, SS
+     - not read
+     - 61.0 ps (``collected_yq[45]``), SRAM pins 51.6 ps
+
+The hold misses at FF are in the top, on the log SRAM's write address and on
+shift paths into delay line 2's write registers, which the ECO's hold
+repair takes. No tile register is among the ten worst hold endpoints at
+FF, the tenth of which has +1.9 ps, so the tile's hold inside the top stays
+positive on tile_route_2's layout (+8.0 ps alone).
+
+The worst setup paths (``make routed-paths`` on this run's database):
+
+.. image:: top_route_5_paths.png
+
+::
+
+    setup -64.9 ps: capture_yq[83] -> g_line[3].u_delay_line.write_data[11]
+    setup -61.9 ps: u_tile_0/out_xq[7] -> collected_xq[7]
+    setup -59.7 ps: u_delay_lines.position[0] -> g_line[3].u_delay_line.write_data[38]
+    setup -53.5 ps: u_tile_3/out_valid -> g_collector[0].u_collector_gate.u_icg/ENA
+
+Every one is a long data path across the die. The capture registers' words
+for delay line 3 climb from the west column through the north band beside
+T0 and T1 and come down the channel beside T3; T0 and T3 send their outputs
+to the west half's collectors, which the placer put in the east band next
+to the output column, about 800 um away; and the delay-line select climbs
+to the north band and back as at global route. The clock no longer adds to
+them: the worst path shares the clock down to the spine's tap.
+
+Coefficient link
+================
+
+A probe read this run's final database and SPEF at SS in ``func`` (the
+top's own timing with the tiles' views). The link registers sit on the
+spine's tap, and the budgets count from the mean arrival
+(``u_adaptation...pipe_product_carry[11]``, 599.2 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - worst path at SS
+     - register clock
+     - port to register or register to port
+     - slack
+   * - in
+     - ``link_in_index[2]`` to ``link_out_index[2]``
+     - 547.1 ps (early)
+     - 214.8 ps
+     - +2.3 ps
+   * - out
+     - ``link_out_data[3]`` to its port
+     - 625.9 ps (late)
+     - 190.3 ps
+     - +103.1 ps
+
+Hold at SS is +37.0 ps on the inputs and +107.1 ps on the outputs. The
+input side has 2.3 ps left of the roughly 320 ps: its capture register
+clocks 52 ps ahead of the mean arrival, with the derate.
+
+Floorplan
+=========
+
+``scripts/check_top_floorplan.tcl`` on the final database passes: every
+port and accumulator register on its site (386 in the west column, 256 in
+the east, 128 in the north band), no logic in a channel (4.00 to 4.16 um),
+all 8,176 scan flops stitched. The delay-line register that top_route_3
+left in a channel is gone.
+
+.. image:: top_route_5.png
+
+The final database (``scripts/layout_picture.tcl``): the trunk in magenta
+runs along the south band, with the spine's tap, the chain's taps and the
+columns' trees.

@@ -212,7 +212,7 @@ foreach iterm [$port_net getITerms] {
     }
 }
 if {[llength $tiles] && $buffered} {
-    set trunk [expr {[$block findNet clock_root] ne "NULL"}]
+    set trunk [expr {[$block findInst clock_root] ne "NULL"}]
     set legend [expr {$trunk ? "clock trunk" : "clock root nets"}]
     puts $out "group clock wire #e0009c $legend"
     puts $out "group clock_driver driver #e0009c"
