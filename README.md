@@ -76,19 +76,19 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 42.5 ps | tile_route_4 |
 | tile routed utilization | 58% | 57.8% | tile_route_4 |
-| top clock tree, SS | tiles balanced to the tile's internal latency | sink groups 698 to 731 ps after the tree (placement parasitics), 811 to 850 ps after padding again on the global route; tile pins 436 to 445 ps against a target of 430 ps after the tree | top_route_3 |
-| top setup at SS after the tree and repair | met | -46.6 ps (placement parasitics); -111.3 ps, TNS -2,965.3 ps at global route | top_route_3 |
-| top hold after the tree | met | -137.4 ps after the tree's repair (placement parasitics); -5.8 ps at global route after hold repair (510 buffers), on 17 link inputs | top_route_3 |
+| top clock tree, SS | tiles balanced to the tile's internal latency | on the trunk: group means 623 to 655 ps after the tree, 658 to 697 ps at global route; routed, the top's registers 528 to 611 ps (mean 571 ps) and the tiles' 613 ps mean in flat timing | top_route_5 |
+| top setup at SS at global route | met | -101.1 ps, TNS -1,687.4 ps (top_route_4: -125.2 ps) | top_route_5 |
+| top hold at global route | met | +9.4 ps after 232 hold buffers (top_route_4: -38.8 ps after 6,303) | top_route_5 |
 | top global route | no overflow | 0 overflow, 14.8% of the resources | top_route_3 |
-| top detailed route | no violations | 1 after 60 iterations (an M7 short at a tile pin), 1 h 16 min, peak 39.3 GB | top_route_3 |
-| top setup at SS, routed and extracted | met | -104.5 ps, TNS -1,765.5 ps (delay lines' write registers) | top_route_3 |
-| top hold at FF, routed and extracted | met | -26.6 ps | top_route_3 |
+| top detailed route | no violations | 5, all on M7 against the VSS straps at the tiles' south edge; 2 h 14 min, peak 41.3 GB | top_route_5 |
+| top setup at SS, routed and extracted | met | -64.9 ps, TNS -2,054.0 ps in flat timing, without the ECO's repair (capture and select paths into delay line 3, tile outputs into the collectors) | top_route_5 |
+| top hold at FF, routed and extracted | met | -3.8 ps on four top endpoints in flat timing, without the ECO's repair | top_route_5 |
 | top clock slew at registers, TT | at most 60 ps | 401.4 ps at a delay line's write register; 302.7 ps at an SRAM clock pin; tiles 43.1 ps | top_route_3 (flat timing) |
 | top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
-| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um; one delay-line register in the channel at 367.79 um | top_route_3 |
+| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in a channel (`scripts/check_top_floorplan.tcl` passes) | top_route_5 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; routing, drc, lvs, slack, clocks, electrical, ir and size open; record had no row yet | top_route_3 (second pass through eco, final and GDS) |
 | top DRC beyond the stock classes | none | 2 markers (M7.AUX.3) at the M7 short; 86,834 in the first pass, from router patches that the ECO's extraction dropped | top_route_3 |
-| top LVS | clean | 5 shorts, from pins of the tile abstract that took other nets' wires (abstract mended, not yet routed) | top_route_3 |
+| top LVS | clean | 1 short (VSS with the two nets of the router's M7 shorts); the tile abstract's 5 shorts of top_route_3 are gone | top_route_5 |
 | top power | measured | power check passes; the top's own instances sum to 100.6 mW in its power/instances.tsv, and each tile counts 32.56 mW of its own run | top_route_3 |
 | top IR drop | at most 2.4% (3% a rail with the tile) | VDD 5.29% at delay line 3's SRAM, VSS 15.1% on the tile row's south edge; at the tiles 3.11% and 2.68%, and 3.51% and 3.09% with the tile's own drop (`scripts/ir_sum.py`) | top_route_3 |
 | top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc`) | top_route_3 |
