@@ -418,3 +418,49 @@ left in a channel is gone.
 The final database (``scripts/layout_picture.tcl``): the trunk in magenta
 runs along the south band, with the spine's tap, the chain's taps and the
 columns' trees.
+
+Sign-off
+========
+
+``signoff run signoff/jizera_iqc.toml -j 6`` (signoff 1.6d, whole run, from
+10:32), on this run's final database and GDS with tile_route_2's layout
+and views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top_route_3
+     - top_route_5
+   * - size
+     - open (87,612 against 54,000)
+     - pass (against 132,000)
+   * - slack
+     - setup -104.5 ps, hold -26.6 ps
+     - setup -64.9 ps at SS on 72 endpoints (TNS -1,103 ps), hold -5.4 ps at SS and -3.8 ps at FF, without the ECO's repair
+   * - clocks
+     - clock slew 401.4 ps at TT, port skew 57.1 ps
+     - pass in every mode and corner
+   * - electrical
+     - 337 slew misses at SS
+     - 79 slew misses at SS, worst 0.567 ns at ``place16524/A``
+   * - ir
+     - VDD 5.29%, VSS 15.1% against 2%
+     - pass: VDD 1.63% (11.4 mV), VSS 1.38% (9.7 mV) against 2.4%
+   * - lvs
+     - 5 shorts from the tile abstract
+     - 1 short, VSS with the two nets of the router's M7 shorts
+   * - drc
+     - 2 markers at the M7 short
+     - pass on the 414 of 2,070 windows that the deck ran on; the router's 5 violations lie outside them
+   * - rebuilt
+     - none listed
+     - open: the top's views are not committed yet
+
+The static drop, at the workload's power with each tile drawing its own
+run's 32.56 mW and fed at the 576 (VDD) and 540 (VSS) modelled bump points
+on the M9 straps (``scripts/drop_map.py``, 1 um bins, blue none to red 2.4%):
+
+.. image:: top_route_5_vdd.png
+
+.. image:: top_route_5_vss.png
