@@ -452,7 +452,7 @@ and views:
      - 1 short, VSS with the two nets of the router's M7 shorts
    * - drc
      - 2 markers at the M7 short
-     - pass on the 414 of 2,070 windows that the deck ran on; the router's 5 violations lie outside them
+     - pass on the 414 of 2,070 windows that the deck ran on; the router's 5 violations were not among its markers
    * - rebuilt
      - none listed
      - open: the top's views are not committed yet

@@ -87,7 +87,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in a channel (`scripts/check_top_floorplan.tcl` passes) | top_route_5 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; routing, drc, lvs, slack, clocks, electrical, ir and size open; record had no row yet | top_route_3 (second pass through eco, final and GDS) |
-| top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on; the router's 5 M7 violations at the tiles' south edge are not among them | top_route_5 |
+| top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on; the router's 5 M7 violations at the tiles' south edge were not among its markers | top_route_5 |
 | top LVS | clean | 1 short (VSS with the two nets of the router's M7 shorts); the tile abstract's 5 shorts of top_route_3 are gone | top_route_5 |
 | top power | measured | power check passes; the top's own instances sum to 100.6 mW in its power/instances.tsv, and each tile counts 32.56 mW of its own run | top_route_3 |
 | top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.63%, VSS 1.38% at the workload's power, the denser mesh and the pads on every strap (top_route_3: 5.29% and 15.1%) | top_route_5 |
