@@ -348,6 +348,12 @@ with the ECO's repair left out:
      - not read
      - 61.0 ps (``collected_yq[45]``), SRAM pins 51.6 ps
 
+In all six runs (``scripts/flat_timing.sh``, 460 to 490 s each): func SS
+fails (setup -64.9 ps, hold -5.4 ps), func FF fails (hold -3.8 ps), func TT
+passes (setup +70.4 ps, hold +0.1 ps), shift SS and FF fail on the same hold
+endpoints (-5.4 and -3.8 ps), and shift TT passes. Pulse width passes in
+every run.
+
 The hold misses at FF are in the top, on the log SRAM's write address and on
 shift paths into delay line 2's write registers, which the ECO's hold
 repair takes. No tile register is among the ten worst hold endpoints at
