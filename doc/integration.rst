@@ -736,7 +736,9 @@ Known limits
 ============
 
 The sign-off command's open items for the top stand on the pending list with
-their best figures:
+their best figures. top_route_5 is the top's clock rebuilt on a shared trunk,
+routed on tile_route_2's layout with the corrected abstract and judged
+without the ECO's repair; its size, clocks, ir and drc checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -744,50 +746,28 @@ their best figures:
    * - item
      - what stands
      - run
-   * - size
-     - The top's synthesized netlist has 87,612 cells. The row predates the
-       corrected planned size of 88,000 cells, which allows 132,000, and no
-       sign-off run has checked the top against it yet.
-     - top_place_8
    * - routing
-     - One M7 short between a ``VSS`` strap and ``repeater_yq[30]`` where it
-       lands on tile 2's ``in_yq[14]``.
-     - top_route_3
+     - Five router violations on M7 at the tiles' south edge, where nets
+       that land on tile pins meet the top's M7 ``VSS`` straps (two shorts,
+       three spacing).
+     - top_route_5
    * - lvs
-     - Five shorts, from tile abstract pins that took pieces of other nets'
-       wires, among them ``coef_taps[188]`` landed on ``coef_taps[183]`` in
-       every tile. The abstract is mended, and the top must be routed on it.
-     - top_route_3
-   * - drc
-     - Two M7 markers at the short above.
-     - top_route_3
+     - One short, ``VSS`` with the two nets of the router's M7 shorts. The
+       abstract's five shorts of top_route_3 are gone.
+     - top_route_5
    * - electrical
-     - 337 pins over the 0.32 ns slew limit and 15 over the 92.16 fF
-       capacitance limit at SS.
-     - top_route_3
+     - 79 pins over the 0.32 ns slew limit at SS, on long select and sample
+       nets that climb through the bands.
+     - top_route_5
    * - slack
-     - Setup -104.5 ps at SS into the delay lines' write registers, hold
-       -26.6 ps at FF, and a 19 ps pulse-width miss at SS.
-     - top_route_3
-   * - clocks
-     - Port registers up to 57.1 ps from the mean at SS (limit 50 ps), and
-       clock slew up to 401.4 ps at TT (limit 60 ps).
-     - top_route_3
-   * - ir
-     - ``VDD`` 5.29% and ``VSS`` 15.1% in the top grid against 2.4%. A probe
-       of top_route_4's grid on top_route_3's placement, listed on the
-       pending list, read 2.29% and 2.12%, and is no routed result.
-     - top_route_3
+     - Setup -64.9 ps at SS on 72 endpoints (long data paths into delay
+       line 3 and into the west half's collectors), hold -5.4 ps at SS and
+       -3.8 ps at FF on five top endpoints, before the ECO's hold repair.
+     - top_route_5
    * - rebuilt
      - The top's abstract and Liberty views are not yet under
-       ``views/jizera_iqc/``. They will be taken from the next routed top,
-       since top_route_3 is not the top to hand off.
+       ``views/jizera_iqc/``. They will be taken from the closing run.
      - none yet
-
-top_route_4 carries the fixes for the grid, the clock trees, the repair and
-the abstract. It reached global routing with setup at -125.2 ps and hold at
--38.8 ps on the global route's estimates, and its detailed route stopped
-after the first pass.
 
 Further limits that the chip must know:
 
@@ -796,9 +776,10 @@ Further limits that the chip must know:
   rests on their typical view with a 10% derate in place of slow and fast
   views. The SRAMs sit behind registers, so no port path passes through
   them.
-- The link's internal margin at SS is -31.9 ps on its input side, and the
-  link registers clock about 700 ps after the pin at SS, so ``link_out`` is
-  valid late in the cycle (Coefficient link).
+- The link's internal margin at SS was -31.9 ps on its input side in
+  top_route_3 and +2.3 ps in top_route_5, whose link registers clock about
+  600 ps after the pin at SS, so ``link_out`` is valid late in the cycle
+  (Coefficient link).
 - ``in_*`` and ``link_in_*`` miss hold with a zero minimum input delay at TT
   and FF (Port timing).
 - Sample 0 of each rail word (bits 7:0 of ``in_xi``, ``in_xq``, ``in_yi``,
@@ -806,4 +787,6 @@ Further limits that the chip must know:
   load. Bits 31:16 of ``reg_wdata`` are not stored.
 - Every port pin is placed off its routing track, and the east pins are drawn
   again by the route stage.
-- The tile's sign-off has not been run again on its corrected abstract.
+- The tile's sign-off was run again on its corrected abstract and passes
+  (tile_route_4), but the routed top of top_route_5 still carries
+  tile_route_2's layout.
