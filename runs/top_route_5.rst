@@ -6,8 +6,10 @@ The top's clock tree rebuilt so that the clock splits late, on top_route_4's
 placed database (same RTL, tile and placement flow). The tree, global route
 and the stages after it ran at commit 7d6eb81's settings: the trunk of
 ``flow/top_clock_tree.tcl``, trees sized with M5's RC and routed on M5 to
-M7, and a tree hold margin of 10 ps. The tile is tile_route_2's layout with
-the corrected abstract, as in top_route_4.
+M7, and a tree hold margin of 10 ps. Two things differ from that flow: the
+ECO stage's repair was left out, and the trunk's nets were renamed in the
+ECO database (ECO and final, below). The tile is tile_route_2's layout with
+the corrected abstract, as in top_route_4, not tile_route_4's.
 
 The tree and the derate, measured
 =================================
