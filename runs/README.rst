@@ -207,3 +207,12 @@ tree is built.
      - 0
      - 0 router violations, 0 DRC markers beyond the stock classes
      - 8,343
+   * - `top_route_5 <top_route_5.rst>`_
+     - jizera_iqc
+     - the clock on a shared trunk, from top_route_4's placement: routed (5 violations), filled, GDS, whole sign-off run (no ECO repair)
+     - -64.9 (extracted)
+     - -1,103 (sign-off)
+     - -3.8 (extracted, FF)
+     - 0
+     - 5 router violations at the tiles' south edge; DRC clean on the sampled windows; LVS 1 short from those violations
+     - not read
