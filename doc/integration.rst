@@ -738,7 +738,8 @@ Known limits
 The sign-off command's open items for the top stand on the pending list with
 their best figures. top_route_5 is the top's clock rebuilt on a shared trunk,
 routed on tile_route_2's layout with the corrected abstract and judged
-without the ECO's repair; its size, clocks, ir and drc checks pass.
+without the ECO's repair; its size, clocks and drc checks pass. Its IR
+check drew no power in the tiles and is no result.
 
 .. list-table::
    :header-rows: 1
@@ -763,6 +764,12 @@ without the ECO's repair; its size, clocks, ir and drc checks pass.
      - Setup -64.9 ps at SS on 72 endpoints (long data paths into delay
        line 3 and into the west half's collectors), hold -5.4 ps at SS and
        -3.8 ps at FF on five top endpoints, before the ECO's hold repair.
+     - top_route_5
+   * - ir
+     - No valid figure: top_route_5's sign-off run drew no power in the
+       tiles. With the tiles' power, top_route_3 had ``VDD`` 5.29% and
+       ``VSS`` 15.1% against 2.4%, and a probe of the denser grid read 2.29%
+       and 2.12%.
      - top_route_5
    * - rebuilt
      - The top's abstract and Liberty views are not yet under

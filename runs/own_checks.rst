@@ -195,7 +195,10 @@ runs it on one good and 24 doctored inputs (a missing report or section, a
 tile without power, a share over its limit, unparsed lines and others) and
 expects the given failure line and exit 1 on each; it passes 25 of 25 and
 runs in CI. On top_route_3's sign-off runs the script fails 4 of 9 items:
-the top's drop at the tiles is over its 2.4% share on both rails.
+the top's drop at the tiles is over its 2.4% share on both rails. On top_route_5's
+sign-off run it fails 2 of 9 items: that run drew no power in any of the
+eight tiles (``u_tile_0 has none`` and so on, on both rails), although the
+sign-off command's own IR check passed it.
 
 ``scripts/check_top_views.py`` compares the top's Liberty port arcs at each
 corner with flat timing of the routed top within 5 ps.

@@ -454,7 +454,7 @@ and views:
      - 79 slew misses at SS, worst 0.567 ns at ``place16524/A``
    * - ir
      - VDD 5.29%, VSS 15.1% against 2%
-     - pass: VDD 1.63% (11.4 mV), VSS 1.38% (9.7 mV) against 2.4%
+     - passes at VDD 1.63% and VSS 1.38%, but with no power in the tiles (below), so no result
    * - lvs
      - 5 shorts from the tile abstract
      - 1 short, VSS with the two nets of the router's M7 shorts
@@ -465,10 +465,42 @@ and views:
      - none listed
      - open: the top's views are not committed yet
 
-The static drop, at the workload's power with each tile drawing its own
-run's 32.56 mW and fed at the 576 (VDD) and 540 (VSS) modelled bump points
-on the M9 straps (``scripts/drop_map.py``, 1 um bins, blue none to red 2.4%):
+The run drew no power in the tiles. Its build folder held no sign-off run
+of the tile's own, so each tile drew what its Liberty view states, which is
+nothing, and the power check said only this::
+
+    note: the power of fakeregfile_64x64, fakeregfile_128x64, iqc_tile is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+The run's power figure is 115.6 mW against 376.05 mW in top_route_3, and
+the IR check passed on the top's own 116 mW. The IR sum, which fails a top
+run in which any tile draws no power (the review's case S3), caught it::
+
+    FAIL  VDD power of each tile   u_tile_0 has none; ... u_tile_7 has none   32.59 mW, the tile run's
+    ir_sum: FAIL (2 of 9 items)
+
+The drop below is therefore the top's own cells and SRAMs alone, fed at the
+576 (VDD) and 540 (VSS) modelled bump points on the M9 straps
+(``scripts/drop_map.py``, 1 um bins, blue none to red 2.4%). The run with
+the tiles' power is still to do.
 
 .. image:: top_route_5_vdd.png
 
 .. image:: top_route_5_vss.png
+
+The verdict::
+
+    SIGNOFF FAIL jizera_iqc (not signed off): 21 passed; failed: ir, drc, clocks, levels, record; open: routing, lvs, slack, electrical, rebuilt; not applicable: frozen, antenna, faults
+
+Clocks, ir and drc failed only because nothing failed under their pending
+rows (the rows are taken out, save ir's, which stays for the reason
+above). ``levels`` failed because no run of the tile's own had judged the
+tile GDS in that build folder (tile_route_2's layout), and ``record``
+because this run's figures differ from top_route_3's in ``runs/signoff.csv``
+and no run has recorded the wire length; the record was not rewritten,
+since this is no closing run. Routing is open on the five router violations
+and LVS on their two shorts.
+
+Not checked in this run: the ECO's repair, the top's views for the chip
+(``make top-views``) and their check against flat timing, the scan shift
+of the routed top, and the top with tile_route_4's layout.
+
