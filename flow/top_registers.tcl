@@ -4,12 +4,15 @@
 # across the logic between the SRAM columns, ordered by output rail i and
 # then input rail j, and the tiers of the lags stack upward in the northern
 # half of the spine, towards the broadcast register and the north band.
-set query [concat {*tap_acc* master_taps*} $::env(WEST_REGISTERS) $::env(EAST_REGISTERS) $::env(NORTH_REGISTERS)]
+set query [concat {*tap_acc* master_taps*} $::env(WEST_REGISTERS) $::env(EAST_REGISTERS) $::env(NORTH_REGISTERS) \
+    {collected_x* collected_y* *u_delay_line.write_data*}]
 set patterns {
     accumulator {^u_adaptation\.u_tap_unit\.g_out\[(\d+)\]\.g_in\[(\d+)\]\.g_lag\[(\d+)\]\.(tap_acc)\[(\d+)\]}
     input       {^capture_(xi|xq|yi|yq)\[(\d+)\]}
     output      {^out_(xi|xq|yi|yq)\[(\d+)\]}
     link        {^(?:u_coefficient_link\.)?(link_out_data|received_data)\[(\d+)\]}
+    collector   {^collector\[(\d+)\]\.(xi|xq|yi|yq)\[(\d+)\]}
+    write       {^write_line\[(\d+)\]\.(lo|hi)\[(\d+)\]}
 }
 set levels(accumulator) {
     {0.00 tap_acc}
@@ -28,7 +31,33 @@ set levels(output) $levels(input)
 set levels(link) {
     {0.00 link_out_data received_data}
 }
-set unreported {input output link}
+set unreported {input output link collector write}
+
+# output collectors and delay-line write registers
+# The collector of each half of the row stands in the south band beside the
+# spine, under the tile next to it, so that a tile's output crosses at most
+# its own half to it and the collector's word crosses the other half to the
+# output column in the next cycle. top_route_5's placer put the west half's
+# collector in the east band, about 800 um from tile 0, and the path from
+# tile 0 missed setup by 61.9 ps. Each of its rails is one column of the 32
+# bits of its half, bit 0 at the south end.
+#
+# A delay line's write register takes the word that the window multiplexer
+# forms beside the capture register, and the SRAM in the spine reads it one
+# edge later. It stands in the band nearest to its rail's capture column
+# (rails xi and xq in the south band, yi and yq in the north band), beside
+# the west column, in two columns of 26 bits. top_route_5's placer put it
+# at the spine's south end, and the capture words and the position select
+# crossed the die to it in one cycle, through the north band (setup -64.9
+# and -59.7 ps).
+set levels(collector) {
+    {0.00 xi xq yi yq}
+}
+set levels(write) {
+    {0.00 lo hi}
+}
+set collector_bits 32
+set write_column_bits 26
 
 # Synthesis names the upper ten bits of each accumulator after the taps
 # that they drive (master_taps, tap n in bits 10n to 10n+9), so those are
@@ -36,7 +65,14 @@ set unreported {input output link}
 set tap_count [expr {[llength [get_cells master_taps*]] / 10}]
 set lag_count [expr {$tap_count / 16}]
 proc register_name {name} {
-    global lag_count
+    global lag_count collector_bits write_column_bits
+    if {[regexp {^collected_(xi|xq|yi|yq)\[(\d+)\]} $name -> rail bit]} {
+        return "collector\[[expr {$bit / $collector_bits}]\].$rail\[[expr {$bit % $collector_bits}]\]"
+    }
+    if {[regexp {^u_adaptation\.u_delay_lines\.g_line\[(\d+)\]\.u_delay_line\.write_data\[(\d+)\]} $name -> line bit]} {
+        set column [expr {$bit < $write_column_bits ? "lo" : "hi"}]
+        return "write_line\[$line\].$column\[[expr {$bit % $write_column_bits}]\]"
+    }
     if {![regexp {^master_taps\[(\d+)\]} $name -> index]} {
         return $name
     }
@@ -70,6 +106,9 @@ set half [expr {[llength $tile_boxes] / 2}]
 set spine_x0 [expr {[lindex $tile_boxes [expr {$half - 1}] 2] + $::env(CHANNEL_WIDTH)}]
 set spine_x1 [expr {[lindex $tile_boxes $half 0] - $::env(CHANNEL_WIDTH)}]
 set tile_top [lindex $tile_boxes 0 3]
+set tile_bottom [lindex $tile_boxes 0 1]
+set tile_east_of_west_half [lindex $tile_boxes [expr {$half - 1}] 2]
+set tile_west_of_east_half [lindex $tile_boxes $half 0]
 set core_x1 [expr {$core_x + $core_width}]
 set core_y1 [expr {$core_y + $core_height}]
 set column $::env(EDGE_COLUMN_WIDTH)
@@ -77,7 +116,8 @@ set strip $::env(PORT_BUFFER_STRIP)
 
 proc slice_box {kind indices} {
     global accumulator_x0 accumulator_x1 accumulator_y0 tier_height core_x core_y core_width core_height
-    global core_x1 core_y1 column strip spine_x0 spine_x1 tile_top
+    global core_x1 core_y1 column strip spine_x0 spine_x1 tile_top tile_bottom
+    global tile_east_of_west_half tile_west_of_east_half collector_bits write_column_bits
     switch $kind {
         accumulator {
             lassign $indices out in lag
@@ -94,6 +134,21 @@ proc slice_box {kind indices} {
         }
         link {
             set box [list $spine_x0 $tile_top $spine_x1 $core_y1]
+        }
+        collector {
+            set width 32.0
+            set y0 [expr {$tile_bottom - 2.0 - $collector_bits * $::env(ROW_HEIGHT)}]
+            if {[lindex $indices 0] == 0} {
+                set box [list [expr {$tile_east_of_west_half - $width}] $y0 $tile_east_of_west_half $tile_bottom]
+            } else {
+                set box [list $tile_west_of_east_half $y0 [expr {$tile_west_of_east_half + $width}] $tile_bottom]
+            }
+        }
+        write {
+            set line [lindex $indices 0]
+            set x0 [expr {$core_x + $column + 6.0 + ($line % 2) * 24.0}]
+            set y0 [expr {$line < 2 ? $core_y + 1.0 : $tile_top + 1.0}]
+            set box [list $x0 $y0 [expr {$x0 + 24.0}] [expr {$y0 + $write_column_bits * $::env(ROW_HEIGHT)}]]
         }
     }
     lassign $box x0 y0 x1 y1
