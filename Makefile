@@ -288,29 +288,14 @@ shell:
 
 # full sign-off
 # Both levels are rebuilt to GDS, then judged by the sign-off command and the
-# project's own checks. Every check runs even after one fails, so that a run
-# lists all the open work. SIGNOFF OPEN exits 0, but only SIGNOFF PASS counts.
-# Flat timing and the top's view check read both routed netlists and SPEF
-# files, and the IR sum reads the two sign-off runs, so the own checks come
-# last.
-OWN_CHECKS := "scripts/scan_shift.sh iqc_tile" "scripts/scan_shift.sh jizera_iqc" \
-    scripts/four_state.sh scripts/check_figures.py scripts/loop_latency.sh \
-    "$(MAKE) -s tile-routed-check" "$(MAKE) -s top-routed-check" \
-    $(foreach mode,func shift,$(foreach corner,ss ff tt,"scripts/flat_timing.sh $(corner) $(mode)")) \
-    scripts/check_top_views.py scripts/ir_sum.py
-
-.PHONY: signoff
+# project's own checks, side by side in lanes (scripts/run_signoff.sh). Every
+# check runs even after one fails, so that a run lists all the open work.
+# SIGNOFF OPEN exits 0, but only SIGNOFF PASS counts. SIGNOFF_OPTIONS are
+# passed to both sign-off runs, such as --record or --release.
+.PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) top-final
-	@mkdir -p build/scripts
-	@failed=""; \
-	for design in iqc_tile jizera_iqc; do \
-	  signoff run signoff/$$design.toml 2>&1 | tee build/scripts/signoff_$$design.log; \
-	  tail -n 1 build/scripts/signoff_$$design.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$design"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $$check || failed="$$failed $${check#scripts/}"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
-	echo "make signoff: PASS"
+	scripts/run_signoff.sh $(SIGNOFF_OPTIONS)
+signoff-checks:
+	scripts/run_signoff.sh $(SIGNOFF_OPTIONS)

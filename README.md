@@ -127,6 +127,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
     make top-routed-paths  # picture of the worst setup and hold paths over the floorplan
     scripts/drop_map.py build/signoff/jizera_iqc VDD drop.png   # static IR drop map of a sign-off run
     make signoff           # both levels to GDS, sign-off and the project's checks (hours)
+    make signoff-checks    # sign-off and the project's checks on the built levels, side by side (scripts/run_signoff.sh)
     bash .ci/run           # the CI run: function checks, tile placement, early sign-off
 
 `signoff run signoff/jizera_iqc.toml --only design,bench` runs the testbench
