@@ -250,6 +250,31 @@ The 21 um is the floorplan's least south band (``SOUTH_BAND``). The built
 band is 29.70 um (top_route_2). At ``TAPS`` = 3 both bands and the tile
 grow, and the outline is derived again.
 
+Collectors and write registers
+------------------------------
+
+The register script (``flow/top_registers.tcl``) places two more groups of
+the top's registers before global placement, since the placer put both far
+from where the RTL's pipeline assumes them (top_route_5):
+
+- The output collector of each half of the row stands in the south band
+  beside the spine, under T3 for the west half and under T4 for the east
+  half, in the band's upper 10 um, one column a rail of the half's 32 bits.
+  A tile's output then crosses at most its own half of the row to its
+  collector, and the collector's word crosses the other half to the output
+  column in the next cycle. In top_route_5 the placer put the west half's
+  collector beside the output column, about 800 um from T0, and the path
+  from T0's outputs missed setup by 61.9 ps at SS.
+- A delay line's write register stands beside the west column, in the band
+  nearest its rail's capture registers (rails ``xi`` and ``xq`` in the south
+  band, ``yi`` and ``yq`` in the north band), in two columns of 26 bits. The
+  window multiplexer between the capture register and the write register
+  then stays beside the capture column, and the word crosses to the SRAM in
+  the spine in the next cycle, as the delay lines' RTL describes. In
+  top_route_5 the placer put delay line 3's write register at the spine's
+  south end, and its words and the position select crossed the die in one
+  cycle (setup -64.9 and -59.7 ps at SS).
+
 Spine
 -----
 

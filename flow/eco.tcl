@@ -3,12 +3,10 @@
 # First the router's last violations are mended where a signal net's wire
 # pieces that lead nowhere cause them (flow/route_stub.tcl). Then the routed
 # database is extracted and timed at SS and FF with its own
-# parasitics. If setup or hold is missed, repair runs on those parasitics
-# (new and changed nets are estimated from their global route), the changed
-# cells are legalized, the wires of every net whose pins changed or moved
-# are destroyed, and global and detailed routing complete those nets. A
-# database that meets timing is passed on unchanged. The result is eco.odb,
-# which the final stage fills.
+# parasitics. If setup or hold is missed, cells on the failing paths are
+# swapped between the two Vt flavors, which leaves every wire as it is (see
+# below). A database that meets timing is passed on unchanged. The result is
+# eco.odb, which the final stage fills.
 source flow/common.tcl
 set ::clock_tree_built 1
 load_design $::env(BUILD)/routed.odb
@@ -79,97 +77,112 @@ if {$setup >= 0 && $hold >= 0} {
     exit
 }
 # The repair below is taken only with ECO_REPAIR=1 in the environment
-# (recorded in the stage's hash). It was tried twice on the routed tile with
-# a 25 ps hold margin, which added about 2,500 cells (2.2% of the tile's
-# area; the resizer's summary said 23 hold buffers). Before unchanged cells
-# were locked around the legalizer, the wires of 9,301 nets were destroyed
-# and the router's first pass had 503,903 violations; with them locked,
-# 5,002 nets, and the first pass went from 0 violations at 20% to 566,500
-# at 30%. Neither trial was a fair test of a small ECO, but none has
-# passed, so the repair is not yet part of the default flow.
+# (recorded in the stage's hash). It swaps cells between the two Vt flavors
+# and nothing else. Their layouts differ only in the implant, so every pin
+# stays where it was, no wire changes, and the database needs no routing
+# again. Setup takes the faster flavor on the failing paths (the resizer's
+# Vt moves alone), hold the slower flavor on the failing hold paths.
+#
+# A repair that adds or moves cells needs the router again, and that failed
+# at both levels. On the tile, hold buffers with a 25 ps margin added about
+# 2,500 cells; the wires of 9,301 nets were destroyed and the router's first
+# pass had 503,903 violations, and with unchanged cells locked around the
+# legalizer, 5,002 nets and 566,500 violations at 30% of the first pass. On
+# the top, destroying the wires of a single net (top_route_3's last short)
+# took the router over the whole top, 26 minutes a pass at 36 GB: 1,594
+# violations after its first pass, then DRT-1231 (a scan pin without an
+# access point) in its second. Misses that the swaps leave are passed on,
+# for sign-off to report.
 if {![info exists ::env(ECO_REPAIR)]} {
     puts "timing missed on the routed database; ECO repair not enabled (ECO_REPAIR), database passed on"
     file rename -force $::env(BUILD)/eco_before.odb $::env(BUILD)/eco.odb
     exit
 }
 
-# each signal net's pins with their places, to find what the repair touched
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $list]
+# the LVT twin of an SLVT cell, or nothing
+proc slower_twin {master_name} {
+    if {![regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
+        return ""
     }
-    return $pins
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
 }
-set before [net_pins]
 
+# Hold by Vt alone: on each failing hold path, the first cell of the data
+# path that is SLVT, whose output has setup slack to spare, goes to its LVT
+# twin; a swap that leaves its output less than keep ps of setup slack is
+# taken back. Rounds repeat until no path fails or no cell can be swapped.
+proc repair_hold_by_vt {margin keep max_rounds} {
+    set block [ord::get_db_block]
+    set swaps 0
+    set tried [dict create]
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            break
+        }
+        set round_swaps 0
+        foreach end $ends {
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {[dict exists $tried $name]} continue
+                dict set tried $name 1
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} continue
+                set old [$inst getMaster]
+                set twin [slower_twin [$old getName]]
+                if {$twin eq ""} continue
+                if {[get_property $pin slack_max] < $keep} continue
+                $inst swapMaster $twin
+                if {[get_property $pin slack_max] < $keep} {
+                    $inst swapMaster $old
+                    continue
+                }
+                incr swaps
+                incr round_swaps
+                break
+            }
+        }
+        puts [format "hold by Vt, round %d: %d paths under %.1f ps, %d cells to LVT" \
+            $round [llength $ends] $margin $round_swaps]
+        if {!$round_swaps} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# The resizer's swaps tell the global router about every changed cell, and
+# that crashes (signal 11 in GlobalRouter::addDirtyNet) unless an
+# incremental global route is open.
 global_route -start_incremental
-set cells_before [llength [$block getInsts]]
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# Setup is mended by sizing, Vt swaps and pin swaps only, so no cell is
-# added. On top_route_3's routed database this took setup from -104.5 to
-# +8.9 ps with 308 cells changed, in a trial that was not routed again. With
-# buffering allowed the resizer crashed there (signal 11 in makeBufferedNet)
-# after 250 iterations. Hold repair may not take setup below zero.
 if {$setup < 0} {
-    repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-        -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -setup -sequence vt_swap -setup_margin 5 -max_utilization $::env(MAX_UTILIZATION)
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
-# Only new and resized cells may move: the others are locked while the
-# legalizer runs, and get their own status back after it.
-set locked {}
+# hold: paths under 2 ps, keeping 10 ps of setup slack at a swapped cell
+if {[sta::worst_slack -min] < 0} {
+    set swaps [repair_hold_by_vt 2 10 20]
+    puts "ECO: $swaps cells to LVT for hold"
+}
+set changed 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-        lappend locked $inst $status
-        $inst setPlacementStatus LOCKED
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        incr changed
     }
 }
-detailed_placement {*}$reach
-foreach {inst status} $locked {
-    $inst setPlacementStatus $status
-}
-global_connect
-check_placement -verbose
-puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
-
-set after [net_pins]
-set touched 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
-}
-puts "ECO: wires of $touched nets destroyed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-set clock_layers $::env(CLOCK_LAYERS)
-if {[info exists ::env(ROUTE_CLOCK_LAYERS)]} {
-    set clock_layers $::env(ROUTE_CLOCK_LAYERS)
-}
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_layers
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $reports/antennas_eco.rpt
-
-extract_routed eco_after
 lassign [slack_figures] setup hold
-puts [format "after the ECO, extracted: setup %.1f ps at SS, hold %.1f ps" $setup $hold]
+puts [format "after the ECO (%d cells swapped between Vt flavors, no wire changed): setup %.1f ps at SS, hold %.1f ps" \
+    $changed $setup $hold]
 report_tns -digits 1
 file delete $::env(BUILD)/eco_before.odb
-file rename -force $::env(BUILD)/eco_after.odb $::env(BUILD)/eco.odb
+write_db $::env(BUILD)/eco.odb
