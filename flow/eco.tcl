@@ -166,8 +166,34 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The resizer's last pass sizes cells up even with Vt moves alone (top_route_6:
+# 9 of its 180 changes, whose overlaps then stopped the filler stage with
+# DPL-0033), so that pass and pin swaps are left out, and any change that is
+# not a Vt twin of the cell is taken back.
+proc vt_base {name} {
+    regsub {_ASAP7_75t_(SL|L)$} $name {} base
+    return $base
+}
+set cells_before [llength [$block getInsts]]
 if {$setup < 0} {
-    repair_timing -setup -sequence vt_swap -setup_margin 5 -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -skip_pin_swap \
+        -skip_buffering -skip_gate_cloning -skip_size_down -max_utilization $::env(MAX_UTILIZATION)
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            error "the setup repair added $name"
+        }
+        set old [dict get $masters $name]
+        if {[vt_base $old] ne [vt_base [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $old]
+            incr reverted
+        }
+    }
+    puts "ECO: $reverted changes that were not Vt swaps taken back"
+}
+if {[llength [$block getInsts]] != $cells_before} {
+    error "the ECO changed the number of cells"
 }
 # hold: paths under 2 ps, keeping 10 ps of setup slack at a swapped cell
 if {[sta::worst_slack -min] < 0} {
