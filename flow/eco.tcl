@@ -210,5 +210,46 @@ lassign [slack_figures] setup hold
 puts [format "after the ECO (%d cells swapped between Vt flavors, no wire changed): setup %.1f ps at SS, hold %.1f ps" \
     $changed $setup $hold]
 report_tns -digits 1
+
+# In this session every net of a swapped cell has lost its wires: the
+# global router's callback on a changed cell drops them (top_route_6's first
+# ECO database left 374 nets unrouted, which flat timing's parasitics check
+# found). In a session with the database alone a swap keeps every wire, so
+# the swaps are written out and made on the routed database there, and
+# that session checks that no net lost its wires.
+set swaps_file $::env(BUILD)/eco_swaps.tcl
+set channel [open $swaps_file w]
+puts $channel "# Vt swaps of the ECO stage, written by flow/eco.tcl"
+puts $channel [list read_db $::env(BUILD)/eco_before.odb]
+puts $channel {
+set block [ord::get_db_block]
+proc routed_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { incr count }
+    }
+    return $count
+}
+set before [routed_nets]
+proc swap {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "ECO swap: no instance $name" }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}}
+foreach inst [$block getInsts] {
+    set new [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $new} {
+        puts $channel [list swap [$inst getName] $new]
+    }
+}
+puts $channel {
+set after [routed_nets]
+if {$after != $before} { error "ECO swaps: $before routed nets before, $after after" }
+puts "ECO swaps made on the routed database: $before routed nets kept"}
+puts $channel [list write_db $::env(BUILD)/eco.odb]
+close $channel
+file delete -force $::env(BUILD)/eco.odb
+exec openroad -no_init -no_splash -exit $swaps_file >@ stdout 2>@ stderr
+if {![file exists $::env(BUILD)/eco.odb]} { error "the swap session wrote no eco.odb" }
 file delete $::env(BUILD)/eco_before.odb
-write_db $::env(BUILD)/eco.odb
