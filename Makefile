@@ -40,15 +40,18 @@ export CLOCK_CLUSTER_DIAMETER CLOCK_MAX_WIRE TREE_HOLD_MARGIN ROUTING_ADJUSTMENT
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -c
 
-# Each stage's hash covers its inputs, its scripts and the settings. The hash
-# file is rewritten only when the hash changes, so a stage reruns when its
-# inputs' content changes, never because of a newer date.
+# Each stage's hash covers its inputs, its scripts and the settings, with the
+# thread count whether it was given or not: a shortcut such as top-% that
+# left THREADS to its default hashed differently from THREADS=8 on the
+# command line and rebuilt the top from synthesis. The hash file is
+# rewritten only when the hash changes, so a stage reruns when its inputs'
+# content changes, never because of a newer date.
 SETTINGS := flow/asap7.mk flow/$(LEVEL).mk
 define stage_hash
 	@mkdir -p $(LOGS)
 	@{ sha256sum $(filter-out FORCE,$^); \
 	   grep -hv '^\s*\(#\|$$\)' $(SETTINGS); \
-	   echo '$(filter-out LEVEL=%,$(MAKEOVERRIDES))'; \
+	   echo '$(strip THREADS=$(THREADS) $(filter-out LEVEL=% THREADS=%,$(MAKEOVERRIDES)))'; \
 	   $(if $(STAGE_OPTIONS),echo '$(STAGE_OPTIONS)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
