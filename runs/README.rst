@@ -216,3 +216,12 @@ tree is built.
      - 0
      - 5 router violations at the tiles' south edge; DRC clean on the sampled windows; LVS 1 short from those violations
      - not read
+   * - `top_route_6 <top_route_6.rst>`_
+     - jizera_iqc
+     - rebuilt from synthesis on tile_route_4, collectors and write registers placed, Vt-only ECO: routed (7 violations), filled, GDS, views, flat timing, partial sign-off run
+     - -85.0 (flat, extracted); -59.9 (top's own timing)
+     - -4,344.6 (flat)
+     - -4.7 (flat, FF)
+     - 0
+     - 7 router violations at the tiles' south and north edges; DRC not run
+     - not read

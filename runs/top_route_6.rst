@@ -3,9 +3,11 @@ top_route_6: the top rebuilt from synthesis on tile_route_4
 ====================================================================
 
 The top rebuilt by ``make LEVEL=jizera_iqc THREADS=8`` from synthesis to
-the final stage in the main build folder, on tile_route_4's views (the
-tile's stages all hash-consistent with the commit below), at commit
-6afb9a2. Against top_route_5 it changes two things, each read from
+the final stage in the main build folder, on tile_route_4's views. Every
+stage of both levels hashes to the flow of commit 66690c7: synthesis to
+detailed route ran at commit 6afb9a2, whose files for those stages are the
+same, and the ECO and the stages after it at commit 09b3f54 (ECO and final,
+below). Against top_route_5 it changes two things, each read from
 top_route_5's worst paths:
 
 - The output collectors and the delay lines' write registers are placed by
@@ -121,3 +123,116 @@ it), and at x = 240.96 um it falls inside the footprint of a VDD strap
 (240.568 to 241.112 um) while the router names VSS. The shape has not been
 found in the grid's own wires: it was not read from the routed database in
 this run, and the cause is open.
+
+ECO and final
+=============
+
+The ECO stage's stub repair left the seven violations, since each path it
+would remove touches a tile pin (``u_tile_2/in_yi[11]``,
+``u_tile_4/coef_taps[292]`` and the like). So the violations lie where the
+router reaches the tiles' M5 pins, 0.18 um inside the tile's edge, and the
+M7 piece that it leaves overlaps or crowds the top's supply strap. That is
+read from the ECO's messages and the coordinates, not from the wires
+themselves.
+
+Routed and extracted, the ECO read setup -111.1 ps at SS (TNS -1,285.1 ps)
+and hold -4.7 ps. The Vt repair then swapped 166 cells to SLVT on 148
+failing endpoints, with no wire changed, and left setup at -59.9 ps (TNS
+-104.9 ps) and hold at -4.7 ps. The hold repair found 8 paths under 2 ps
+but no SLVT cell on them to slow down: their cells are LVT already.
+
+The first try of this stage let the resizer's last pass size 9 cells up
+(6 up, 3 up to a matching cell) besides 171 Vt swaps. It reached -29.9 ps,
+but the grown cells overlapped their neighbours and the filler stage
+stopped on DPL-0033. The stage now leaves that pass and pin swaps out and
+takes back any change that is not a Vt twin (commit d23139f).
+
+The swaps made in the resizer's session also cost every net of a swapped
+cell its wires: the global router's callback on a changed cell drops them.
+The first database written that way left 374 nets unrouted, which flat
+timing's check of parasitics on every loaded net found (374 nets without)
+before any other check read it. The stage now writes the swaps to a script
+and makes them on the routed database in a session of its own, which counts
+the routed nets before and after (106,309 kept, commit 09b3f54). The figures
+below are of that database.
+
+A check run in the meantime (``make -s top-routed-check``) left
+``THREADS`` to its default, so the stage hashes differed from the build's
+``THREADS=8`` and make began the top again from synthesis. It was stopped
+in the grid stage, before it wrote ``pdn.odb``. The four stage hashes were
+written again for ``THREADS=8``, and the grid stage run again in a scratch
+folder on the rewritten scan database gave a ``pdn.odb`` identical to the
+build's, so every later stage stands as built. The stage hash now takes the
+thread count whether it is given or not (commit 66690c7).
+
+Routed and extracted
+====================
+
+Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``)
+on this run's final database, every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - ``func`` SS
+     - -85.0 ps, TNS -4,344.6 ps
+     - -3.5 ps
+   * - ``func`` TT
+     - +66.5 ps
+     - -0.5 ps
+   * - ``func`` FF
+     - +136.4 ps
+     - -4.7 ps
+   * - ``shift`` SS, TT, FF
+     - +633.5, +687.9, +718.0 ps
+     - -3.5, -0.5, -4.7 ps
+
+The clock-pin slew at TT passes at every register, clock gate and SRAM pin
+(top registers 50.6 ps, tile registers 42.5 ps, SRAM pins 45.5 ps). The top's
+registers arrive at 510.8 to 614.4 ps at SS (mean 576.3 ps), the tiles' at
+552.3 to 695.0 ps (mean 602.6 ps). Paths from the tiles into the top now have
++230.6 ps at SS (top_route_5: -52.8 ps into the collectors), so the
+collectors' move did what it was for.
+
+The top's own timing on the tile's views reads setup -59.9 ps at SS (TNS
+-104.9 ps) and hold -3.5 ps at SS. Its worst setup and hold paths
+(``make routed-paths``):
+
+.. image:: top_route_6_paths.png
+
+::
+
+    setup -59.9 ps: output_reset_n -> out_yi[58]
+    setup -29.9 ps: collected_yq[2] -> out_yq[2]
+    setup  -9.0 ps: collected_yq[30] -> out_yq[30]
+    setup  -6.1 ps: repeater_yi[107] -> u_tile_7/in_yi[19]
+    hold   -6.7 ps: access_address[1] -> u_log.u_log_memory.u_macro/raddr_in[0]   (FF)
+    hold   -4.3 ps: access_address[0] -> u_sync_cfg_reset_to_core.meta/SI        (FF)
+
+What limits setup now, read from the paths:
+
+- **Collector to output column.** The east half's collector stands under
+  T4, and the words of rails ``yi`` and ``yq``, whose output registers are
+  in the upper half of the east column, climb the channel beside T5 to the
+  north band and run east along it (the picture). The output column's
+  registers clock at 498 ps at SS against the collector's 618 ps, 120 ps
+  earlier, since the port columns lead the tree. The output register's reset
+  gate (a NOR of ``output_reset_n`` and the collector's word) was placed by
+  the collector, so its 500 um wire to the column ends in a BUFx3 that takes
+  242.8 ps.
+- **Tap broadcast into the tiles (flat only).** ``coef_taps[216]`` to T1's
+  tap register: a BUFx5 drives 87.9 fF over four tiles' pins, and the wire
+  to T1 takes 636.2 ps in flat timing. The top's own timing, which ends the
+  path at the tile's pin with the view's setup arc, reads it within its
+  -59.9 ps.
+- **Hold.** The misses are on the log SRAM's read address and on scan shift
+  paths whose cells are all LVT, so the Vt-only ECO has nothing to slow
+  down; they need added delay cells, which means routing again.
+
+The next attempt would place the output register's reset gate with the
+register (a column of the east edge), move the east half's collector east
+by the output column's lead, and route the tap broadcast in the north band
+with its repeaters placed, not legalized from over the tiles.

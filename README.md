@@ -27,20 +27,26 @@ complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
 the specification's RTL freeze section). The tile, rebuilt on the shared
 flow and the corrected abstract at commit `7d6eb81`, is routed to GDS and
 its whole `signoff run` gives SIGNOFF PASS (run tile_route_4). The top is
-not closed: its last whole `signoff run` (top_route_3) ended with SIGNOFF
-FAIL, and the rebuild of its clock tree (top_route_5) is routed and judged
-in its run record.
+not closed. Its last whole `signoff run` (top_route_3) ended with SIGNOFF
+FAIL. top_route_6 rebuilt the top from synthesis on tile_route_4 at one
+commit (`66690c7`, whose flow every stage hashes to) and was judged by flat timing, the project's
+checks and a partial `signoff run` (its record says which checks); no whole
+run of it was made.
 
-The top's clock now runs on a trunk: a root buffer at the pin, a tap for
-the spine and a chain to each edge column, with the tiles and the band
-registers on the chain (the floorplan document, Clocking). In top_route_4 the
-tree builder had split the clock at the pin, so neighbouring registers
-shared 57 to 65 ps of some 700 ps of clock and the derate took about 64 ps
-from each path between them. On the trunk the tree arrives at 672 ps at
-global route against 969 ps, hold needed 232 buffers there against 6,303,
-and setup at global route is -101.1 ps against -125.2 ps. Setup still
-misses in the spine, where the delay-line select and the error unit's
-inputs climb through the north band and back (top_route_5).
+The top's clock runs on a trunk: a root buffer at the pin, a tap for the
+spine and a chain to each edge column, with the tiles and the band registers
+on the chain (the floorplan document, Clocking). The output collectors and
+the delay lines' write registers are placed by script (the floorplan
+document, Collectors and write registers), and the ECO repairs by Vt swaps
+alone, which leave every wire. Setup at SS has missed in all three routed
+attempts: -104.5 ps with the stock tree (top_route_3), -64.9 ps on the trunk
+(top_route_5, the best), and -85.0 ps in flat timing (-59.9 ps in the top's
+own timing) with the placed registers and the Vt ECO (top_route_6). What
+limits it is one-cycle paths across the 900 um row: the collector's words to
+the output column, whose registers clock 120 ps early, and the tap broadcast
+into the tiles, both on repair buffers that were built over the tiles and
+legalized into the bands. Hold misses by up to 4.7 ps at FF on paths whose
+cells are all LVT, which only added cells, and so routing again, can mend.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, the IR sum of both levels
@@ -76,16 +82,17 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 42.5 ps | tile_route_4 |
 | tile routed utilization | 58% | 57.8% | tile_route_4 |
-| top clock tree, SS | tiles balanced to the tile's internal latency | on the trunk: group means 623 to 655 ps after the tree, 658 to 697 ps at global route; routed, the top's registers 528 to 611 ps (mean 571 ps) and the tiles' 613 ps mean in flat timing | top_route_5 |
-| top setup at SS at global route | met | -101.1 ps, TNS -1,687.4 ps (top_route_4: -125.2 ps) | top_route_5 |
-| top hold at global route | met | +9.4 ps after 232 hold buffers (top_route_4: -38.8 ps after 6,303) | top_route_5 |
+| top clock tree, SS | tiles balanced to the tile's internal latency | on the trunk: group means 607.6 to 682.8 ps after the tree; routed, the top's registers 510.8 to 614.4 ps (mean 576.3 ps) and the tiles' 602.6 ps mean in flat timing | top_route_6 |
+| top clock-pin slew at TT, flat | at most 60 ps | 50.6 ps at the top's registers, 42.5 ps at the tiles', 45.5 ps at the SRAMs | top_route_6 |
+| top setup at SS at global route | met | -73.8 ps, TNS -162.4 ps (top_route_5: -101.1 ps, TNS -1,687.4 ps) | top_route_6 |
+| top hold at global route | met | +9.9 ps after 570 hold buffers | top_route_6 |
 | top global route | no overflow | 0 overflow, 14.8% of the resources | top_route_3 |
-| top detailed route | no violations | 5, all on M7 against the VSS straps at the tiles' south edge; 2 h 14 min, peak 41.3 GB | top_route_5 |
-| top setup at SS, routed and extracted | met | -64.9 ps, TNS -2,054.0 ps in flat timing, without the ECO's repair (capture and select paths into delay line 3, tile outputs into the collectors) | top_route_5 |
-| top hold at FF, routed and extracted | met | -3.8 ps on four top endpoints in flat timing, without the ECO's repair | top_route_5 |
+| top detailed route | no violations | 7, all on M7 where nets land on the tiles' pins at their south and north edges, against the supply straps; 2 h 1 min, peak 41.8 GB | top_route_6 |
+| top setup at SS, routed and extracted | met | -85.0 ps, TNS -4,344.6 ps in flat timing (-59.9 ps in the top's own timing) after the Vt-only ECO; best of three attempts -64.9 ps (top_route_5) | top_route_6 |
+| top hold, routed and extracted | met | -4.7 ps at FF, -3.5 ps at SS, -0.5 ps at TT in flat timing (log SRAM read address, scan shift paths) | top_route_6 |
 | top clocks check (clock-pin slew at TT, port skew) | pass | the clocks check passes in every mode and corner (top_route_3: 401.4 ps of slew at TT, port skew 57.1 ps) | top_route_5 |
 | top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
-| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in a channel (`scripts/check_top_floorplan.tcl` passes) | top_route_5 |
+| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um; two sample repeater flops lie in channels (`scripts/check_top_floorplan.tcl` fails); top_route_5 passed | top_route_6 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; routing, drc, lvs, slack, clocks, electrical, ir and size open; record had no row yet | top_route_3 (second pass through eco, final and GDS) |
 | top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on; the router's 5 M7 violations at the tiles' south edge were not among its markers | top_route_5 |
 | top LVS | clean | 1 short (VSS with the two nets of the router's M7 shorts); the tile abstract's 5 shorts of top_route_3 are gone | top_route_5 |
