@@ -75,6 +75,15 @@ must reject. Every run below ended with a non-zero exit.
      - ``FAIL routing layers M2-M7 reach above M6``,
        ``FAIL net _001662_ is routed on M7``, and one such line for each
        net on M7
+   * - the ECO stage's routed-net check (``flow/eco.tcl``, the session that
+       makes the Vt swaps)
+     - ``tests/eco_swaps/resizer_session.tcl`` on tile_route_4's ECO
+       database: the same count of routed signal nets before and after, with
+       the swaps made by the resizer in its own session (239 Vt swaps at a
+       setup margin of 150 ps), as the ECO did before commit 09b3f54
+     - ``check fails as it should: 69910 routed nets before, 69402 after``;
+       in the flow the same difference stops the stage with ``ECO swaps:
+       ... routed nets before, ... after``
 
 Results on the placed tile
 ==========================
