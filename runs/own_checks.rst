@@ -81,9 +81,9 @@ must reject. Every run below ended with a non-zero exit.
        database: the same count of routed signal nets before and after, with
        the swaps made by the resizer in its own session (239 Vt swaps at a
        setup margin of 150 ps), as the ECO did before commit 09b3f54
-     - ``check fails as it should: 69910 routed nets before, 69402 after``;
-       in the flow the same difference stops the stage with ``ECO swaps:
-       ... routed nets before, ... after``
+     - ``Error: resizer_session.tcl, 25 ECO swaps: 69910 routed nets
+       before, 69402 after`` (make exits 2), the message with which the same
+       difference stops the flow's ECO stage
 
 Results on the placed tile
 ==========================

@@ -22,4 +22,5 @@ read_spef -corner ss build/iqc_tile/views/iqc_tile.spef
 read_spef -corner ff build/iqc_tile/views/iqc_tile.spef
 repair_timing -setup -sequence vt_swap -setup_margin 150 -skip_last_gasp -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_size_down -max_iterations 20
 set after [routed_nets]
-if {$after != $before} { puts "check fails as it should: $before routed nets before, $after after" } else { puts "check passes: $before" }
+if {$after != $before} { error "ECO swaps: $before routed nets before, $after after" }
+puts "ECO swaps: $before routed nets kept"
