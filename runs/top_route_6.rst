@@ -236,3 +236,20 @@ The next attempt would place the output register's reset gate with the
 register (a column of the east edge), move the east half's collector east
 by the output column's lead, and route the tap broadcast in the north band
 with its repeaters placed, not legalized from over the tiles.
+
+Sign-off, in part
+=================
+
+A whole ``signoff run`` of this run was not made in this working session:
+the top's takes about 2.3 hours, most of it in the routing and DRC checks.
+A run with ``--only size,placement,grid,power,parasitics,electrical,slack,
+corners,clocks,ir,lvs,macros,constrained,sdc,exceptions`` (its own
+``--out``, so no sign-off verdict) gave:
+
+- size, placement, grid, power, parasitics and corners pass. The power
+  check counts each tile with the 32.59 mW of the tile's own run.
+- electrical: slew over 0.32 ns at 25 pins at SS (24 at TT, 23 at FF),
+  worst ``place19654/A`` at 0.547 ns (top_route_5: 79 pins).
+- slack: setup -59.9 ps at SS on 4 endpoints (TNS -104.9 ps,
+  ``output_reset_n`` to ``out_yi[58]``); hold -3.5 ps at SS on 3 endpoints,
+  -0.5 ps at TT and -4.7 ps at FF on 2, in ``func`` and ``shift`` alike.
