@@ -253,3 +253,22 @@ corners,clocks,ir,lvs,macros,constrained,sdc,exceptions`` (its own
 - slack: setup -59.9 ps at SS on 4 endpoints (TNS -104.9 ps,
   ``output_reset_n`` to ``out_yi[58]``); hold -3.5 ps at SS on 3 endpoints,
   -0.5 ps at TT and -4.7 ps at FF on 2, in ``func`` and ``shift`` alike.
+- constrained, exceptions and sdc pass.
+- lvs, clocks, ir and macros had not finished when this record was
+  written, so this run has no figure for them; top_route_5's stand in the
+  pending list.
+
+The project's other checks on this run:
+
+- ``scripts/check_top_views.py`` (the top's Liberty against flat timing,
+  within 5 ps): at SS and TT every port group passes except ``scan_*``
+  (setup up to -49.5 ps at ``scan_in[30]``, clock-to-output -10.8 ps at
+  ``scan_out[1]``), as in top_route_3, where unbuffered scan wires reach the
+  tiles at high slew. FF had not finished when this record was written.
+- ``scripts/check_figures.py`` passes (10 items; SLVT share 18.2%,
+  adaptation loop 10 cycles).
+- ``scripts/check_top_floorplan.tcl`` on the final database fails: two
+  sample repeater flops lie in channels (``repeater_xi[53]`` at 277.51 um
+  and ``repeater_yq[86]`` at 367.79 um); top_route_5 passed.
+- The top's scan shift (``scripts/scan_shift.sh jizera_iqc``, about 50
+  minutes) had not finished when this record was written.
