@@ -254,9 +254,14 @@ corners,clocks,ir,lvs,macros,constrained,sdc,exceptions`` (its own
   ``output_reset_n`` to ``out_yi[58]``); hold -3.5 ps at SS on 3 endpoints,
   -0.5 ps at TT and -4.7 ps at FF on 2, in ``func`` and ``shift`` alike.
 - constrained, exceptions and sdc pass.
-- lvs, clocks, ir and macros had not finished when this record was
-  written, so this run has no figure for them; top_route_5's stand in the
-  pending list.
+- ir passes: static drop VDD 1.52% and VSS 1.47% (worst 10.6 mV and
+  10.3 mV) at the modelled bumps, with each tile at the 32.59 mW of its
+  own run, against the top's 2.4%. With the tile's 0.40% and 0.41%
+  (tile_route_4) that is 1.92% and 1.88% against 3%, summed by hand:
+  ``scripts/ir_sum.py`` needs the run's report, which was not yet written.
+  The pending row for IR is removed, since nothing fails under it.
+- lvs, clocks and macros had not finished when this record was written, so
+  this run has no figure for them; top_route_5's stand in the pending list.
 
 The project's other checks on this run:
 
@@ -270,5 +275,5 @@ The project's other checks on this run:
 - ``scripts/check_top_floorplan.tcl`` on the final database fails: two
   sample repeater flops lie in channels (``repeater_xi[53]`` at 277.51 um
   and ``repeater_yq[86]`` at 367.79 um); top_route_5 passed.
-- The top's scan shift (``scripts/scan_shift.sh jizera_iqc``, about 50
-  minutes) had not finished when this record was written.
+- The top's scan shift (``scripts/scan_shift.sh jizera_iqc``) passes on
+  this run's final database: 40 chains return their patterns.
