@@ -260,16 +260,21 @@ corners,clocks,ir,lvs,macros,constrained,sdc,exceptions`` (its own
   (tile_route_4) that is 1.92% and 1.88% against 3%, summed by hand:
   ``scripts/ir_sum.py`` needs the run's report, which was not yet written.
   The pending row for IR is removed, since nothing fails under it.
-- lvs, clocks and macros had not finished when this record was written, so
-  this run has no figure for them; top_route_5's stand in the pending list.
+- macros passes.
+- lvs: one short that joins VDD, VSS, ``net21219`` and ``net23441``, made of
+  the router's M7 shorts at the tile pins (``net21219`` touches a VSS strap
+  by T4 and a VDD strap by T7), so the supplies are shorted through a
+  signal net until those violations are mended.
+- clocks had not finished when this record was written.
 
 The project's other checks on this run:
 
 - ``scripts/check_top_views.py`` (the top's Liberty against flat timing,
   within 5 ps): at SS and TT every port group passes except ``scan_*``
   (setup up to -49.5 ps at ``scan_in[30]``, clock-to-output -10.8 ps at
-  ``scan_out[1]``), as in top_route_3, where unbuffered scan wires reach the
-  tiles at high slew. FF had not finished when this record was written.
+  ``scan_out[1]``), and at FF likewise (-41.0 ps), as in top_route_3, where
+  unbuffered scan wires reach the tiles at high slew: the check fails on 9
+  of its 42 items.
 - ``scripts/check_figures.py`` passes (10 items; SLVT share 18.2%,
   adaptation loop 10 cycles).
 - ``scripts/check_top_floorplan.tcl`` on the final database fails: two
