@@ -95,7 +95,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um; two sample repeater flops lie in channels (`scripts/check_top_floorplan.tcl` fails); top_route_5 passed | top_route_6 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; routing, drc, lvs, slack, clocks, electrical, ir and size open; record had no row yet | top_route_3 (second pass through eco, final and GDS) |
 | top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on; the router's 5 M7 violations at the tiles' south edge were not among its markers | top_route_5 |
-| top LVS | clean | 1 short (VSS with the two nets of the router's M7 shorts); the tile abstract's 5 shorts of top_route_3 are gone | top_route_5 |
+| top LVS | clean | 1 short joining VDD, VSS and two nets through the router's M7 shorts at the tile pins (partial sign-off run) | top_route_6 |
 | top power | measured | power check passes; the top's own instances sum to 100.6 mW in its power/instances.tsv, and each tile counts 32.56 mW of its own run | top_route_3 |
 | top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.52%, VSS 1.47% with each tile at the 32.59 mW of its own run (partial sign-off run; with the tile's 0.40% and 0.41%, 1.92% and 1.88% by hand: `scripts/ir_sum.py` did not run, since the partial run had not written its report when this was recorded) | top_route_6 |
 | top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc` passes) | top_route_6 |
