@@ -117,12 +117,11 @@ shorts and two are spacing violations, each against a VSS or VDD shape::
     Metal Spacing  (662.312, 30.197) - (662.336, 30.475) on M7     tile_xq[47] and VSS
     Metal Spacing  (845.912, 30.325) - (845.952, 30.475) on M7     net7132 and VSS
 
-The supply shape that the router names lies within 0.1 to 0.4 um of a tile
-edge, between the edge and the tile's first M6 supply pin (0.909 um inside
-it), and at x = 240.96 um it falls inside the footprint of a VDD strap
-(240.568 to 241.112 um) while the router names VSS. The shape has not been
-found in the grid's own wires: it was not read from the routed database in
-this run, and the cause is open.
+A probe of the routed database's supply wires at the first short found the
+VSS strap on M7 at x = 240.568 to 241.112 um, which the short's 32 nm lies
+within, 0.1 to 0.25 um above the tile's edge. The net's own wire pieces there
+were not read, so why the router leaves an M7 shape on the strap where it
+reaches the pin below stays open.
 
 ECO and final
 =============
