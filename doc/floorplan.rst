@@ -150,7 +150,14 @@ and the two bands need only 207.34 um of height, so the bands take the
      - 30.240
 
 Tiles start on a 0.432 um grid (whole M5 tracks and whole sites), laid out
-from both edge columns inward. The settings ask for 10 um edge columns and
+from both edge columns inward, and are then shifted 12 nm east. The tile's
+pins stand on whole M5 pitches (48 nm) from its own origin, while the M5
+tracks begin 12 nm in; on the grid alone every tile pin lay a quarter pitch
+off the top's tracks, and the router reached each one through an M6 and M7
+jog. Where an M7 supply strap runs over the pin, those jogs shorted against
+it: all seven routing violations of top_route_6 and its one LVS short. The
+floorplan script reads the shift from the tile's first M5 pin and the top's
+M5 tracks (from top_route_7 on). The settings ask for 10 um edge columns and
 4 um channels (``EDGE_COLUMN_WIDTH``, ``CHANNEL_WIDTH``), and the grid makes
 the channels between tiles 4.158 um and the edge columns 10.26 um (west) and
 10.10 um (east) inside the core. The spine takes what is left between T3 and
@@ -166,7 +173,11 @@ their M4 track, 9 nm from where the floorplan put them (run top_route_3).
 The final pin shapes are those in the routed top's DEF and GDS. The plain
 channels between neighbouring tiles, and between the tiles and the spine, are
 4.16 um and 4.00 um wide against a limit of 12 um. They hold only wires,
-buffers and the top's supply straps.
+buffers and the top's supply straps. Their rows are removed. Up to top_route_6 the
+row at the tiles' foot stayed in every channel, since the floorplan script
+compared its height with the tiles' without a tolerance for rounding, and
+top_route_6 placed two sample repeater flops on it, which the floorplan
+check found on the final database.
 
 North band
 ----------
@@ -257,14 +268,19 @@ The register script (``flow/top_registers.tcl``) places two more groups of
 the top's registers before global placement, since the placer put both far
 from where the RTL's pipeline assumes them (top_route_5):
 
-- The output collector of each half of the row stands in the south band
-  beside the spine, under T3 for the west half and under T4 for the east
-  half, in the band's upper 10 um, one column a rail of the half's 32 bits.
-  A tile's output then crosses at most its own half of the row to its
-  collector, and the collector's word crosses the other half to the output
-  column in the next cycle. In top_route_5 the placer put the west half's
-  collector beside the output column, about 800 um from T0, and the path
-  from T0's outputs missed setup by 61.9 ps at SS.
+- The output collector of each half of the row stands in the south band,
+  in the band's upper 10 um, one column a rail of the half's 32 bits. The
+  west half's stands beside the spine under T3: a tile's output then
+  crosses at most its own half of the row to it, and its word crosses the
+  other half to the output column in the next cycle. In top_route_5 the
+  placer put the west half's collector beside the output column, about
+  800 um from T0, and the path from T0's outputs missed setup by 61.9 ps at
+  SS. The east half's stands under the middle of its half, below the
+  channel between T5 and T6 (from top_route_7 on), since its word goes east
+  to the output column. Beside the spine under T4 (top_route_6), its words
+  ran about 500 um to the output column and missed setup by 29.9 ps, and by
+  59.9 ps through the output registers' reset gate, which the placer left
+  by the collector, while the paths from its tiles into it had +230.6 ps.
 - A delay line's write register stands beside the west column, in the band
   nearest its rail's capture registers (rails ``xi`` and ``xq`` in the south
   band, ``yi`` and ``yq`` in the north band), in two columns of 26 bits. The

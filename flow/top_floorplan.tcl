@@ -133,6 +133,36 @@ for {set index [expr {$positions - 1}]} {$index >= $half} {incr index -1} {
     dict set tile_x $index $x
     set x [snap [expr {$x - $channel - $tile_width}] $tile_grid down]
 }
+
+# The tile's pins stand on whole M5 pitches from its origin, but the M5
+# tracks begin at their offset, a quarter pitch in. On the 0.432 um grid
+# alone the pins fell that far off the top's tracks, so the router reached
+# each one through an M6 and M7 jog, and at the tiles whose pins lie under
+# an M7 supply strap those jogs shorted against it (top_route_6: all 7 of
+# its routing violations and its one LVS short). Every tile is shifted east
+# by the remainder, read from the tile's first M5 pin and the top's tracks.
+set pin_layer [[$db getTech] findLayer $::env(NORTH_SOUTH_PIN_LAYER)]
+set track_grid [$block findTrackGrid $pin_layer]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set pin_x {}
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne [$pin_layer getName] || [llength $pin_x]} continue
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+if {![llength $pin_x]} {
+    error "the tile has no signal pin on [$pin_layer getName]"
+}
+set tile_dbu [expr {round([dict get $tile_x 0] * $dbu)}]
+set pin_shift [expr {(($track_origin - $tile_dbu - $pin_x) % $track_step + $track_step) % $track_step}]
+foreach index [dict keys $tile_x] {
+    dict set tile_x $index [expr {[dict get $tile_x $index] + [um $pin_shift]}]
+}
+puts [format "tiles shifted by %.3f um onto the %s tracks" [um $pin_shift] [$pin_layer getName]]
 set spine_x0 [expr {[dict get $tile_x [expr {$half - 1}]] + $tile_width + $channel}]
 set spine_x1 [expr {[dict get $tile_x $half] - $channel}]
 
@@ -225,7 +255,10 @@ foreach row [$block getRows] {
     set row_x0 [um [$box xMin]]
     set row_x1 [um [$box xMax]]
     set row_y [um [$box yMin]]
-    if {$row_y < $tile_y || $row_y >= $tile_top} continue
+    # the row at the tile's own foot compares within a rounding error, and a
+    # strict test left it in every channel (top_route_6 placed two sample
+    # repeater flops there)
+    if {$row_y < $tile_y - 1e-6 || $row_y >= $tile_top - 1e-6} continue
     set pieces [list [list $row_x0 $row_x1]]
     foreach item $channels {
         lassign $item from to

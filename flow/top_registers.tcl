@@ -42,6 +42,15 @@ set unreported {input output link collector write}
 # tile 0 missed setup by 61.9 ps. Each of its rails is one column of the 32
 # bits of its half, bit 0 at the south end.
 #
+# The east half's collector stands under the middle of its half, below the
+# channel between T5 and T6, since its word goes on east to the output
+# column, not across the other half. Beside the spine (top_route_6), its
+# words to the output column, about 500 um, missed setup by 29.9 ps and,
+# through the output registers' reset gate that the placer left by the
+# collector, by 59.9 ps, while the paths from its four tiles into it had
+# +230.6 ps. In the middle, no tile of the half is more than about 180 um
+# from it, and its words are about 180 um shorter.
+#
 # A delay line's write register takes the word that the window multiplexer
 # forms beside the capture register, and the SRAM in the spine reads it one
 # edge later. It stands in the band nearest to its rail's capture column
@@ -109,6 +118,7 @@ set tile_top [lindex $tile_boxes 0 3]
 set tile_bottom [lindex $tile_boxes 0 1]
 set tile_east_of_west_half [lindex $tile_boxes [expr {$half - 1}] 2]
 set tile_west_of_east_half [lindex $tile_boxes $half 0]
+set east_half_middle [expr {([lindex $tile_boxes $half 0] + [lindex $tile_boxes end 2]) / 2}]
 set core_x1 [expr {$core_x + $core_width}]
 set core_y1 [expr {$core_y + $core_height}]
 set column $::env(EDGE_COLUMN_WIDTH)
@@ -117,7 +127,7 @@ set strip $::env(PORT_BUFFER_STRIP)
 proc slice_box {kind indices} {
     global accumulator_x0 accumulator_x1 accumulator_y0 tier_height core_x core_y core_width core_height
     global core_x1 core_y1 column strip spine_x0 spine_x1 tile_top tile_bottom
-    global tile_east_of_west_half tile_west_of_east_half collector_bits write_column_bits
+    global tile_east_of_west_half tile_west_of_east_half collector_bits write_column_bits east_half_middle
     switch $kind {
         accumulator {
             lassign $indices out in lag
@@ -141,7 +151,8 @@ proc slice_box {kind indices} {
             if {[lindex $indices 0] == 0} {
                 set box [list [expr {$tile_east_of_west_half - $width}] $y0 $tile_east_of_west_half $tile_bottom]
             } else {
-                set box [list $tile_west_of_east_half $y0 [expr {$tile_west_of_east_half + $width}] $tile_bottom]
+                set box [list [expr {$east_half_middle - $width / 2}] $y0 \
+                    [expr {$east_half_middle + $width / 2}] $tile_bottom]
             }
         }
         write {
