@@ -558,10 +558,17 @@ took the group means to 623 to 655 ps (mean 639 ps) with 649 pads, and the
 tiles' pins came to 342 to 359 ps, within 13 ps of their target.
 
 The global route stage pads the tree once more on its own parasitics, with
-the tiles counted the same way, and balances the input and output columns
-to arrive 50 ps ahead of the rest (``PORT_REGISTER_LEAD``). Routed, the
-spine's clock came out about 85 ps earlier at SS than the global route's
-estimate and the columns only about 50 ps earlier (``top_route_3``).
+the tiles counted the same way, and balances the input column to arrive
+50 ps ahead of the rest (``INPUT_REGISTER_LEAD``) and the output column
+10 ps ahead (``OUTPUT_REGISTER_LEAD``). Routed, the spine's clock came out
+about 85 ps earlier at SS than the global route's estimate and the columns
+only about 50 ps earlier (``top_route_3``). With a lead of 50 ps for both
+columns, the routed input column arrived 22.5 ps and the output column
+55.4 ps ahead of the mean at SS (top_route_6), and the sign-off clocks
+check found 176 port registers over its 50 ps port skew, the worst in the
+output column (65.5 ps). The input column keeps its lead, since its hold at FF has
++13.4 ps. The output column's 40 ps later clock also gives the collectors'
+words to it that much more time.
 
 The SRAM clock pins are taken off the tree before it is built. Each SRAM
 then gets a buffer of its own beside its pins, fed from the net above the

@@ -36,14 +36,19 @@ if {[info exists ::env(TILE_CELL)]} {
     set ::cb_parasitics global_routing
     set ::cb_prefix clock_pad_route
     set ::cb_offsets [dict create $::env(TILE_CELL) [block_latency $::env(TILE_CELL)]]
-    # The input and output columns are balanced to arrive early by
-    # PORT_REGISTER_LEAD. Global-route parasitics put the spine's clock about
-    # 85 ps later at SS than the routed wires do, and the edge columns only
-    # about 50 ps later, so a tree balanced here left the columns 52 ps behind
-    # the spine at SS and 58 ps at FF after routing (top_route_3).
+    # The input and output columns are balanced to arrive early, each by
+    # its own lead. Global-route parasitics put the spine's clock later at SS
+    # than the routed wires do, and the edge columns less so, so a tree
+    # balanced here left the columns 52 ps behind the spine at SS after
+    # routing (top_route_3). With 50 ps for both, the routed input column
+    # came out 22.5 ps ahead of the mean and the output column 55.4 ps
+    # (top_route_6).
     set ::cb_register_leads {}
-    foreach pattern [concat $::env(WEST_REGISTERS) $::env(EAST_REGISTERS)] {
-        lappend ::cb_register_leads $pattern $::env(PORT_REGISTER_LEAD)
+    foreach pattern $::env(WEST_REGISTERS) {
+        lappend ::cb_register_leads $pattern $::env(INPUT_REGISTER_LEAD)
+    }
+    foreach pattern $::env(EAST_REGISTERS) {
+        lappend ::cb_register_leads $pattern $::env(OUTPUT_REGISTER_LEAD)
     }
     # insert_buffer legalizes each new buffer with the detailed placer's
     # grid, which crashes (signal 8 in pointOffMacro) until the placer has

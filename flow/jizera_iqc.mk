@@ -172,8 +172,13 @@ export SRAM_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 # The input and output columns are balanced to arrive this much ahead of
 # the rest of the tree at global route, in ps. Routed, the spine's clock came
 # out about 85 ps earlier at SS than the global route's estimate and the
-# columns only about 50 ps earlier (top_route_3).
-export PORT_REGISTER_LEAD := 50
+# columns only about 50 ps earlier (top_route_3). With 50 ps for both
+# columns, the routed output column arrived 55.4 ps ahead of the mean at SS,
+# and the sign-off clocks check found 176 port registers over its 50 ps port
+# skew (worst out_yq[26], 65.5 ps). The input column, 22.5 ps ahead, keeps
+# its lead, which holds the input ports' hold at FF (+13.4 ps, top_route_6).
+export INPUT_REGISTER_LEAD := 50
+export OUTPUT_REGISTER_LEAD := 10
 
 # The routed top is repaired once more on its extracted parasitics, by
 # sizing for setup and by buffers for hold (flow/eco.tcl).
