@@ -14,14 +14,16 @@ The slice is delivered as the hardened block ``jizera_iqc``, 898.56 by
 and five SRAM macros. Its signals use M1 to M7, and its M8 and M9 supply mesh
 covers the whole outline, so no chip signal can cross the block.
 
-The block is not signed off. The latest routed top is top_route_3, and its
-rebuild top_route_4 stopped in detailed routing. The tile's latest complete
-run is tile_route_2. Every figure below names the run record that gave it.
-Figures marked *read* were taken in OpenROAD sessions that only read the
-named run's final database and SPEF, one corner at a time. For the top they
-used the tile views of tile_route_2 and the func mode of the top's SDC.
-These figures are not part of the run records. The closing run will replace
-them table by table.
+The block is not signed off. The latest routed top is top_route_6, rebuilt
+from synthesis on the tile of tile_route_4, whose own sign-off passes. The
+top's abstract and Liberty views under ``views/jizera_iqc/`` come from
+top_route_6. The whole sign-off run of top_route_6 had not ended when these
+notes were written, so its sign-off figures are taken from its run record.
+Every figure below names the run that gave it. Figures marked *read* were
+taken in OpenROAD sessions that only read the named run's saved final
+database and SPEF, one corner at a time, with the tile views of tile_route_4
+and the func mode of the top's SDC. These figures are not part of the run
+records. The closing run will replace them table by table.
 
 Ports and registers are specified in *Jizera-IQC interface*, the function in
 *Jizera-IQC specification*, and the floorplan, clock trees and grid in
@@ -30,7 +32,7 @@ Ports and registers are specified in *Jizera-IQC interface*, the function in
 Pins
 ====
 
-Pin positions are the centres of the pin shapes in top_route_3's final DEF,
+Pin positions are the centres of the pin shapes in top_route_6's final DEF,
 measured from the lower left corner of the block in R0. The abstract LEF of
 the release is the reference for the final shapes.
 
@@ -77,7 +79,7 @@ the release is the reference for the final shapes.
      - see Power
 
 The east pins are 0.48 um deep because the detailed route stage draws them
-again inside the router's grid, centred on their M4 track (top_route_3). The
+again inside the router's grid, centred on their M4 track (top_route_6). The
 floorplan places every port with its centre off its routing track, and the
 router warns of it at each port.
 
@@ -126,20 +128,24 @@ mode both run at 100 MHz through the same trees.
    * - pin (south edge, M5)
      - x = 449.280 um
      - x = 450.096 um
-     - top_route_3
+     - top_route_6
    * - frequency, func and shift
      - 1.0 GHz, 100 MHz
      - 250 MHz, 100 MHz
      - the top's SDC
-   * - load on the pin at SS (two buffer inputs and the pin wire)
-     - 10.4 to 11.2 fF
-     - 6.4 to 7.0 fF
-     - top_route_3, read
+   * - buffers on the pin's net
+     - one, the trunk's root ``BUFx24_ASAP7_75t_L``
+     - two ``BUFx12_ASAP7_75t_L``
+     - top_route_6
+   * - load on the pin at SS (buffer inputs and the pin wire)
+     - 2.9 to 3.5 fF
+     - 3.8 to 4.4 fF
+     - top_route_6, read
    * - transition at the first buffers at SS, with the SDC's
        ``BUFx4_ASAP7_75t_L`` driving the pin
-     - 44.7 to 52.0 ps
-     - 31.1 to 32.6 ps
-     - top_route_3, read
+     - 19.5 ps
+     - 22.2 to 22.4 ps
+     - top_route_6, read
 
 The block was timed with a 50% duty cycle, 30 ps of setup and 10 ps of hold
 uncertainty, and 5% on-chip variation. The uncertainty is all that the block
@@ -165,56 +171,58 @@ from.
      - run
    * - every ``core_clk`` register of the top
      - 8,098
-     - 657.4 to 792.0, 698.0
-     - 508.8 to 624.7, 537.8
-     - 424.9 to 546.6, 447.6
-     - top_route_3, read
+     - 510.8 to 614.4, 576.3
+     - 391.0 to 476.7, 432.5
+     - 321.7 to 405.1, 348.3
+     - top_route_6, read
    * - ``in_*`` registers (west column)
      - 387
-     - 705.0 to 751.0, 735.7
-     - 557.4 to 592.9, 579.6
-     - 473.0 to 504.3, 492.1
-     - top_route_3, read
+     - 534.6 to 581.8, 553.8
+     - 410.9 to 443.4, 424.4
+     - 339.2 to 363.5, 349.6
+     - top_route_6, read
    * - ``out_*`` registers (east column)
      - 257
-     - 715.4 to 755.1, 723.5
-     - 564.3 to 609.4, 580.3
-     - 473.7 to 527.4, 498.8
-     - top_route_3, read
+     - 510.8 to 566.4, 520.9
+     - 391.0 to 427.0, 397.8
+     - 321.7 to 345.7, 326.7
+     - top_route_6, read
    * - ``link_in_*`` registers
      - 136
-     - 701.8 to 725.1, 714.4
-     - 541.3 to 565.0, 553.6
-     - 448.4 to 475.3, 461.4
-     - top_route_3, read
+     - 568.9 to 585.5, 577.6
+     - 429.4 to 444.7, 437.4
+     - 347.7 to 361.9, 355.0
+     - top_route_6, read
    * - ``link_out_*`` registers
      - 68
-     - 717.1 to 725.1, 720.0
-     - 557.8 to 565.0, 560.7
-     - 466.8 to 475.3, 470.1
-     - top_route_3, read
+     - 568.9 to 574.1, 570.9
+     - 429.4 to 433.9, 431.1
+     - 347.7 to 351.7, 349.1
+     - top_route_6, read
    * - every ``cfg_clk`` register
      - 78
-     - 138.3 to 145.9, 143.6
-     - 102.5 to 108.1, 106.2
-     - 82.3 to 86.7, 85.0
-     - top_route_3, read
+     - 125.7 to 131.1, 129.6
+     - 93.3 to 96.8, 95.7
+     - 74.9 to 77.2, 76.4
+     - top_route_6, read
    * - ``reg_*`` input registers
      - 40
-     - 138.7 to 145.8, 143.6
-     - 102.9 to 108.1, 106.3
-     - 82.6 to 86.7, 85.1
-     - top_route_3, read
+     - 125.7 to 130.9, 129.4
+     - 93.3 to 96.6, 95.6
+     - 74.9 to 77.1, 76.4
+     - top_route_6, read
    * - ``reg_*`` output registers
      - 33
-     - 139.0 to 145.9, 144.2
-     - 103.2 to 107.9, 106.4
-     - 82.9 to 86.4, 85.0
-     - top_route_3, read
+     - 125.8 to 131.1, 130.2
+     - 93.5 to 96.8, 96.1
+     - 75.1 to 77.2, 76.6
+     - top_route_6, read
 
-The SS figures of the first row equal the flat timing of top_route_3. The
-tiles' registers are not in the table, since no port reaches them. In flat
-timing at SS they arrive at 677.9 to 816.6 ps, mean 733.6 ps (top_route_3).
+The SS figures of the first row equal the flat timing of top_route_6. The
+port columns are built to lead the rest of the tree, and the ``out_*``
+registers arrive up to 65.5 ps before the mean at SS. The tiles' registers
+are not in the table, since no port reaches them. In flat timing at SS they
+arrive at 552.3 to 695.0 ps, mean 602.6 ps (run record of top_route_6).
 
 What the chip's tree must give
 ------------------------------
@@ -223,10 +231,10 @@ The block's clock pins are sinks with a large insertion delay:
 
 - Every port budget counts from the mean arrival above, so the chip's tree
   must reach each slice's ``core_clk`` pin that much earlier than the
-  registers of the blocks that the west and east edges talk to (698.0 ps at
-  SS, 537.8 ps at TT and 447.6 ps at FF in top_route_3). A chip tree
+  registers of the blocks that the west and east edges talk to (576.3 ps at
+  SS, 432.5 ps at TT and 348.3 ps at FF in top_route_6). A chip tree
   balanced at one corner leaves a skew at the others unless its delay
-  scales as the block's does, which falls by 36% from SS to FF.
+  scales as the block's does, which falls by 40% from SS to FF.
 - The eight slices must see the same arrival at their ``core_clk`` pins,
   since the difference between two ring neighbours comes out of the link's
   room (Coefficient link).
@@ -290,60 +298,60 @@ synchronizer within one period of its clock.
      - hold FF
      - run
    * - ``in_*``
-     - +185.0
-     - +314.1
-     - +382.6
-     - +0.9
-     - -10.6
-     - -16.2
-     - top_route_3, read
+     - +234.0
+     - +343.9
+     - +403.4
+     - +76.9
+     - +35.6
+     - +13.4
+     - top_route_6, read
    * - ``out_*``
-     - +255.5
-     - +304.7
-     - +332.6
-     - +107.7
-     - +91.9
-     - +71.0
-     - top_route_3, read
+     - +322.7
+     - +385.7
+     - +420.4
+     - +33.5
+     - +24.2
+     - +18.2
+     - top_route_6, read
    * - ``link_in_*``
-     - -31.9
-     - +71.6
-     - +131.3
-     - +1.5
-     - -12.8
-     - -22.8
-     - top_route_3, read
+     - +9.0
+     - +99.7
+     - +151.9
+     - +39.5
+     - +16.0
+     - +0.1
+     - top_route_6, read
    * - ``link_out_*``
-     - +84.5
-     - +151.7
-     - +187.8
-     - +124.0
-     - +90.8
-     - +68.3
-     - top_route_3, read
+     - +135.2
+     - +191.1
+     - +222.2
+     - +96.9
+     - +66.9
+     - +48.5
+     - top_route_6, read
    * - ``reg_*`` inputs
-     - +1,705.3
-     - +1,785.7
-     - +1,827.5
-     - +45.7
-     - +28.1
-     - +15.0
-     - top_route_3, read
+     - +1,760.1
+     - +1,820.9
+     - +1,855.0
+     - +31.7
+     - +19.7
+     - +9.6
+     - top_route_6, read
    * - ``reg_*`` outputs
-     - +1,785.4
-     - +1,844.8
-     - +1,878.5
-     - +96.0
-     - +64.5
-     - +44.8
-     - top_route_3, read
+     - +1,779.8
+     - +1,839.1
+     - +1,874.2
+     - +100.4
+     - +66.6
+     - +46.9
+     - top_route_6, read
 
-The hold misses are on ``in_valid`` and the sample inputs into the capture
-registers, and on ``link_in_data`` into the forwarding registers
-(``link_in_data[59]`` to ``link_out_data[59]``). Until the block is repaired,
-the chip must give ``in_*`` a minimum input delay of 16.2 ps and
-``link_in_*`` one of 22.8 ps at FF (10.6 and 12.8 ps at TT). Note that
-sign-off reports hold at TT but judges it at SS and FF only.
+Every port group meets hold at every corner with a minimum input and output
+delay of 0. The closest are ``link_in_data[63]`` into the link's receive
+register, at +0.1 ps at FF, and ``in_valid`` into its capture register, at
++13.4 ps at FF. The hold misses at the ``in_*`` and ``link_in_*`` ports of
+top_route_3 are gone. Note that sign-off reports hold at TT but judges it at
+SS and FF only.
 
 Coefficient link
 ================
@@ -361,7 +369,7 @@ is ignored.
 
 The 650 ps budgets leave about 320 ps inside the block for a link path after
 the 30 ps setup uncertainty. The link registers clock with the rest of the
-top, at 701.8 to 725.1 ps at SS in top_route_3 (Insertion delay), and the
+top, at 568.9 to 585.5 ps at SS in top_route_6 (Insertion delay), and the
 budgets count from the mean arrival. A neighbouring slice built alike
 clocks its link registers at the same insertion delay, so on a hop the two
 delays cancel when the chip brings ``core_clk`` to both slices' pins at the
@@ -378,56 +386,57 @@ word, and the word is captured at the next edge.
      - FF
      - run
    * - ``link_out`` slack against its 650 ps budget
-     - +84.5
-     - +151.7
-     - +187.8
-     - top_route_3, read
+     - +135.2
+     - +191.1
+     - +222.2
+     - top_route_6, read
    * - ``link_in`` slack against its 650 ps budget
-     - -31.9
-     - +71.6
-     - +131.3
-     - top_route_3, read
+     - +9.0
+     - +99.7
+     - +151.9
+     - top_route_6, read
    * - ``link_out`` valid, latest
-     - 978.9
-     - 741.1
-     - 608.1
-     - top_route_3, read
+     - 798.1
+     - 589.1
+     - 467.7
+     - top_route_6, read
    * - ``link_out`` changes, earliest
-     - 786.6
-     - 603.6
-     - 497.6
-     - top_route_3, read
+     - 646.2
+     - 481.6
+     - 385.2
+     - top_route_6, read
    * - ``link_in`` settled, latest
-     - 1,361.5
-     - 1,294.4
-     - 1,257.2
-     - top_route_3, read
+     - 1,272.3
+     - 1,209.9
+     - 1,171.8
+     - top_route_6, read
    * - ``link_in`` may change, earliest
-     - 651.1
-     - 515.6
-     - 442.2
-     - top_route_3, read
+     - 499.8
+     - 388.8
+     - 326.6
+     - top_route_6, read
    * - room for a hop's wire and pin skew, setup
-     - 382.6
-     - 553.3
-     - 649.1
-     - top_route_3, read
+     - 474.2
+     - 620.8
+     - 704.1
+     - top_route_6, read
    * - room for a hop's wire and pin skew, hold
-     - 135.5
-     - 88.0
-     - 55.4
-     - top_route_3, read
+     - 146.4
+     - 92.8
+     - 58.6
+     - top_route_6, read
 
-At SS the ``link_out`` path uses 235.5 ps of its 320 ps, and the worst
-``link_in`` path needs 351.9 ps (``link_in_data[4]`` to
-``link_out_data[4]``, of which 264.2 ps is the path from the pin to the
-register). For two slices whose ``core_clk`` pins see the same edge, a
-hop's setup room is the latest ``link_in`` time less the latest ``link_out``
-time, and its hold room is the earliest ``link_out`` change less the
-earliest ``link_in`` change. Each slice counts its 30 ps setup and 10 ps
-hold uncertainty, so the room holds that margin twice. A hop meets hold with
-no wire at any corner, and its setup room must cover the wire, its buffers
-and the arrival difference between the two slices' ``core_clk`` pins.
+At SS the ``link_out`` path uses 184.8 ps of its 320 ps, and the worst
+``link_in`` path needs 311.0 ps (``link_in_data[13]`` to
+``link_out_data[13]``, of which 198.7 ps is the path from the pin to the
+register, whose clock arrives 570.3 ps after the pin). For two slices whose
+``core_clk`` pins see the same edge, a hop's setup room is the latest
+``link_in`` time less the latest ``link_out`` time, and its hold room is the
+earliest ``link_out`` change less the earliest ``link_in`` change. Each
+slice counts its 30 ps setup and 10 ps hold uncertainty, so the room holds
+that margin twice. A hop meets hold with no wire at any corner, and its
+setup room must cover the wire, its buffers and the arrival difference
+between the two slices' ``core_clk`` pins.
 
 Resets
 ======
@@ -523,59 +532,61 @@ only a typical Liberty view, so their figures are estimates at both corners.
      - SS (0.63 V, 100 C)
      - run
    * - top cells
-     - 72.95
-     - top_route_3
-     - 61.49
-     - top_route_3, read
+     - 72.73
+     - top_route_6
+     - 61.28
+     - top_route_6, read
    * - top cells, leakage
      - 0.25
-     - top_route_3
-     - 1.96
-     - top_route_3, read
+     - top_route_6
+     - 1.95
+     - top_route_6, read
    * - five SRAMs, typical view (estimate)
-     - 27.64, leakage 0.64
-     - top_route_3
-     - 27.64, leakage 0.64
-     - top_route_3, read
+     - 27.63, leakage 0.64
+     - top_route_6
+     - 27.63, leakage 0.64
+     - top_route_6, read
    * - SRAM allowance of 3 mW each, added by sign-off
      - 15.0
-     - top_route_3
+     - top_route_6
      - 15.0
      - as at TT
    * - eight tiles
-     - 260.46 (32.56 each)
-     - tile_route_2
-     - 224.62 (28.08 each)
-     - tile_route_2, read
+     - 260.70 (32.59 each)
+     - tile_route_4
+     - 224.81 (28.10 each)
+     - tile_route_4, read
    * - eight tiles, leakage
      - 1.41 (0.18 each)
-     - tile_route_2
+     - tile_route_4
      - 10.37 (1.30 each)
-     - tile_route_2, read
+     - tile_route_4, read
    * - slice total
-     - 376.05
-     - top_route_3
-     - 328.74
-     - top_route_3 and tile_route_2, read
+     - 376.06
+     - top_route_6
+     - 328.72
+     - top_route_6 and tile_route_4, read
    * - slice leakage
      - 2.31
-     - top_route_3 and tile_route_2
+     - top_route_6 and tile_route_4
      - 12.97
-     - top_route_3 and tile_route_2, read
+     - top_route_6 and tile_route_4, read
 
-The TT figures are those of the sign-off power check (top_route_3, with each
-tile at the figure of the tile's run). The SS figures were read in the same way
-from the sign-off run's copies of each level's final database, parasitics
-and activity, with the SS libraries, and the same method gives the sign-off
-figures exactly at TT. Power at FF is not yet measured.
+The TT figures are those of the sign-off power check in top_route_6's
+partial sign-off run, summed by part from its list of instance power, with
+each tile at the figure of the tile's own sign-off run (run record of
+top_route_6). The SS figures were read from the same runs' copies of each
+level's final database, parasitics and activity, with the SS libraries. The
+same sessions at TT give the sign-off figures exactly. Power at FF is not yet
+measured.
 
 Supply pins and bumps
 ---------------------
 
-In top_route_3 each rail has 42 vertical M9 straps of 1.6 um over the full
-height (y = 0.531 to 224.109 um), one every 21.6 um, with each ``VSS`` strap
-3.2 um west of a ``VDD`` strap. top_route_4's grid has M8 and M9 straps of
-2.0 um every 6.0 um a rail, and is not yet routed.
+In top_route_6 each rail has 149 vertical M9 straps of 2.0 um over the full
+height (y = 0.531 to 224.109 um), one every 6.0 um, with each ``VSS`` strap
+3.0 um west of a ``VDD`` strap. The M8 straps under them run east to west,
+also 2.0 um wide and one every 6.0 um a rail.
 
 The IR analysis feeds the block at modelled bumps on M9. It rests on three
 assumptions, which the chip's bump plan must meet, or the analysis must be
@@ -584,12 +595,12 @@ run again on the chip's plan:
 - A site every 50 um in both directions, ``VDD`` at x = 25 + 50\ ``i`` and
   ``VSS`` at x = 50 + 50\ ``i``, both at y = 25 + 50\ ``j`` um from the
   lower left corner, which gives 72 ``VDD`` and 68 ``VSS`` sites on the die.
-- A pad of 16 um at each site, modelled as source points on every M9 strap
-  of its rail under the pad.
+- A pad of 16 um at each site, modelled as three source points along 12 um
+  on every M9 strap of its rail under the pad.
 - 3 mW for each of the five SRAMs besides their Liberty power.
 
-top_route_3 was analysed with an older site file of 68 sites a rail that
-stopped short of the east edge, with one strap a site.
+top_route_6 was analysed on these sites, with 576 source points on ``VDD``
+and 540 on ``VSS``.
 
 IR drop
 -------
@@ -609,23 +620,29 @@ where the tiles are fed.
    * - inside a tile
      - 0.6
      - 0.400
-     - 0.412
-     - tile_route_2
+     - 0.413
+     - tile_route_4
    * - top grid, worst anywhere
      - 2.4
-     - 5.29 (delay line 3's SRAM)
-     - 15.1 (south edge of the tile row)
-     - top_route_3
+     - 1.52 (a buffer of the delay lines' read clock in the spine)
+     - 1.47 (west end of the tile row's south edge)
+     - top_route_6
    * - top grid, at the tiles
      - 2.4
-     - 3.110
-     - 2.678
-     - top_route_3
+     - 1.107 (``u_tile_6``)
+     - 1.054 (``u_tile_2``)
+     - top_route_6, ``scripts/ir_sum.py``
    * - both levels, at the tiles
      - 3.0
-     - 3.510
-     - 3.090
-     - top_route_3
+     - 1.507
+     - 1.467
+     - top_route_6, ``scripts/ir_sum.py``
+
+The top's figures come from the IR check of top_route_6's partial sign-off
+run, with each tile drawing the 32.59 mW of its own run (run record of
+top_route_6). The sum at the tiles takes the top's drop at each tile's own
+supply terminal. Adding the top's worst drop anywhere to the tile's gives
+1.92% and 1.88% instead, which also pass.
 
 Scan
 ====
@@ -646,23 +663,24 @@ mixes clock domains, and all clock gates are open while ``scan_en`` is high.
      - chain ``c`` of tile ``t``
      - ``core_clk``
      - 826
-     - top_route_3
+     - tile_route_4
    * - 32 to 38
      - the top's core-domain registers
      - ``core_clk``
      - 1,156 to 1,157
-     - top_route_3
+     - top_route_6
    * - 39
      - the top's cfg-domain registers
      - ``cfg_clk``
      - 78
-     - top_route_3
+     - top_route_6
 
 A load takes 1,157 shift cycles, 11.6 us at 100 MHz. An odd-length chain
 returns its pattern inverted, because each stage passes its bit on from
-``QN``. The shift simulation of all 40 chains passed on top_route_3's final
-netlists with both clock pins on one 100 MHz clock, ``scan_en`` high, both
-resets high and every other input low.
+``QN``. The shift simulation of all 40 chains passed on the final netlists
+of top_route_6 and tile_route_4 (``scripts/scan_shift.sh``) with both clock
+pins on one 100 MHz clock, ``scan_en`` high, both resets high and every
+other input low.
 
 The tester must:
 
@@ -679,9 +697,10 @@ Hand-off views
 
 The Makefile builds the views from a clean checkout with the installed
 tools. The top's abstract and Liberty views are built by
-``make LEVEL=jizera_iqc views`` and the release carries them under
-``views/jizera_iqc/``. The other views are in the build folder of each
-level.
+``make LEVEL=jizera_iqc views``, and those under ``views/jizera_iqc/`` are
+top_route_6's, copied there by ``make top-views-copy``. The other views are
+in the build folder of each level, which every run writes again. The tile's
+are those of tile_route_4.
 
 .. list-table::
    :header-rows: 1
@@ -729,17 +748,17 @@ level.
      - LEF and typical Liberty only
 
 No figure in these notes comes from the top's abstract or Liberty views. The
-run records under ``runs/`` give the figures of each run, and
-``runs/signoff.csv`` those of the latest recorded sign-off run of each level.
+run records give the figures of each run, and the sign-off table of the
+runs those of the latest recorded sign-off run of each level.
 
 Known limits
 ============
 
 The sign-off command's open items for the top stand on the pending list with
-their best figures. top_route_5 is the top's clock rebuilt on a shared trunk,
-routed on tile_route_2's layout with the corrected abstract and judged
-without the ECO's repair; its size, clocks and drc checks pass. Its IR
-check drew no power in the tiles and is no result.
+their figures and causes. The figures are those of top_route_6 as its run
+record gives them. In its partial sign-off run the size, placement, grid,
+power, IR, parasitics, corners, macros, SDC, constrained and exceptions
+checks pass, and the clocks check fails on the port skew.
 
 .. list-table::
    :header-rows: 1
@@ -748,33 +767,46 @@ check drew no power in the tiles and is no result.
      - what stands
      - run
    * - routing
-     - Five router violations on M7 at the tiles' south edge, where nets
-       that land on tile pins meet the top's M7 ``VSS`` straps (two shorts,
-       three spacing).
-     - top_route_5
+     - Seven router violations on M7, five shorts and two spacing, where nets
+       land on the tiles' M5 pins beside the top's M7 supply straps. Four lie
+       at the tiles' south edge (y = 30.2 to 30.6 um) and three at their
+       north edge by the ``coef_*`` pins (y = 202.2 to 202.4 um). The ECO's
+       stub repair leaves them, because each path that it would remove
+       touches a tile pin. top_route_5 had five, all at the south edge.
+     - top_route_6
    * - lvs
-     - One short, ``VSS`` with the two nets of the router's M7 shorts. The
-       abstract's five shorts of top_route_3 are gone.
-     - top_route_5
+     - One short joining ``VDD``, ``VSS``, ``net21219`` and ``net23441``,
+       made of the router's M7 shorts at the tile pins. ``net21219`` touches
+       a ``VSS`` strap at one tile and a ``VDD`` strap at another, so the
+       supplies are joined through it until the routing violations are
+       mended. top_route_5 had one short of the same kind.
+     - top_route_6
    * - electrical
-     - 79 pins over the 0.32 ns slew limit at SS, on long select and sample
-       nets that climb through the bands.
-     - top_route_5
+     - 25 pins over the 0.32 ns slew limit at SS (24 at TT, 23 at FF),
+       routed and extracted, the worst ``place19654/A`` at 0.547 ns. They
+       are on the long nets of the one-cycle paths across the row, whose
+       repair buffers were legalized from over the tiles into the bands.
+       top_route_5 had 79 and top_route_3 337.
+     - top_route_6
    * - slack
-     - Setup -64.9 ps at SS on 72 endpoints (long data paths into delay
-       line 3 and into the west half's collectors), hold -5.4 ps at SS and
-       -3.8 ps at FF on five top endpoints, before the ECO's hold repair.
-     - top_route_5
-   * - ir
-     - No valid figure: top_route_5's sign-off run drew no power in the
-       tiles. With the tiles' power, top_route_3 had ``VDD`` 5.29% and
-       ``VSS`` 15.1% against 2.4%, and a probe of the denser grid read 2.29%
-       and 2.12%.
-     - top_route_5
-   * - rebuilt
-     - The top's abstract and Liberty views are not yet under
-       ``views/jizera_iqc/``. They will be taken from the closing run.
-     - none yet
+     - Setup at SS missed in three attempts: -104.5 ps with the stock tree
+       (top_route_3), -64.9 ps on the trunk (top_route_5, the best) and
+       -85.0 ps in flat timing, -59.9 ps in the top's own timing, with the
+       collectors and write registers placed and a Vt-only ECO
+       (top_route_6). The limit is one-cycle paths across the 900 um row,
+       from the collector to the output column, whose registers clock
+       120 ps early, and in the tap broadcast into the tiles, on repair
+       buffers built over the tiles and legalized into the bands. Hold
+       misses by 4.7 ps at FF, 3.5 ps at SS and 0.5 ps at TT on the log
+       SRAM's read address and on scan shift paths. Their cells are LVT
+       already, so only added cells, and so routing again, can mend them.
+     - top_route_3, top_route_5, top_route_6
+   * - clocks
+     - The port skew at SS is 65.5 ps against 50 ps (``out_yq[26]``), with
+       176 of 792 port registers over. The output column was balanced at
+       global route to arrive 50 ps ahead of the tree and came out 55.4 ps
+       ahead of the mean once routed.
+     - top_route_6
 
 Further limits that the chip must know:
 
@@ -783,17 +815,18 @@ Further limits that the chip must know:
   rests on their typical view with a 10% derate in place of slow and fast
   views. The SRAMs sit behind registers, so no port path passes through
   them.
-- The link's internal margin at SS was -31.9 ps on its input side in
-  top_route_3 and +2.3 ps in top_route_5, whose link registers clock about
-  600 ps after the pin at SS, so ``link_out`` is valid late in the cycle
-  (Coefficient link).
-- ``in_*`` and ``link_in_*`` miss hold with a zero minimum input delay at TT
-  and FF (Port timing).
+- The link's internal margin at SS is only +9.0 ps on its input side in
+  top_route_6, read, against -31.9 ps in top_route_3 (Coefficient link).
+- ``link_in_*`` meets hold at FF with almost no margin at a zero minimum
+  input delay (Port timing).
+- The top's Liberty views agree with flat timing within 5 ps at every port
+  group except ``scan_*``. There flat timing is worse by up to 49.5 ps of
+  setup at ``scan_in[30]`` at SS and TT (41.0 ps at FF) and by 10.8 ps of
+  clock-to-output at ``scan_out[1]``, because unbuffered scan wires reach the
+  tiles at a high slew (``scripts/check_top_views.py``, run record of
+  top_route_6). The scan ports have 4.0 ns budgets in the shift mode.
 - Sample 0 of each rail word (bits 7:0 of ``in_xi``, ``in_xq``, ``in_yi``,
   ``in_yq``) is read only at ``TAPS`` = 3, so most of these 32 inputs have no
   load. Bits 31:16 of ``reg_wdata`` are not stored.
 - Every port pin is placed off its routing track, and the east pins are drawn
   again by the route stage.
-- The tile's sign-off was run again on its corrected abstract and passes
-  (tile_route_4), but the routed top of top_route_5 still carries
-  tile_route_2's layout.
