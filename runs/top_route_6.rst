@@ -239,9 +239,8 @@ with its repeaters placed, not legalized from over the tiles.
 Sign-off, in part
 =================
 
-A whole ``signoff run`` of this run was not made in this working session:
-the top's takes about 2.3 hours, most of it in the routing and DRC checks.
-A run with ``--only size,placement,grid,power,parasitics,electrical,slack,
+A whole ``signoff run`` was made later (Whole sign-off run, below). Before
+it, a run with ``--only size,placement,grid,power,parasitics,electrical,slack,
 corners,clocks,ir,lvs,macros,constrained,sdc,exceptions`` (its own
 ``--out``, so no sign-off verdict) gave:
 
@@ -281,3 +280,44 @@ The project's other checks on this run:
   and ``repeater_yq[86]`` at 367.79 um); top_route_5 passed.
 - The top's scan shift (``scripts/scan_shift.sh jizera_iqc``) passes on
   this run's final database: 40 chains return their patterns.
+
+Whole sign-off run
+==================
+
+A whole ``signoff run signoff/jizera_iqc.toml -j 6 --record`` was made on
+this run's final database at commit c901a6a (the flow of 66690c7, with the
+top's views committed from this run). It took 2 h 9 min and ended::
+
+    SIGNOFF FAIL jizera_iqc (not signed off): 24 passed; failed: drc, clocks;
+    open: routing, lvs, slack, electrical; not applicable: frozen, antenna,
+    faults, record
+
+Its figures are in ``runs/signoff.csv``. Against the partial run:
+
+- drc fails on one marker that the stock blocks have none of,
+  ``V5.S.1-2-3`` (V5 spacing under 33 nm) at (698.06, 202.32) um, at T5's
+  north edge among its ``coef_*`` pins, where the router's jogs reach the
+  tile's pins (see the routing check). The other 386,621 markers lie in 17
+  rules that the stock blocks break too, and the deck ran on 414 of the
+  2,070 windows.
+- clocks fails on the port skew at SS: 65.5 ps against 50 ps at
+  ``out_yq[26]``, whose clock arrives at 510.8 ps against the mean of
+  576.3 ps, with 176 of 792 port registers over. The output column was
+  balanced at global route to arrive 50 ps ahead of the tree and came out
+  55.4 ps ahead of the mean once routed. The pending row for it was added
+  after the run had read the list, so the check counts as failed.
+- routing is open with the detailed route's own 7 violations (5 M7 shorts,
+  2 M7 spacing) at the tile pins, and lvs with its one short.
+- slack, electrical, ir, power, macros and the rest are as in the partial
+  run. The levels and goals checks pass.
+
+The cause of the routing, LVS and DRC items was read from the routed
+database after this run. The tile's pins stand on whole M5 pitches from its
+origin (``flow/floorplan.tcl`` rounds them with the layer's LEF offset of
+0), while the M5 tracks begin 12 nm in. The top placed the tiles on whole
+pitches too, so every tile pin lay a quarter pitch off the top's M5 tracks.
+``net23441`` reaches T2's ``in_yi[11]`` on M5 at x = 240.732 um, the track
+west of the pin at 240.960 um, jogs east on M6, climbs to M7 for 0.096 um,
+and drops back to the pin's M6 shape. That M7 piece lies inside the VSS
+strap at x = 240.568 to 241.112 um. The next run shifts the tiles by the
+12 nm remainder (the floorplan document, Top outline).
