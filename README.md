@@ -27,11 +27,12 @@ complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
 the specification's RTL freeze section). The tile, rebuilt on the shared
 flow and the corrected abstract at commit `7d6eb81`, is routed to GDS and
 its whole `signoff run` gives SIGNOFF PASS (run tile_route_4). The top is
-not closed. Its last whole `signoff run` (top_route_3) ended with SIGNOFF
-FAIL. top_route_6 rebuilt the top from synthesis on tile_route_4 at one
-commit (`66690c7`, whose flow every stage hashes to) and was judged by flat timing, the project's
-checks and a partial `signoff run` (its record says which checks); no whole
-run of it was made.
+not closed. top_route_6 rebuilt the top from synthesis on tile_route_4 at
+one commit (`66690c7`, whose flow every stage hashes to), and its whole
+`signoff run` (at commit `c901a6a`, recorded in `runs/signoff.csv`) ended
+with SIGNOFF FAIL: 24 checks pass, drc and clocks fail, and routing, lvs,
+slack and electrical are open on the pending list. The top's LEF and
+Liberty views under `views/jizera_iqc/` are that run's.
 
 The top's clock runs on a trunk: a root buffer at the pin, a tap for the
 spine and a chain to each edge column, with the tiles and the band registers
@@ -90,13 +91,13 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top detailed route | no violations | 7, all on M7 where nets land on the tiles' pins at their south and north edges, against the supply straps; 2 h 1 min, peak 41.8 GB | top_route_6 |
 | top setup at SS, routed and extracted | met | -85.0 ps, TNS -4,344.6 ps in flat timing (-59.9 ps in the top's own timing) after the Vt-only ECO; best of three attempts -64.9 ps (top_route_5) | top_route_6 |
 | top hold, routed and extracted | met | -4.7 ps at FF, -3.5 ps at SS, -0.5 ps at TT in flat timing (log SRAM read address, scan shift paths) | top_route_6 |
-| top clocks check (clock-pin slew at TT, port skew) | pass | the clocks check passes in every mode and corner (top_route_3: 401.4 ps of slew at TT, port skew 57.1 ps) | top_route_5 |
+| top clocks check (clock-pin slew at TT, port skew) | pass | fails on the port skew at SS: 65.5 ps against 50 ps at `out_yq[26]`, 176 of 792 port registers over, with the output column balanced to arrive 50 ps early; clock-pin slew passes | top_route_6 (whole run) |
 | top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um; two sample repeater flops lie in channels (`scripts/check_top_floorplan.tcl` fails); top_route_5 passed | top_route_6 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 pass; routing, drc, lvs, slack, clocks, electrical, ir and size open; record had no row yet | top_route_3 (second pass through eco, final and GDS) |
-| top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on; the router's 5 M7 violations at the tiles' south edge were not among its markers | top_route_5 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc and clocks failed, routing, lvs, slack and electrical open | top_route_6 (commit c901a6a) |
+| top DRC beyond the stock classes | none | 1 marker (V5 spacing) at T5's north edge by the tile pins, on the 414 of 2,070 windows that the deck ran on | top_route_6 (whole run) |
 | top LVS | clean | 1 short joining VDD, VSS and two nets through the router's M7 shorts at the tile pins (partial sign-off run) | top_route_6 |
-| top power | measured | power check passes; the top's own instances sum to 100.6 mW in its power/instances.tsv, and each tile counts 32.56 mW of its own run | top_route_3 |
+| top power | measured | power check passes: 376.06 mW at TT for the slice, of which the top's cells 72.73 mW, the SRAMs 27.63 mW and the eight tiles 260.70 mW (32.59 mW each, from the tile's own run) | top_route_6 (whole run) |
 | top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.52%, VSS 1.47% with each tile at the 32.59 mW of its own run (partial sign-off run; with the tile's 0.40% and 0.41%, 1.92% and 1.88% by hand: `scripts/ir_sum.py` did not run, since the partial run had not written its report when this was recorded) | top_route_6 |
 | top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc` passes) | top_route_6 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
