@@ -92,3 +92,78 @@ Global route
    * - hold buffers at global route
      - 570
      - 772
+
+Detailed route
+==============
+
+The router took 1 h 19 min at a 41.1 GB peak and left no violation, against
+2 h 1 min and 7 violations in top_route_6. The first pass is much as
+before, but the tail is gone: top_route_6 needed some 60 iterations to take
+its last 50 violations, mostly M6 jogs and M7 pieces at the tile pins, down
+to 7, and top_route_7 ended after the fourth.
+
+::
+
+    iteration       top_route_6   top_route_7
+    0                    23,833        24,545
+    1                     3,187         3,302
+    2                     2,246         2,194
+    3                        88           110
+    4                        53             3, then 0
+    last (about 60th)         7             -
+
+ECO
+===
+
+Routed and extracted, the top's own timing on the tile's views read setup
+-42.6 ps at SS (35 endpoints, TNS -304.1 ps) and hold -5.2 ps (top_route_6:
+-111.1 ps and -4.7 ps). The Vt-only ECO swapped 46 cells and took setup to
++5.2 ps with no wire changed. It found no hold path with a cell left to
+slow down.
+
+Timing, routed and extracted
+============================
+
+The top's own timing on the tile's views (``make routed-report``):
+
+::
+
+    ss: setup worst slack 5.2 ps, tns 0.0 ps; hold worst slack 2.2 ps
+    tt: setup worst slack 100.9 ps, tns 0.0 ps; hold worst slack -2.6 ps
+    ff: setup worst slack 148.5 ps, tns 0.0 ps; hold worst slack -5.2 ps
+
+Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``,
+``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_6
+     - top_route_7
+   * - setup at SS
+     - -85.0 ps, TNS -4,344.6 ps
+     - -81.9 ps, TNS -3,564.5 ps
+   * - setup, tile to top, at SS
+     - +230.6 ps
+     - +313.8 ps
+   * - hold at SS, TT, FF
+     - -3.5, -0.5, -4.7 ps
+     - +2.2 ps at SS, -5.2 ps at FF (TT: -2.6 ps in the top's own timing)
+   * - the top's registers' clock at SS
+     - 510.8 to 614.4 ps, mean 576.3 ps
+     - 544.2 to 607.7 ps, mean 579.3 ps
+
+The worst setup path in flat timing is still the tap broadcast into the
+tiles. ``coef_taps[271]`` leaves the spine through two BUFx5, the second of
+which drives 85.2 fF over four tiles' pins, and the wire to T0's pin takes
+646.0 ps. The top's own timing ends the path at T0's pin with the view's
+setup arc and reads it within its +5.2 ps, so that the two disagree by
+87 ps on these paths. The collector's words to the output column, the worst
+paths of top_route_6, now pass.
+
+The hold misses at FF are all on scan shift paths inside the regressor and
+at ``tile_reset_n[4]``, from one flip-flop's output to the next one's scan
+input through a short wire. Their cells are all LVT, so the Vt-only ECO has
+nothing to slow down, and only added delay cells, which means routing
+again, can mend them.
