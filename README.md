@@ -39,15 +39,19 @@ spine and a chain to each edge column, with the tiles and the band registers
 on the chain (the floorplan document, Clocking). The output collectors and
 the delay lines' write registers are placed by script (the floorplan
 document, Collectors and write registers), and the ECO repairs by Vt swaps
-alone, which leave every wire. Setup at SS has missed in all three routed
-attempts: -104.5 ps with the stock tree (top_route_3), -64.9 ps on the trunk
-(top_route_5, the best), and -85.0 ps in flat timing (-59.9 ps in the top's
-own timing) with the placed registers and the Vt ECO (top_route_6). What
-limits it is one-cycle paths across the 900 um row: the collector's words to
-the output column, whose registers clock 120 ps early, and the tap broadcast
-into the tiles, both on repair buffers that were built over the tiles and
-legalized into the bands. Hold misses by up to 4.7 ps at FF on paths whose
-cells are all LVT, which only added cells, and so routing again, can mend.
+alone, which leave every wire. top_route_7 (commit `21f48fd`) placed the
+tiles on the top's M5 tracks, which left the detailed route with no
+violation, and clocked the output column later. Setup at SS has missed in
+four routed attempts: -104.5 ps with the stock tree (top_route_3), -64.9 ps
+on the trunk (top_route_5), -85.0 ps in flat timing with the placed
+registers and the Vt ECO (top_route_6), and -81.9 ps in flat timing
+(top_route_7), which passes in the top's own timing on the tile's views at
++5.2 ps. What
+limits it now is the tap broadcast into the tiles, a one-cycle path across
+the 900 um row whose repair buffers were built over the tiles and legalized
+into the bands. Hold misses by up to 5.2 ps at FF on scan shift paths with
+no SLVT cell to swap, which only added cells, and so routing again, can
+mend.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, the IR sum of both levels
@@ -85,15 +89,15 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | tile routed utilization | 58% | 57.8% | tile_route_4 |
 | top clock tree, SS | tiles balanced to the tile's internal latency | on the trunk: group means 607.6 to 682.8 ps after the tree; routed, the top's registers 510.8 to 614.4 ps (mean 576.3 ps) and the tiles' 602.6 ps mean in flat timing | top_route_6 |
 | top clock-pin slew at TT, flat | at most 60 ps | 50.6 ps at the top's registers, 42.5 ps at the tiles', 45.5 ps at the SRAMs | top_route_6 |
-| top setup at SS at global route | met | -73.8 ps, TNS -162.4 ps (top_route_5: -101.1 ps, TNS -1,687.4 ps) | top_route_6 |
-| top hold at global route | met | +9.9 ps after 570 hold buffers | top_route_6 |
+| top setup at SS at global route | met | -42.5 ps, TNS -115.7 ps (top_route_6: -73.8 ps, TNS -162.4 ps) | top_route_7 |
+| top hold at global route | met | +9.6 ps after 772 hold buffers | top_route_7 |
 | top global route | no overflow | 0 overflow, 14.8% of the resources | top_route_3 |
-| top detailed route | no violations | 7, all on M7 where nets land on the tiles' pins at their south and north edges, against the supply straps; 2 h 1 min, peak 41.8 GB | top_route_6 |
-| top setup at SS, routed and extracted | met | -85.0 ps, TNS -4,344.6 ps in flat timing (-59.9 ps in the top's own timing) after the Vt-only ECO; best of three attempts -64.9 ps (top_route_5) | top_route_6 |
-| top hold, routed and extracted | met | -4.7 ps at FF, -3.5 ps at SS, -0.5 ps at TT in flat timing (log SRAM read address, scan shift paths) | top_route_6 |
+| top detailed route | no violations | 0 violations after 4 iterations, 1 h 19 min, peak 41.1 GB (top_route_6: 7 at the tile pins, 2 h 1 min) | top_route_7 |
+| top setup at SS, routed and extracted | met | -81.9 ps, TNS -3,564.5 ps in flat timing, on the tap broadcast into the tiles (+5.2 ps in the top's own timing on the tile's views) after the Vt-only ECO; attempts before: -104.5 ps (top_route_3), -64.9 ps (top_route_5), -85.0 ps (top_route_6) | top_route_7 |
+| top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
 | top clocks check (clock-pin slew at TT, port skew) | pass | fails on the port skew at SS: 65.5 ps against 50 ps at `out_yq[26]`, 176 of 792 port registers over, with the output column balanced to arrive 50 ps early; clock-pin slew passes | top_route_6 (whole run) |
 | top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
-| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um; two sample repeater flops lie in channels (`scripts/check_top_floorplan.tcl` fails); top_route_5 passed | top_route_6 |
+| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc and clocks failed, routing, lvs, slack and electrical open | top_route_6 (commit c901a6a) |
 | top DRC beyond the stock classes | none | 1 marker (V5 spacing) at T5's north edge by the tile pins, on the 414 of 2,070 windows that the deck ran on | top_route_6 (whole run) |
 | top LVS | clean | 1 short joining VDD, VSS and two nets through the router's M7 shorts at the tile pins (partial sign-off run) | top_route_6 |
