@@ -14,16 +14,18 @@ The slice is delivered as the hardened block ``jizera_iqc``, 898.56 by
 and five SRAM macros. Its signals use M1 to M7, and its M8 and M9 supply mesh
 covers the whole outline, so no chip signal can cross the block.
 
-The block is not signed off. The latest routed top is top_route_6, rebuilt
-from synthesis on the tile of tile_route_4, whose own sign-off passes. The
-top's abstract and Liberty views under ``views/jizera_iqc/`` come from
-top_route_6. The whole sign-off run of top_route_6 had not ended when these
-notes were written, so its sign-off figures are taken from its run record.
-Every figure below names the run that gave it. Figures marked *read* were
-taken in OpenROAD sessions that only read the named run's saved final
-database and SPEF, one corner at a time, with the tile views of tile_route_4
-and the func mode of the top's SDC. These figures are not part of the run
-records. The closing run will replace them table by table.
+The block is not signed off. The latest routed top is top_route_7, built on
+the tile of tile_route_4, whose own sign-off passes. Its detailed route left
+no violation, and after its ECO the top's own timing at SS gives +5.2 ps of
+setup and -5.2 ps of hold (run record of top_route_7). The top's abstract
+and Liberty views under ``views/jizera_iqc/`` come from top_route_7. The
+sign-off run of top_route_7 had not ended when these notes were written, so
+the figures that only a sign-off run gives are still those of top_route_6,
+and they say so. Every figure below names the run that gave it. Figures
+marked *read* were taken in OpenROAD sessions that only read the named run's
+saved final database and SPEF, one corner at a time, with the tile views of
+tile_route_4 and the func mode of the top's SDC. These figures are not part
+of the run records. The closing run will replace them table by table.
 
 Ports and registers are specified in *Jizera-IQC interface*, the function in
 *Jizera-IQC specification*, and the floorplan, clock trees and grid in
@@ -32,7 +34,7 @@ Ports and registers are specified in *Jizera-IQC interface*, the function in
 Pins
 ====
 
-Pin positions are the centres of the pin shapes in top_route_6's final DEF,
+Pin positions are the centres of the pin shapes in top_route_7's final DEF,
 measured from the lower left corner of the block in R0. The abstract LEF of
 the release is the reference for the final shapes.
 
@@ -62,7 +64,8 @@ the release is the reference for the final shapes.
        each from bit 0 eastward
      - 138
      - M5, 0.24 deep, 24 nm wide
-     - x = 373.344 to 448.224 (out) and 450.336 to 525.360 (in), pitch 1.104
+     - x = 373.344 to 448.224 (out) and 450.336 to 525.408 (in), pitch 1.056
+       to 1.104
    * - south, y = 0
      - ``scan_in`` and ``scan_out`` 0 to 15 and 32 to 38 in pairs,
        ``scan_en``, ``core_rst_n``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n``,
@@ -79,9 +82,9 @@ the release is the reference for the final shapes.
      - see Power
 
 The east pins are 0.48 um deep because the detailed route stage draws them
-again inside the router's grid, centred on their M4 track (top_route_6). The
+again inside the router's grid, centred on their M4 track (top_route_7). The
 floorplan places every port with its centre off its routing track, and the
-router warns of it at each port.
+router warns of it at every port except the east ones.
 
 Connecting slices
 -----------------
@@ -89,18 +92,21 @@ Connecting slices
 The coefficient link is a ring. ``link_out_*`` of each slice drives
 ``link_in_*`` of the next, and the last slice drives the first. Any order of
 the eight slices works, because a master in any position reaches the other
-seven. Each link pin has its counterpart 76.992 um away on the same
-edge (``link_in_data[k]`` lies 76.992 um east of ``link_out_data[k]``, and
-likewise for the valid and index pins).
+seven. Each link pin has its counterpart 76.992 to 77.184 um east of it on
+the same edge. ``link_in_data[k]`` lies 76.992 um east of
+``link_out_data[k]`` for bits 0 to 7, as do the valid and index pins, and the
+distance grows in steps of 48 nm to 77.184 um at bits 57 to 63
+(top_route_7).
 
 Both link directions are on the north edge, so two slices never connect by
 abutment. The link is routed by the chip outside the outlines:
 
 - When two slices face each other north edge to north edge across a channel
-  (one of them mirrored about the x axis), each link bit runs 76.992 um along
-  the channel plus its width, in both directions.
-- Between slices side by side in a row, both in R0, a bit runs 821.568 um
-  to the west neighbour or 975.552 um to the east neighbour.
+  (one of them mirrored about the x axis), each link bit runs about 77 um
+  along the channel plus its width, in both directions.
+- Between slices side by side in a row, both in R0, a bit runs 821.376 to
+  821.568 um to the west neighbour or 975.552 to 975.744 um to the east
+  neighbour.
 
 A slice can face only one other slice, so at most four of the ring's eight
 hops can be short. The room for a hop is given under Coefficient link. At the
@@ -128,7 +134,7 @@ mode both run at 100 MHz through the same trees.
    * - pin (south edge, M5)
      - x = 449.280 um
      - x = 450.096 um
-     - top_route_6
+     - top_route_7
    * - frequency, func and shift
      - 1.0 GHz, 100 MHz
      - 250 MHz, 100 MHz
@@ -136,16 +142,16 @@ mode both run at 100 MHz through the same trees.
    * - buffers on the pin's net
      - one, the trunk's root ``BUFx24_ASAP7_75t_L``
      - two ``BUFx12_ASAP7_75t_L``
-     - top_route_6
+     - top_route_7
    * - load on the pin at SS (buffer inputs and the pin wire)
      - 2.9 to 3.5 fF
-     - 3.8 to 4.4 fF
-     - top_route_6, read
+     - 3.4 to 4.0 fF
+     - top_route_7, read
    * - transition at the first buffers at SS, with the SDC's
        ``BUFx4_ASAP7_75t_L`` driving the pin
      - 19.5 ps
-     - 22.2 to 22.4 ps
-     - top_route_6, read
+     - 21.0 to 21.1 ps
+     - top_route_7, read
 
 The block was timed with a 50% duty cycle, 30 ps of setup and 10 ps of hold
 uncertainty, and 5% on-chip variation. The uncertainty is all that the block
@@ -171,58 +177,61 @@ from.
      - run
    * - every ``core_clk`` register of the top
      - 8,098
-     - 510.8 to 614.4, 576.3
-     - 391.0 to 476.7, 432.5
-     - 321.7 to 405.1, 348.3
-     - top_route_6, read
+     - 544.2 to 607.7, 579.3
+     - 409.4 to 461.4, 435.2
+     - 330.5 to 390.4, 351.1
+     - top_route_7, read
    * - ``in_*`` registers (west column)
      - 387
-     - 534.6 to 581.8, 553.8
-     - 410.9 to 443.4, 424.4
-     - 339.2 to 363.5, 349.6
-     - top_route_6, read
+     - 544.2 to 588.4, 554.5
+     - 415.0 to 442.3, 424.1
+     - 339.7 to 366.5, 348.9
+     - top_route_7, read
    * - ``out_*`` registers (east column)
      - 257
-     - 510.8 to 566.4, 520.9
-     - 391.0 to 427.0, 397.8
-     - 321.7 to 345.7, 326.7
-     - top_route_6, read
+     - 544.2 to 572.8, 558.3
+     - 410.5 to 428.7, 420.8
+     - 333.4 to 347.7, 341.3
+     - top_route_7, read
    * - ``link_in_*`` registers
      - 136
-     - 568.9 to 585.5, 577.6
-     - 429.4 to 444.7, 437.4
-     - 347.7 to 361.9, 355.0
-     - top_route_6, read
+     - 576.3 to 596.8, 580.4
+     - 435.5 to 453.9, 441.4
+     - 353.0 to 369.8, 359.8
+     - top_route_7, read
    * - ``link_out_*`` registers
      - 68
-     - 568.9 to 574.1, 570.9
-     - 429.4 to 433.9, 431.1
-     - 347.7 to 351.7, 349.1
-     - top_route_6, read
+     - 576.3 to 591.7, 580.2
+     - 435.5 to 446.1, 438.9
+     - 353.0 to 360.8, 356.1
+     - top_route_7, read
    * - every ``cfg_clk`` register
      - 78
-     - 125.7 to 131.1, 129.6
-     - 93.3 to 96.8, 95.7
-     - 74.9 to 77.2, 76.4
-     - top_route_6, read
+     - 124.8 to 129.0, 127.5
+     - 92.8 to 95.3, 94.1
+     - 74.4 to 76.3, 75.2
+     - top_route_7, read
    * - ``reg_*`` input registers
      - 40
-     - 125.7 to 130.9, 129.4
-     - 93.3 to 96.6, 95.6
-     - 74.9 to 77.1, 76.4
-     - top_route_6, read
+     - 124.9 to 129.0, 127.8
+     - 92.9 to 95.3, 94.5
+     - 74.6 to 76.3, 75.5
+     - top_route_7, read
    * - ``reg_*`` output registers
      - 33
-     - 125.8 to 131.1, 130.2
-     - 93.5 to 96.8, 96.1
-     - 75.1 to 77.2, 76.6
-     - top_route_6, read
+     - 125.0 to 128.2, 127.4
+     - 92.9 to 94.5, 93.9
+     - 74.4 to 75.3, 74.8
+     - top_route_7, read
 
-The SS figures of the first row equal the flat timing of top_route_6. The
-port columns are built to lead the rest of the tree, and the ``out_*``
-registers arrive up to 65.5 ps before the mean at SS. The tiles' registers
-are not in the table, since no port reaches them. In flat timing at SS they
-arrive at 552.3 to 695.0 ps, mean 602.6 ps (run record of top_route_6).
+The two port columns are built to lead the rest of the tree, and top_route_7
+balances the input column 50 ps and the output column 10 ps ahead of it at
+global route. Routed, the ``in_*`` registers arrive 24.8 ps and the
+``out_*`` registers 21.0 ps before the mean at SS on average, and no
+``core_clk`` port register more than 35.1 ps before it. The tiles'
+registers are not in the table, since no port reaches them. In the flat
+timing of top_route_7 at SS they arrive at 555.6 to 688.5 ps, mean
+607.8 ps (run record of top_route_7).
 
 What the chip's tree must give
 ------------------------------
@@ -231,10 +240,10 @@ The block's clock pins are sinks with a large insertion delay:
 
 - Every port budget counts from the mean arrival above, so the chip's tree
   must reach each slice's ``core_clk`` pin that much earlier than the
-  registers of the blocks that the west and east edges talk to (576.3 ps at
-  SS, 432.5 ps at TT and 348.3 ps at FF in top_route_6). A chip tree
+  registers of the blocks that the west and east edges talk to (579.3 ps at
+  SS, 435.2 ps at TT and 351.1 ps at FF in top_route_7, read). A chip tree
   balanced at one corner leaves a skew at the others unless its delay
-  scales as the block's does, which falls by 40% from SS to FF.
+  scales as the block's does, which falls by about 40% from SS to FF.
 - The eight slices must see the same arrival at their ``core_clk`` pins,
   since the difference between two ring neighbours comes out of the link's
   room (Coefficient link).
@@ -298,60 +307,61 @@ synchronizer within one period of its clock.
      - hold FF
      - run
    * - ``in_*``
-     - +234.0
+     - +236.8
      - +343.9
-     - +403.4
-     - +76.9
-     - +35.6
-     - +13.4
-     - top_route_6, read
+     - +399.9
+     - +56.4
+     - +31.5
+     - +15.7
+     - top_route_7, read
    * - ``out_*``
-     - +322.7
-     - +385.7
-     - +420.4
-     - +33.5
-     - +24.2
-     - +18.2
-     - top_route_6, read
+     - +285.2
+     - +364.6
+     - +411.3
+     - +61.9
+     - +40.6
+     - +28.2
+     - top_route_7, read
    * - ``link_in_*``
-     - +9.0
-     - +99.7
-     - +151.9
-     - +39.5
-     - +16.0
-     - +0.1
-     - top_route_6, read
-   * - ``link_out_*``
-     - +135.2
-     - +191.1
-     - +222.2
-     - +96.9
-     - +66.9
-     - +48.5
-     - top_route_6, read
-   * - ``reg_*`` inputs
-     - +1,760.1
-     - +1,820.9
-     - +1,855.0
-     - +31.7
-     - +19.7
      - +9.6
-     - top_route_6, read
+     - +100.9
+     - +148.5
+     - +43.8
+     - +24.9
+     - +11.1
+     - top_route_7, read
+   * - ``link_out_*``
+     - +112.8
+     - +175.4
+     - +211.4
+     - +96.0
+     - +67.4
+     - +50.2
+     - top_route_7, read
+   * - ``reg_*`` inputs
+     - +1,746.4
+     - +1,810.8
+     - +1,847.2
+     - +40.3
+     - +24.1
+     - +12.4
+     - top_route_7, read
    * - ``reg_*`` outputs
-     - +1,779.8
-     - +1,839.1
-     - +1,874.2
-     - +100.4
-     - +66.6
-     - +46.9
-     - top_route_6, read
+     - +1,780.0
+     - +1,840.2
+     - +1,874.4
+     - +101.3
+     - +68.2
+     - +47.7
+     - top_route_7, read
 
 Every port group meets hold at every corner with a minimum input and output
-delay of 0. The closest are ``link_in_data[63]`` into the link's receive
-register, at +0.1 ps at FF, and ``in_valid`` into its capture register, at
-+13.4 ps at FF. The hold misses at the ``in_*`` and ``link_in_*`` ports of
-top_route_3 are gone. Note that sign-off reports hold at TT but judges it at
-SS and FF only.
+delay of 0. The closest, all at FF, are ``link_in_data[58]`` into the
+register that forwards it (``link_out_data[58]``) at +11.1 ps,
+``reg_wdata[12]`` into ``held_wdata[12]`` at +12.4 ps, and ``in_xi[100]``
+into its capture register at +15.7 ps (top_route_7, read). The hold misses
+at the ``in_*`` and ``link_in_*`` ports of top_route_3 are gone. Note that
+sign-off reports hold at TT but judges it at SS and FF only.
 
 Coefficient link
 ================
@@ -369,13 +379,13 @@ is ignored.
 
 The 650 ps budgets leave about 320 ps inside the block for a link path after
 the 30 ps setup uncertainty. The link registers clock with the rest of the
-top, at 568.9 to 585.5 ps at SS in top_route_6 (Insertion delay), and the
-budgets count from the mean arrival. A neighbouring slice built alike
+top, at 576.3 to 596.8 ps at SS in top_route_7, read (Insertion delay), and
+the budgets count from the mean arrival. A neighbouring slice built alike
 clocks its link registers at the same insertion delay, so on a hop the two
 delays cancel when the chip brings ``core_clk`` to both slices' pins at the
-same time. The table gives what that means at the pins.
-Times are counted from the edge at the ``core_clk`` pin that launches a
-word, and the word is captured at the next edge.
+same time. The table gives what that means at the pins. Times are counted
+from the edge at the ``core_clk`` pin that launches a word, and the word is
+captured at the next edge.
 
 .. list-table:: Link timing (ps)
    :header-rows: 1
@@ -386,57 +396,57 @@ word, and the word is captured at the next edge.
      - FF
      - run
    * - ``link_out`` slack against its 650 ps budget
-     - +135.2
-     - +191.1
-     - +222.2
-     - top_route_6, read
+     - +112.8
+     - +175.4
+     - +211.4
+     - top_route_7, read
    * - ``link_in`` slack against its 650 ps budget
-     - +9.0
-     - +99.7
-     - +151.9
-     - top_route_6, read
+     - +9.6
+     - +100.9
+     - +148.5
+     - top_route_7, read
    * - ``link_out`` valid, latest
-     - 798.1
-     - 589.1
-     - 467.7
-     - top_route_6, read
+     - 824.0
+     - 607.3
+     - 481.3
+     - top_route_7, read
    * - ``link_out`` changes, earliest
-     - 646.2
-     - 481.6
-     - 385.2
-     - top_route_6, read
+     - 647.8
+     - 485.1
+     - 389.6
+     - top_route_7, read
    * - ``link_in`` settled, latest
-     - 1,272.3
-     - 1,209.9
-     - 1,171.8
-     - top_route_6, read
+     - 1,276.4
+     - 1,213.7
+     - 1,171.2
+     - top_route_7, read
    * - ``link_in`` may change, earliest
-     - 499.8
-     - 388.8
-     - 326.6
-     - top_route_6, read
+     - 498.0
+     - 382.7
+     - 318.3
+     - top_route_7, read
    * - room for a hop's wire and pin skew, setup
-     - 474.2
-     - 620.8
-     - 704.1
-     - top_route_6, read
+     - 452.4
+     - 606.4
+     - 689.9
+     - top_route_7, read
    * - room for a hop's wire and pin skew, hold
-     - 146.4
-     - 92.8
-     - 58.6
-     - top_route_6, read
+     - 149.8
+     - 102.4
+     - 71.3
+     - top_route_7, read
 
-At SS the ``link_out`` path uses 184.8 ps of its 320 ps, and the worst
-``link_in`` path needs 311.0 ps (``link_in_data[13]`` to
-``link_out_data[13]``, of which 198.7 ps is the path from the pin to the
-register, whose clock arrives 570.3 ps after the pin). For two slices whose
-``core_clk`` pins see the same edge, a hop's setup room is the latest
-``link_in`` time less the latest ``link_out`` time, and its hold room is the
-earliest ``link_out`` change less the earliest ``link_in`` change. Each
-slice counts its 30 ps setup and 10 ps hold uncertainty, so the room holds
-that margin twice. A hop meets hold with no wire at any corner, and its
-setup room must cover the wire, its buffers and the arrival difference
-between the two slices' ``core_clk`` pins.
+At SS the ``link_out`` path uses 207.2 ps of its 320 ps, and the worst
+``link_in`` path needs 310.4 ps (``link_in_data[0]`` to
+``link_out_data[0]``, of which 207.2 ps is the path from the pin to the
+register, whose clock arrives 591.7 ps after the pin) in top_route_7, read.
+For two slices whose ``core_clk`` pins see the same edge, a hop's setup room
+is the latest ``link_in`` time less the latest ``link_out`` time, and its
+hold room is the earliest ``link_out`` change less the earliest ``link_in``
+change. Each slice counts its 30 ps setup and 10 ps hold uncertainty, so the
+room holds that margin twice. A hop meets hold with no wire at any corner,
+and its setup room must cover the wire, its buffers and the arrival
+difference between the two slices' ``core_clk`` pins.
 
 Resets
 ======
@@ -532,23 +542,23 @@ only a typical Liberty view, so their figures are estimates at both corners.
      - SS (0.63 V, 100 C)
      - run
    * - top cells
-     - 72.73
-     - top_route_6
-     - 61.28
-     - top_route_6, read
+     - 71.11
+     - top_route_7, read
+     - 59.92
+     - top_route_7, read
    * - top cells, leakage
      - 0.25
-     - top_route_6
-     - 1.95
-     - top_route_6, read
+     - top_route_7, read
+     - 1.92
+     - top_route_7, read
    * - five SRAMs, typical view (estimate)
      - 27.63, leakage 0.64
-     - top_route_6
+     - top_route_7, read
      - 27.63, leakage 0.64
-     - top_route_6, read
+     - top_route_7, read
    * - SRAM allowance of 3 mW each, added by sign-off
      - 15.0
-     - top_route_6
+     - the sign-off command
      - 15.0
      - as at TT
    * - eight tiles
@@ -562,28 +572,31 @@ only a typical Liberty view, so their figures are estimates at both corners.
      - 10.37 (1.30 each)
      - tile_route_4, read
    * - slice total
-     - 376.06
-     - top_route_6
-     - 328.72
-     - top_route_6 and tile_route_4, read
+     - 374.43
+     - top_route_7, read, and tile_route_4
+     - 327.35
+     - top_route_7 and tile_route_4, read
    * - slice leakage
-     - 2.31
-     - top_route_6 and tile_route_4
-     - 12.97
-     - top_route_6 and tile_route_4, read
+     - 2.30
+     - top_route_7, read, and tile_route_4
+     - 12.93
+     - top_route_7 and tile_route_4, read
 
-The TT figures are those of the sign-off power check in top_route_6's
-partial sign-off run, summed by part from its list of instance power, with
-each tile at the figure of the tile's own sign-off run (run record of
-top_route_6). The SS figures were read from the same runs' copies of each
-level's final database, parasitics and activity, with the SS libraries. The
-same sessions at TT give the sign-off figures exactly. Power at FF is not yet
-measured.
+The top's figures were read at TT and SS, summed by part over the power of
+every instance, from top_route_7's saved final database and SPEF with the
+activity of the workload simulation in top_route_7's sign-off run. The SPEF
+is identical to that run's own extraction, and the port loads and SRAM
+models (with their clock arcs made combinational) are identical to those of
+its power check. The list of instance power from that power check, which had
+ended while the rest of the sign-off run went on, sums to the same figures
+at TT. Each tile is counted at the figure of the tile's own sign-off run at
+TT, and at SS at a read of that run's copies of its final database,
+parasitics and activity. Power at FF is not yet measured.
 
 Supply pins and bumps
 ---------------------
 
-In top_route_6 each rail has 149 vertical M9 straps of 2.0 um over the full
+In top_route_7 each rail has 149 vertical M9 straps of 2.0 um over the full
 height (y = 0.531 to 224.109 um), one every 6.0 um, with each ``VSS`` strap
 3.0 um west of a ``VDD`` strap. The M8 straps under them run east to west,
 also 2.0 um wide and one every 6.0 um a rail.
@@ -600,7 +613,7 @@ run again on the chip's plan:
 - 3 mW for each of the five SRAMs besides their Liberty power.
 
 top_route_6 was analysed on these sites, with 576 source points on ``VDD``
-and 540 on ``VSS``.
+and 540 on ``VSS``. top_route_7 has the same M8 and M9 straps.
 
 IR drop
 -------
@@ -640,9 +653,11 @@ where the tiles are fed.
 
 The top's figures come from the IR check of top_route_6's partial sign-off
 run, with each tile drawing the 32.59 mW of its own run (run record of
-top_route_6). The sum at the tiles takes the top's drop at each tile's own
-supply terminal. Adding the top's worst drop anywhere to the tile's gives
-1.92% and 1.88% instead, which also pass.
+top_route_6). The sign-off run of top_route_7 had not ended when these notes
+were written, so top_route_7 has no IR figure yet. The sum at the tiles
+takes the top's drop at each tile's own supply terminal. Adding the top's
+worst drop anywhere to the tile's gives 1.92% and 1.88% instead, which also
+pass.
 
 Scan
 ====
@@ -668,19 +683,20 @@ mixes clock domains, and all clock gates are open while ``scan_en`` is high.
      - the top's core-domain registers
      - ``core_clk``
      - 1,156 to 1,157
-     - top_route_6
+     - top_route_7
    * - 39
      - the top's cfg-domain registers
      - ``cfg_clk``
      - 78
-     - top_route_6
+     - top_route_7
 
 A load takes 1,157 shift cycles, 11.6 us at 100 MHz. An odd-length chain
 returns its pattern inverted, because each stage passes its bit on from
 ``QN``. The shift simulation of all 40 chains passed on the final netlists
 of top_route_6 and tile_route_4 (``scripts/scan_shift.sh``) with both clock
 pins on one 100 MHz clock, ``scan_en`` high, both resets high and every
-other input low.
+other input low. It has not been run on the netlist of top_route_7, whose
+chains have the same lengths.
 
 The tester must:
 
@@ -698,7 +714,7 @@ Hand-off views
 The Makefile builds the views from a clean checkout with the installed
 tools. The top's abstract and Liberty views are built by
 ``make LEVEL=jizera_iqc views``, and those under ``views/jizera_iqc/`` are
-top_route_6's, copied there by ``make top-views-copy``. The other views are
+top_route_7's, copied there by ``make top-views-copy``. The other views are
 in the build folder of each level, which every run writes again. The tile's
 are those of tile_route_4.
 
