@@ -771,10 +771,9 @@ Known limits
 ============
 
 The sign-off command's open items for the top stand on the pending list with
-their figures and causes. The figures are those of top_route_6 as its run
-record gives them. In its partial sign-off run the size, placement, grid,
-power, IR, parasitics, corners, macros, SDC, constrained and exceptions
-checks pass, and the clocks check fails on the port skew.
+their figures and causes. The figures are those of top_route_7, from its run
+record and its whole sign-off run. In that run the LVS and DRC checks find
+nothing, and the detailed route left no violation.
 
 .. list-table::
    :header-rows: 1
@@ -782,47 +781,23 @@ checks pass, and the clocks check fails on the port skew.
    * - item
      - what stands
      - run
-   * - routing
-     - Seven router violations on M7, five shorts and two spacing, where nets
-       land on the tiles' M5 pins beside the top's M7 supply straps. Four lie
-       at the tiles' south edge (y = 30.2 to 30.6 um) and three at their
-       north edge by the ``coef_*`` pins (y = 202.2 to 202.4 um). The ECO's
-       stub repair leaves them, because each path that it would remove
-       touches a tile pin. top_route_5 had five, all at the south edge.
-     - top_route_6
-   * - lvs
-     - One short joining ``VDD``, ``VSS``, ``net21219`` and ``net23441``,
-       made of the router's M7 shorts at the tile pins. ``net21219`` touches
-       a ``VSS`` strap at one tile and a ``VDD`` strap at another, so the
-       supplies are joined through it until the routing violations are
-       mended. top_route_5 had one short of the same kind.
-     - top_route_6
-   * - electrical
-     - 25 pins over the 0.32 ns slew limit at SS (24 at TT, 23 at FF),
-       routed and extracted, the worst ``place19654/A`` at 0.547 ns. They
-       are on the long nets of the one-cycle paths across the row, whose
-       repair buffers were legalized from over the tiles into the bands.
-       top_route_5 had 79 and top_route_3 337.
-     - top_route_6
    * - slack
-     - Setup at SS missed in three attempts: -104.5 ps with the stock tree
-       (top_route_3), -64.9 ps on the trunk (top_route_5, the best) and
-       -85.0 ps in flat timing, -59.9 ps in the top's own timing, with the
-       collectors and write registers placed and a Vt-only ECO
-       (top_route_6). The limit is one-cycle paths across the 900 um row,
-       from the collector to the output column, whose registers clock
-       120 ps early, and in the tap broadcast into the tiles, on repair
-       buffers built over the tiles and legalized into the bands. Hold
-       misses by 4.7 ps at FF, 3.5 ps at SS and 0.5 ps at TT on the log
-       SRAM's read address and on scan shift paths. Their cells are LVT
-       already, so only added cells, and so routing again, can mend them.
-     - top_route_3, top_route_5, top_route_6
-   * - clocks
-     - The port skew at SS is 65.5 ps against 50 ps (``out_yq[26]``), with
-       176 of 792 port registers over. The output column was balanced at
-       global route to arrive 50 ps ahead of the tree and came out 55.4 ps
-       ahead of the mean once routed.
-     - top_route_6
+     - Setup at SS misses in flat timing over both netlists by 81.9 ps
+       (TNS -3,564.5 ps), on the tap broadcast into the tiles, a one-cycle
+       path across the 900 um row with 646 ps of wire from its last buffer
+       to T0's pin. The top's own timing on the tile's views meets setup at
+       +5.2 ps, so the tile's view and flat timing disagree by about 87 ps
+       on these paths. Hold misses by 5.2 ps at FF and 2.6 ps at TT on scan
+       shift paths, from one flip-flop to the next one's scan input. Four
+       attempts have missed setup: -104.5 ps (top_route_3), -64.9 ps
+       (top_route_5), -85.0 ps (top_route_6) and -81.9 ps (top_route_7).
+     - top_route_7
+   * - electrical
+     - 17 pins over the 0.32 ns slew limit at SS (14 at TT, 15 at FF), the
+       worst ``place18486/A`` at 0.474 ns, on the long nets of the one-cycle
+       paths across the row, whose repair buffers were legalized from over
+       the tiles into the bands. top_route_6 had 25.
+     - top_route_7
 
 Further limits that the chip must know:
 
@@ -831,10 +806,8 @@ Further limits that the chip must know:
   rests on their typical view with a 10% derate in place of slow and fast
   views. The SRAMs sit behind registers, so no port path passes through
   them.
-- The link's internal margin at SS is only +9.0 ps on its input side in
-  top_route_6, read, against -31.9 ps in top_route_3 (Coefficient link).
-- ``link_in_*`` meets hold at FF with almost no margin at a zero minimum
-  input delay (Port timing).
+- The link's internal margin at SS is only +9.6 ps on its input side in
+  top_route_7, read, against -31.9 ps in top_route_3 (Coefficient link).
 - The top's Liberty views agree with flat timing within 5 ps at every port
   group except ``scan_*``. There flat timing is worse by up to 49.5 ps of
   setup at ``scan_in[30]`` at SS and TT (41.0 ps at FF) and by 10.8 ps of
@@ -845,4 +818,7 @@ Further limits that the chip must know:
   ``in_yq``) is read only at ``TAPS`` = 3, so most of these 32 inputs have no
   load. Bits 31:16 of ``reg_wdata`` are not stored.
 - Every port pin is placed off its routing track, and the east pins are drawn
-  again by the route stage.
+  again by the route stage. The floorplan rounds each pin to the layer's
+  pitch from the layer's LEF offset (0 on M5, 3 nm on M4), while the tracks
+  begin 12 nm in. The same rounding put the tile's pins off the top's
+  tracks until top_route_7 shifted the tiles.
