@@ -164,6 +164,39 @@ paths of top_route_6, now pass.
 
 The hold misses at FF are all on scan shift paths inside the regressor and
 at ``tile_reset_n[4]``, from one flip-flop's output to the next one's scan
-input through a short wire. Their cells are all LVT, so the Vt-only ECO has
-nothing to slow down, and only added delay cells, which means routing
-again, can mend them.
+input through a short wire. None of their cells is SLVT, and the Vt-only
+ECO slows a path only by swapping SLVT cells to LVT (its log: ``0 cells to
+LVT for hold``), so only added delay cells, which means routing again, can
+mend them.
+
+Sign-off
+========
+
+A whole ``signoff run signoff/jizera_iqc.toml -j 12 --record`` was started
+on this run's final database at commit d1d0796 (the flow of 21f48fd, with
+the top's views copied from this run). It read the pending list of
+top_route_6, so each check that now passes, but still had a pending row,
+fails with ``nothing fails under the pending row``. Those rows were removed
+after the run had read the list:
+
+- lvs: every other item passes, with no short (top_route_6: one short
+  joining VDD, VSS and two nets).
+- drc: no marker in a judged rule on the 414 of 2,070 windows that the deck
+  ran on (top_route_6: one V5 spacing marker at T5's pins). 384,039 markers
+  lie in the 17 rules that the stock blocks break too.
+- slack: setup passes at SS in ``func`` and ``shift`` on the tile's views.
+  Hold misses at TT (-2.6 ps, 7 endpoints) and FF (-5.2 ps, 12 endpoints).
+- electrical: 17 pins over the 0.32 ns slew limit at SS (14 at TT, 15 at
+  FF), worst ``place18486/A`` at 0.474 ns (top_route_6: 25, 0.547 ns).
+- power, parasitics, corners, macros, placement and grid pass. The power
+  check counts 71.11 mW for the top's cells and 27.63 mW for the SRAMs at
+  TT, with each tile at the 32.59 mW of its own run.
+
+The project's other checks on this run:
+
+- ``scripts/check_top_floorplan.tcl`` on the final database passes (no
+  logic in the channels; top_route_6 failed on two repeater flops).
+- Flat timing (``scripts/flat_timing.sh``): ``func`` fails setup at SS
+  (-81.9 ps) and hold at TT (-2.6 ps) and FF (-5.2 ps); ``shift`` passes
+  setup at SS (+623.9 ps) and FF (+713.1 ps), passes hold at SS (+2.2 ps)
+  and fails it at FF (-5.2 ps). ``shift`` at TT was not run.
