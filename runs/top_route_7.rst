@@ -200,3 +200,13 @@ The project's other checks on this run:
   (-81.9 ps) and hold at TT (-2.6 ps) and FF (-5.2 ps); ``shift`` passes
   setup at SS (+623.9 ps) and FF (+713.1 ps), passes hold at SS (+2.2 ps)
   and fails it at FF (-5.2 ps). ``shift`` at TT was not run.
+- clocks: every item passes. The port skew, which failed in top_route_6
+  at 65.5 ps, is within its 50 ps, with the earliest port register 35.1 ps
+  ahead of the mean at SS. Its pending row was removed.
+- constrained, exceptions and sdc pass.
+- The top's scan shift (``scripts/scan_shift.sh jizera_iqc``) passes on
+  this run's final database: 40 chains return their patterns.
+- ``scripts/check_top_views.py`` (the top's Liberty against flat timing,
+  within 5 ps) fails on 9 of its 42 items, all at the scan ports, as in
+  top_route_6: setup up to -51.4 ps at ``scan_in[4]`` at SS, clock-to-output
+  -11.1 ps at ``scan_out[3]``. Every other port group agrees.

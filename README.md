@@ -95,7 +95,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top detailed route | no violations | 0 violations after 4 iterations, 1 h 19 min, peak 41.1 GB (top_route_6: 7 at the tile pins, 2 h 1 min) | top_route_7 |
 | top setup at SS, routed and extracted | met | -81.9 ps, TNS -3,564.5 ps in flat timing, on the tap broadcast into the tiles (+5.2 ps in the top's own timing on the tile's views) after the Vt-only ECO; attempts before: -104.5 ps (top_route_3), -64.9 ps (top_route_5), -85.0 ps (top_route_6) | top_route_7 |
 | top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
-| top clocks check (clock-pin slew at TT, port skew) | pass | fails on the port skew at SS: 65.5 ps against 50 ps at `out_yq[26]`, 176 of 792 port registers over, with the output column balanced to arrive 50 ps early; clock-pin slew passes | top_route_6 (whole run) |
+| top clocks check (clock-pin slew at TT, port skew) | pass | every item passes; the earliest port register is 35.1 ps ahead of the mean at SS (top_route_6: 65.5 ps, over the 50 ps port skew) | top_route_7 (whole run) |
 | top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc and clocks failed, routing, lvs, slack and electrical open | top_route_6 (commit c901a6a) |
@@ -104,7 +104,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top slew, routed and extracted | within Liberty's and the SDC's limits | 17 pins over 0.32 ns at SS, worst 0.474 ns, on long nets across the row (top_route_6: 25) | top_route_7 (whole run) |
 | top power | measured | power check passes: 376.06 mW at TT for the slice, of which the top's cells 72.73 mW, the SRAMs 27.63 mW and the eight tiles 260.70 mW (32.59 mW each, from the tile's own run) | top_route_6 (whole run) |
 | top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.52%, VSS 1.47% with each tile at the 32.59 mW of its own run (partial sign-off run; with the tile's 0.40% and 0.41%, 1.92% and 1.88% by hand: `scripts/ir_sum.py` did not run, since the partial run had not written its report when this was recorded) | top_route_6 |
-| top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc` passes) | top_route_6 |
+| top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc` passes) | top_route_7 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
