@@ -210,3 +210,21 @@ The project's other checks on this run:
   within 5 ps) fails on 9 of its 42 items, all at the scan ports, as in
   top_route_6: setup up to -51.4 ps at ``scan_in[4]`` at SS, clock-to-output
   -11.1 ps at ``scan_out[3]``. Every other port group agrees.
+
+Pictures
+========
+
+.. image:: top_route_7.png
+
+The routed top (``make routed-picture``): tiles, spine, SRAMs, bands, port
+columns and the clock trunk.
+
+.. image:: top_route_7_paths.png
+
+The worst 10 setup paths at SS and hold paths at FF (``make
+routed-paths``). The setup paths are the sample repeaters into T7, the step
+select into the tap accumulators and one collector word to the output
+column, all within +5.2 to +7.3 ps. The hold paths are the scan shift paths
+in the regressor and at ``tile_reset_n[4]``. The picture's own timing
+session reads them at -7.6 ps, 2.4 ps worse than the routed report and the
+sign-off run (-5.2 ps). That difference was not traced.
