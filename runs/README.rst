@@ -223,5 +223,14 @@ tree is built.
      - -4,344.6 (flat)
      - -4.7 (flat, FF)
      - 0
-     - 7 router violations at the tiles' south and north edges; DRC not run
+     - 7 router violations at the tiles' south and north edges; whole sign-off run: DRC 1 marker, LVS 1 short, clocks fail on the port skew
+     - not read
+   * - `top_route_7 <top_route_7.rst>`_
+     - jizera_iqc
+     - tiles on the top's M5 tracks, no channel rows, output column clocked later, east collector moved: routed (0 violations), filled, GDS, views, flat timing, whole sign-off run started
+     - -81.9 (flat, extracted); +5.2 (top's own timing)
+     - -3,564.5 (flat)
+     - -5.2 (flat, FF)
+     - 0
+     - 0 router violations; DRC and LVS clean, clocks pass in its sign-off run
      - not read
