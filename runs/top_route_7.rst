@@ -228,3 +228,12 @@ column, all within +5.2 to +7.3 ps. The hold paths are the scan shift paths
 in the regressor and at ``tile_reset_n[4]``. The picture's own timing
 session reads them at -7.6 ps, 2.4 ps worse than the routed report and the
 sign-off run (-5.2 ps). That difference was not traced.
+
+Later checks of the sign-off run:
+
+- ir passes: static drop VDD 1.34% and VSS 1.35% (9.39 mV and 9.42 mV) at
+  the modelled bumps, with each tile at the 32.59 mW of its own run,
+  against the top's 2.4% (top_route_6: 1.52% and 1.47%). With the tile's
+  0.40% and 0.41% (tile_route_4) that is 1.74% and 1.76% against 3%,
+  summed by hand.
+- Flat timing in ``shift`` at TT: setup +680.6 ps, hold -2.6 ps.
