@@ -637,9 +637,9 @@ where the tiles are fed.
      - tile_route_4
    * - top grid, worst anywhere
      - 2.4
-     - 1.52 (a buffer of the delay lines' read clock in the spine)
-     - 1.47 (west end of the tile row's south edge)
-     - top_route_6
+     - 1.34
+     - 1.35
+     - top_route_7
    * - top grid, at the tiles
      - 2.4
      - 1.107 (``u_tile_6``)
@@ -651,13 +651,13 @@ where the tiles are fed.
      - 1.467
      - top_route_6, ``scripts/ir_sum.py``
 
-The top's figures come from the IR check of top_route_6's partial sign-off
-run, with each tile drawing the 32.59 mW of its own run (run record of
-top_route_6). The sign-off run of top_route_7 had not ended when these notes
-were written, so top_route_7 has no IR figure yet. The sum at the tiles
-takes the top's drop at each tile's own supply terminal. Adding the top's
-worst drop anywhere to the tile's gives 1.92% and 1.88% instead, which also
-pass.
+The worst drop anywhere in the top grid comes from the IR check of
+top_route_7's whole sign-off run, with each tile drawing the 32.59 mW of its
+own run (run record of top_route_7). Added to the tile's own drop, it gives
+1.74% and 1.76%. The drop at each tile's supply terminal, which
+``scripts/ir_sum.py`` reads from a finished run's report, is top_route_6's,
+since top_route_7's run had not ended when these notes were written. In
+top_route_6 the worst drop anywhere was 1.52% and 1.47%.
 
 Scan
 ====
