@@ -96,7 +96,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top setup at SS, routed and extracted | met | -81.9 ps, TNS -3,564.5 ps in flat timing, on the tap broadcast into the tiles (+5.2 ps in the top's own timing on the tile's views) after the Vt-only ECO; attempts before: -104.5 ps (top_route_3), -64.9 ps (top_route_5), -85.0 ps (top_route_6) | top_route_7 |
 | top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
 | top clocks check (clock-pin slew at TT, port skew) | pass | every item passes; the earliest port register is 35.1 ps ahead of the mean at SS (top_route_6: 65.5 ps, over the 50 ps port skew) | top_route_7 (whole run) |
-| top register sites, routed | 90% within 1 um | 99.7% (638 of 640) | top_route_3 |
+| top register sites, routed | 90% within 1 um | 99.8% (639 of 640, `scripts/check_figures.py`) | top_route_7 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc and clocks failed, routing, lvs, slack and electrical open | top_route_6 (commit c901a6a) |
 | top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on (top_route_6: 1 V5 spacing marker at a tile pin) | top_route_7 (whole run) |
