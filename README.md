@@ -31,8 +31,13 @@ not closed. top_route_6 rebuilt the top from synthesis on tile_route_4 at
 one commit (`66690c7`, whose flow every stage hashes to), and its whole
 `signoff run` (at commit `c901a6a`, recorded in `runs/signoff.csv`) ended
 with SIGNOFF FAIL: 24 checks pass, drc and clocks fail, and routing, lvs,
-slack and electrical are open on the pending list. The top's LEF and
-Liberty views under `views/jizera_iqc/` are that run's.
+slack and electrical are open on the pending list. top_route_7 rebuilt the
+top from its floorplan at commit `21f48fd`, and the top's LEF and Liberty
+views under `views/jizera_iqc/` are its. Its whole `signoff run` (at commit
+`d1d0796`) had not ended when this was written. Every check that had
+reported passes except slack (hold at TT and FF) and electrical, and lvs,
+drc and clocks count as failed only because their top_route_6 rows were
+still on the pending list it read. Its routing check was still running.
 
 The top's clock runs on a trunk: a root buffer at the pin, a tap for the
 spine and a chain to each edge column, with the tiles and the band registers
