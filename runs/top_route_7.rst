@@ -172,7 +172,7 @@ mend them.
 Sign-off
 ========
 
-A whole ``signoff run signoff/jizera_iqc.toml -j 12 --record`` was started
+A whole ``signoff run signoff/jizera_iqc.toml -j 12 --record`` was made
 on this run's final database at commit d1d0796 (the flow of 21f48fd, with
 the top's views copied from this run). It read the pending list of
 top_route_6, so each check that now passes, but still had a pending row,
@@ -237,11 +237,24 @@ Later checks of the sign-off run:
   0.40% and 0.41% (tile_route_4) that is 1.74% and 1.76% against 3%,
   summed by hand.
 - Flat timing in ``shift`` at TT: setup +680.6 ps, hold -2.6 ps.
-- The routing check had not reported when this record was written (it
-  checks the die window by window, one after another). The detailed
-  route's own check found no violation, and the LVS check no short, so
-  the routing row was removed from the pending list on that evidence. The
-  run's verdict and its ``runs/signoff.csv`` figures follow when it ends;
-  ``runs/signoff.csv`` holds top_route_6's until then.
+- The routing check passes every item but the stale pending row (6 of 7),
+  so the router's violations are gone at sign-off too. Its row had been
+  removed from the pending list on the detailed route's and LVS's evidence
+  before the check reported.
+- ``scripts/ir_sum.py`` on the run's report passes: the top's drop at the
+  tiles is 1.106% on VDD (``u_tile_6``) and 1.054% on VSS (``u_tile_2``),
+  1.506% and 1.467% with the tile's.
+
+The run ended after 1 h 58 min::
+
+    SIGNOFF FAIL jizera_iqc (not signed off): 24 passed; failed: routing,
+    drc, lvs, clocks; open: slack, electrical; not applicable: frozen,
+    antenna, faults, record
+
+Every failed check fails only on its stale top_route_6 row, and those rows
+are off the pending list now. What stays open is slack (hold at TT and FF
+in the sign-off's timing on the tile's views, and setup in flat timing) and
+electrical. Its figures are in ``runs/signoff.csv`` (setup +5.2 ps, hold
+-5.2 ps, 374.43 mW).
 - ``scripts/check_figures.py`` passes (10 items; register sites 639 of 640
   within 1 um, SLVT share 18.2%).

@@ -29,15 +29,15 @@ flow and the corrected abstract at commit `7d6eb81`, is routed to GDS and
 its whole `signoff run` gives SIGNOFF PASS (run tile_route_4). The top is
 not closed. top_route_6 rebuilt the top from synthesis on tile_route_4 at
 one commit (`66690c7`, whose flow every stage hashes to), and its whole
-`signoff run` (at commit `c901a6a`, recorded in `runs/signoff.csv`) ended
+`signoff run` (at commit `c901a6a`) ended
 with SIGNOFF FAIL: 24 checks pass, drc and clocks fail, and routing, lvs,
 slack and electrical are open on the pending list. top_route_7 rebuilt the
 top from its floorplan at commit `21f48fd`, and the top's LEF and Liberty
 views under `views/jizera_iqc/` are its. Its whole `signoff run` (at commit
-`d1d0796`) had not ended when this was written. Every check that had
-reported passes except slack (hold at TT and FF) and electrical, and lvs,
-drc and clocks count as failed only because their top_route_6 rows were
-still on the pending list it read. Its routing check was still running.
+`d1d0796`, recorded in `runs/signoff.csv`) ended with SIGNOFF FAIL, but
+routing, drc, lvs and clocks fail only on the top_route_6 rows of the
+pending list that it read, which are removed now. Slack (hold at TT and FF)
+and electrical stay open.
 
 The top's clock runs on a trunk: a root buffer at the pin, a tap for the
 spine and a chain to each edge column, with the tiles and the band registers
@@ -103,12 +103,12 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top clocks check (clock-pin slew at TT, port skew) | pass | every item passes; the earliest port register is 35.1 ps ahead of the mean at SS (top_route_6: 65.5 ps, over the 50 ps port skew) | top_route_7 (whole run) |
 | top register sites, routed | 90% within 1 um | 99.8% (639 of 640, `scripts/check_figures.py`) | top_route_7 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; drc and clocks failed, routing, lvs, slack and electrical open | top_route_6 (commit c901a6a) |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; routing, drc, lvs and clocks fail only on stale top_route_6 rows of the pending list (removed since); slack and electrical open | top_route_7 (commit d1d0796) |
 | top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on (top_route_6: 1 V5 spacing marker at a tile pin) | top_route_7 (whole run) |
 | top LVS | clean | no short and no open (whole sign-off run; top_route_6 had 1 short through the router's M7 shorts at the tile pins) | top_route_7 |
 | top slew, routed and extracted | within Liberty's and the SDC's limits | 17 pins over 0.32 ns at SS, worst 0.474 ns, on long nets across the row (top_route_6: 25) | top_route_7 (whole run) |
 | top power | measured | power check passes: 376.06 mW at TT for the slice, of which the top's cells 72.73 mW, the SRAMs 27.63 mW and the eight tiles 260.70 mW (32.59 mW each, from the tile's own run) | top_route_6 (whole run) |
-| top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.34%, VSS 1.35% with each tile at the 32.59 mW of its own run; with the tile's 0.40% and 0.41%, 1.74% and 1.76%, summed by hand, since `scripts/ir_sum.py` reads the run's report, which is written when the run ends | top_route_7 (whole run, ir check) |
+| top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.34%, VSS 1.35% worst, 1.106% and 1.054% at the tiles, with each tile at the 32.59 mW of its own run; with the tile's, 1.506% and 1.467% (`scripts/ir_sum.py` passes) | top_route_7 (whole run) |
 | top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc` passes) | top_route_7 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
