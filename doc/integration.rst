@@ -642,22 +642,21 @@ where the tiles are fed.
      - top_route_7
    * - top grid, at the tiles
      - 2.4
-     - 1.107 (``u_tile_6``)
+     - 1.106 (``u_tile_6``)
      - 1.054 (``u_tile_2``)
-     - top_route_6, ``scripts/ir_sum.py``
+     - top_route_7, ``scripts/ir_sum.py``
    * - both levels, at the tiles
      - 3.0
-     - 1.507
+     - 1.506
      - 1.467
-     - top_route_6, ``scripts/ir_sum.py``
+     - top_route_7, ``scripts/ir_sum.py``
 
 The worst drop anywhere in the top grid comes from the IR check of
 top_route_7's whole sign-off run, with each tile drawing the 32.59 mW of its
 own run (run record of top_route_7). Added to the tile's own drop, it gives
-1.74% and 1.76%. The drop at each tile's supply terminal, which
-``scripts/ir_sum.py`` reads from a finished run's report, is top_route_6's,
-since top_route_7's run had not ended when these notes were written. In
-top_route_6 the worst drop anywhere was 1.52% and 1.47%.
+1.74% and 1.76%. The drop at each tile's supply terminal is read by
+``scripts/ir_sum.py`` from the same run's report. In top_route_6 the worst
+drop anywhere was 1.52% and 1.47%.
 
 Scan
 ====
