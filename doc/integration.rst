@@ -16,12 +16,11 @@ covers the whole outline, so no chip signal can cross the block.
 
 The block is not signed off. The latest routed top is top_route_7, built on
 the tile of tile_route_4, whose own sign-off passes. Its detailed route left
-no violation, and after its ECO the top's own timing at SS gives +5.2 ps of
-setup and -5.2 ps of hold (run record of top_route_7). The top's abstract
-and Liberty views under ``views/jizera_iqc/`` come from top_route_7. The
-sign-off run of top_route_7 had not ended when these notes were written, so
-the figures that only a sign-off run gives are still those of top_route_6,
-and they say so. Every figure below names the run that gave it. Figures
+no violation, and after its ECO the top's own timing gives +5.2 ps of
+setup at SS and -5.2 ps of hold at FF (run record of top_route_7). The
+top's abstract and Liberty views under ``views/jizera_iqc/`` come from
+top_route_7, and so do the figures of its whole sign-off run below. Every
+figure below names the run that gave it. Figures
 marked *read* were taken in OpenROAD sessions that only read the named run's
 saved final database and SPEF, one corner at a time, with the tile views of
 tile_route_4 and the func mode of the top's SDC. These figures are not part
