@@ -19,6 +19,70 @@ if {[info exists ::env(LEGALIZER_REACH)]} {
     set reach [list -max_displacement $::env(LEGALIZER_REACH)]
 }
 
+# A buffer of the given cell at each input of the block instances of the
+# given master whose slew on the current parasitics exceeds threshold ps,
+# placed 1 um outside the edge that the pin lies on; the legalizer then
+# moves it to the nearest free site. Clock inputs are left to the tree.
+proc buffer_block_inputs {master_name buffer_cell threshold} {
+    set block [ord::get_db_block]
+    set candidates {}
+    set margin 1.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set xl [expr {[$box xMin] / double($dbu)}]
+        set yl [expr {[$box yMin] / double($dbu)}]
+        set xh [expr {[$box xMax] / double($dbu)}]
+        set yh [expr {[$box yMax] / double($dbu)}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq $::env(CLOCK_PORT)} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set name [$inst getName]/[$mterm getName]
+            set pin [get_pins $name]
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $threshold} continue
+            set pbox [$iterm getBBox]
+            set px [expr {([$pbox xMin] + [$pbox xMax]) / 2.0 / $dbu}]
+            set py [expr {([$pbox yMin] + [$pbox yMax]) / 2.0 / $dbu}]
+            # the nearest edge
+            set edges [list [expr {$yh - $py}] north [expr {$py - $yl}] south \
+                [expr {$px - $xl}] west [expr {$xh - $px}] east]
+            set best [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+            switch $best {
+                north { set loc [list $px [expr {$yh + $margin}]] }
+                south { set loc [list $px [expr {$yl - $margin}]] }
+                west  { set loc [list [expr {$xl - $margin}] $py] }
+                east  { set loc [list [expr {$xh + $margin}] $py] }
+            }
+            lappend candidates $pin $loc
+        }
+    }
+    # Inserted after the search, on placement parasitics: on the global
+    # route's, each insertion routed its nets again and took the router's
+    # whole overflow count (a trial on top_route_7 had not ended after ten
+    # minutes). The wires up to the new buffers, which carried up to 1.5 ns
+    # of slew in that trial, are repaired on the same parasitics, the global
+    # router takes the new nets in one incremental round, and the caller
+    # estimates the global route's parasitics again.
+    estimate_parasitics -placement
+    global_route -start_incremental
+    set count 0
+    foreach {pin loc} $candidates {
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $loc \
+            -buffer_name tile_input -net_name tile_input_net
+        incr count
+    }
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    detailed_placement {*}$::reach
+    global_connect
+    global_route -end_incremental
+    return $count
+}
+
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -55,6 +119,24 @@ if {[info exists ::env(TILE_CELL)]} {
     # run once in the session; the database is legal, so this moves nothing.
     detailed_placement {*}$reach
     puts [balance_clock_tree $::env(CLOCK_PORT)]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # A buffer at each tile input. The tile's timing view gives every input
+    # a single setup and hold value (write_timing_model writes scalars),
+    # taken with the tile's SDC driving cell, a BUFx4, at the pin, and the
+    # view sets no slew limit on its inputs, so nothing at the top held the
+    # slew there. In top_route_7 3,656 tile inputs had more than 150 ps at
+    # SS, up to 1,451.7 ps at u_tile_0/coef_taps[271] after 485.1 ps of wire
+    # from a BUFx5 across four tiles, and flat timing, which times the
+    # tile's first cells with that slew, read the tap broadcast 87 ps worse
+    # than the view (-81.9 ps against +5.2 ps). Each tile input whose slew
+    # on the global route is over 40 ps gets a BUFx4 just outside its pin,
+    # as the view assumes; the repair below then buffers the wire
+    # up to those buffers against the cells' own slew limits.
+    set buffered [buffer_block_inputs $::env(TILE_CELL) BUFx4_ASAP7_75t_L 40]
+    puts "tile inputs: $buffered buffers at the pins"
+    estimate_parasitics -global_routing
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }

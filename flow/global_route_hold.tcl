@@ -21,9 +21,18 @@ if {[info exists ::env(LEGALIZER_REACH)]} {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# At a level with hardened blocks the margin is 15 ps wider: in top_route_7
+# hold was +9.6 ps here at a margin of 10 ps, and -5.2 ps at FF once routed
+# and extracted, on scan shift paths in the regressor and at
+# tile_reset_n[4], where only a delay cell can help (no SLVT cell to swap
+# in the routed ECO).
+set hold_margin $::env(TREE_HOLD_MARGIN)
+if {[info exists ::env(TILE_CELL)]} {
+    set hold_margin [expr {$hold_margin + 15}]
+}
 global_route -start_incremental
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
-    repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
 }
 detailed_placement {*}$reach
 global_connect
