@@ -143,7 +143,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 
 # global route, with repair on its parasitics
 grt: $(BUILD)/grt.odb
-$(BUILD)/grt.hash: $(BUILD)/cts.odb $(GLOBAL_ROUTE_TCL) flow/global_route_hold.tcl flow/clock_balance.tcl flow/common.tcl $(SDC_FILE) FORCE
+$(BUILD)/grt.hash: $(BUILD)/cts.odb $(GLOBAL_ROUTE_TCL) flow/global_route_hold.tcl flow/block_layers.tcl flow/clock_balance.tcl flow/common.tcl $(SDC_FILE) FORCE
 	$(stage_hash)
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	$(OPENROAD) $(GLOBAL_ROUTE_TCL) 2>&1 | tee $(LOGS)/grt.log

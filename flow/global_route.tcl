@@ -10,6 +10,9 @@ if {[info exists ::env(ROUTE_CLOCK_LAYERS)]} {
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_layers
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+# the thin layers closed over hardened blocks (flow/block_layers.tcl)
+source flow/block_layers.tcl
+close_block_layers
 set reports $::env(BUILD)/reports
 file mkdir $reports
 

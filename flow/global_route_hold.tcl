@@ -6,6 +6,8 @@ set ::clock_tree_built 1
 load_design $::env(BUILD)/grt_setup.odb
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+source flow/block_layers.tcl
+close_block_layers
 set reports $::env(BUILD)/reports
 set reach {}
 if {[info exists ::env(LEGALIZER_REACH)]} {
