@@ -45,6 +45,15 @@ puts [format "%s: clock latency at %d register pins %.1f to %.1f ps, mean %.1f p
     [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
 puts [format "%s: clock slew at register pins at most %.1f ps (%s)" $corner {*}[lindex $slews end]]
 
+# pins over their slew or capacitance limit, as the electrical check reads
+# Liberty's limits (the tile's view sets none on its pins)
+set electrical $::env(BUILD)/reports/electrical_routed_$corner.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $electrical
+set channel [open $electrical]
+set over [regexp -all -line {VIOLATED} [read $channel]]
+close $channel
+puts [format "%s: %d pins over their slew or capacitance limit (%s)" $corner $over $electrical]
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
