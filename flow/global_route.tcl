@@ -134,10 +134,14 @@ if {[info exists ::env(TILE_CELL)]} {
     # from a BUFx5 across four tiles, and flat timing, which times the
     # tile's first cells with that slew, read the tap broadcast 87 ps worse
     # than the view (-81.9 ps against +5.2 ps). Each tile input whose slew
-    # on the global route is over 40 ps gets a BUFx4 just outside its pin,
-    # as the view assumes; the repair below then buffers the wire
+    # on the global route is over 120 ps gets a BUFx4 just outside its pin,
+    # as the view assumes; below that, the buffer's own delay costs a path
+    # more than the slew does (a trial at 40 ps buffered the sample inputs
+    # of T6 and T7 too, at the end of their repeater chains, and took setup
+    # at global route from -42.5 to -61.6 ps, u_tile_7/in_yq[34], with
+    # 136.3 ps through its BUFx4 and the wire to it); the repair below then buffers the wire
     # up to those buffers against the cells' own slew limits.
-    set buffered [buffer_block_inputs $::env(TILE_CELL) BUFx4_ASAP7_75t_L 40]
+    set buffered [buffer_block_inputs $::env(TILE_CELL) BUFx4_ASAP7_75t_L 120]
     puts "tile inputs: $buffered buffers at the pins"
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 1

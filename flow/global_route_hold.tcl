@@ -23,14 +23,16 @@ if {[info exists ::env(LEGALIZER_REACH)]} {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# At a level with hardened blocks the margin is 15 ps wider: in top_route_7
+# At a level with hardened blocks the margin is 5 ps wider: in top_route_7
 # hold was +9.6 ps here at a margin of 10 ps, and -5.2 ps at FF once routed
 # and extracted, on scan shift paths in the regressor and at
 # tile_reset_n[4], where only a delay cell can help (no SLVT cell to swap
-# in the routed ECO).
+# in the routed ECO). A trial with 15 ps more found 7,870 endpoints under
+# the margin, against 672 at 10 ps, and had not ended its first iteration
+# after 20 minutes.
 set hold_margin $::env(TREE_HOLD_MARGIN)
 if {[info exists ::env(TILE_CELL)]} {
-    set hold_margin [expr {$hold_margin + 15}]
+    set hold_margin [expr {$hold_margin + 5}]
 }
 global_route -start_incremental
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
