@@ -124,28 +124,6 @@ if {[info exists ::env(TILE_CELL)]} {
     puts [balance_clock_tree $::env(CLOCK_PORT)]
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-
-    # A buffer at each tile input. The tile's timing view gives every input
-    # a single setup and hold value (write_timing_model writes scalars),
-    # taken with the tile's SDC driving cell, a BUFx4, at the pin, and the
-    # view sets no slew limit on its inputs, so nothing at the top held the
-    # slew there. In top_route_7 3,656 tile inputs had more than 150 ps at
-    # SS, up to 1,451.7 ps at u_tile_0/coef_taps[271] after 485.1 ps of wire
-    # from a BUFx5 across four tiles, and flat timing, which times the
-    # tile's first cells with that slew, read the tap broadcast 87 ps worse
-    # than the view (-81.9 ps against +5.2 ps). Each tile input whose slew
-    # on the global route is over 120 ps gets a BUFx4 just outside its pin,
-    # as the view assumes; below that, the buffer's own delay costs a path
-    # more than the slew does (a trial at 40 ps buffered the sample inputs
-    # of T6 and T7 too, at the end of their repeater chains, and took setup
-    # at global route from -42.5 to -61.6 ps, u_tile_7/in_yq[34], with
-    # 136.3 ps through its BUFx4 and the wire to it); the repair below then buffers the wire
-    # up to those buffers against the cells' own slew limits.
-    set buffered [buffer_block_inputs $::env(TILE_CELL) BUFx4_ASAP7_75t_L 120]
-    puts "tile inputs: $buffered buffers at the pins"
-    estimate_parasitics -global_routing
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
 }
 
 # repair on global-route parasitics, then route what the legalizer moved
@@ -182,6 +160,35 @@ for {set round 1} {$round <= 2} {incr round} {
 check_placement -verbose
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_global.rpt
+
+# A buffer at each tile input whose slew is still high. The tile's timing
+# view gives every input a single setup and hold value (write_timing_model
+# writes scalars), taken with the tile's SDC driving cell, a BUFx4, at the
+# pin, and the view sets no slew limit on its inputs, so the repair above
+# leaves a net whose loads are all tile inputs as it is. In top_route_7
+# 3,656 tile inputs had more than 150 ps at SS, up to 1,451.7 ps at
+# u_tile_0/coef_taps[271] after 485.1 ps of wire from a BUFx5 across four
+# tiles, and flat timing, which times the tile's first cells with that
+# slew, read the tap broadcast 87 ps worse than the view (-81.9 ps against
+# +5.2 ps). Each tile input whose slew is over 120 ps after the electrical
+# repair gets a BUFx4 just outside its pin, as the view assumes, and the
+# wire up to those buffers is repaired against the cells' own limits.
+# Below 120 ps, and before the repair, the buffer's own delay costs a path
+# more than the slew does: a trial that buffered every tile input over
+# 40 ps ahead of the repair buffered the sample inputs of T6 and T7 too, at
+# the ends of their repeater chains, and took setup at global route from
+# -42.5 to -61.6 ps (u_tile_7/in_yq[34], 136.3 ps through its BUFx4 and the
+# wire to it).
+if {[info exists ::env(TILE_CELL)]} {
+    estimate_parasitics -global_routing
+    set buffered [buffer_block_inputs $::env(TILE_CELL) BUFx4_ASAP7_75t_L 120]
+    puts "tile inputs: $buffered buffers at the pins"
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical_tile_inputs.rpt
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
 
 # setup repair, last
 # Run before the electrical rounds (a trial of top_route_4), setup repair
