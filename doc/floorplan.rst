@@ -437,8 +437,19 @@ Pins and layers
      - M1 to M6
      - M1 and M2 rails, M5 and M6 straps, pins on M6
    * - top
-     - M1 to M7, with M7 over the tiles for vertical crossings only
+     - M1 to M7; over the tiles M5 to M7 only (M2 to M4 closed to the
+       global router there, 1 um inside each tile's edge)
      - M5 to M9, with M8 and M9 for supply only
+
+The tile's abstract obstructs only the tile's own shapes, so the top's
+router can thread a wire through the gaps between them. In top_route_7 it
+ran about 174 um of M3 from the south band to the north band across T6
+(5.6 kOhm), and the 17 slew misses at sign-off were at the ends of such
+wires, 472 ps against the 221 ps that the global route's parasitics gave.
+From top_route_8 on, the global route stage closes M2 to M4 over each tile
+(``flow/block_layers.tcl``). M2 and M3 were already almost full of the
+tile's shapes there: the global router's M2 resources did not change and
+M3's fell by 0.6%, while M4's fell from 73% to 62% of its tracks.
 
 Power
 =====
@@ -675,6 +686,27 @@ longer those of the top. The budgets stand in the tile's SDC and have not yet
 been derived again from the routed top's wire lengths. The top's own timing
 on the tile's Liberty view covers these paths, and in top_route_3 the worst
 of them, from T0's outputs to the collectors, had -10.7 ps at global route.
+
+Tile inputs
+-----------
+
+The tile's Liberty view gives every input one setup and one hold value,
+since ``write_timing_model`` writes them as scalars, and it measures them
+with the tile SDC's driving cell, a ``BUFx4``, at the pin. The view sets no
+slew limit on its inputs either, so the top's electrical repair leaves a net
+whose loads are all tile inputs as it is. In top_route_7, 3,656 tile inputs
+had more than 150 ps at SS, up to 1,451.7 ps at ``u_tile_0/coef_taps[271]``,
+and flat timing, which times the tile's first cells with that slew, read the
+tap broadcast 87 ps worse than the view. From top_route_8 on, the global
+route stage puts a ``BUFx4`` just outside each tile input whose slew is
+still over 120 ps after the electrical repair, as the view assumes, and
+repairs the wire up to those buffers against the cells' own slew limits
+(``buffer_block_inputs`` in ``flow/global_route.tcl``). Where the repair
+has already built a repeater chain to a pin, the buffer's own delay costs
+the path more than the slew does: a trial that buffered every tile input
+over 40 ps ahead of the repair buffered the sample inputs of T6 and T7 too,
+at the ends of their chains, and took setup at global route from -42.5 to
+-61.6 ps.
 
 Checks
 ======
