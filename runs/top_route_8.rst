@@ -89,7 +89,8 @@ Global route
      - 622.1 to 697.8 ps
      - 622.1 to 738.7 ps; the latest group, 48 write registers of delay
        line 3, sits behind ``clock_pad_41426865``, whose input wire
-       (47.4 fF) took 217.7 ps on the slow corner's rising edge
+       (47.4 fF) took 217.7 ps with the pad on a falling edge at SS (read on
+       the first trial's database after its setup repair)
    * - tile inputs buffered
      - none
      - 3,855 still over 120 ps after the electrical repair
