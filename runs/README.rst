@@ -234,3 +234,12 @@ tree is built.
      - 0
      - 0 router violations; DRC and LVS clean, clocks pass in its sign-off run
      - not read
+   * - `top_route_8 <top_route_8.rst>`_
+     - jizera_iqc
+     - tile inputs buffered over 120 ps, M2 to M4 closed to the global router over the tiles, 5 ps more hold margin: routed (0 violations), filled, GDS, views, own timing, flat timing (func at SS and FF); no sign-off run
+     - -37.9 (flat, extracted); -20.2 (top's own timing)
+     - -747.9 (flat)
+     - -5.2 (flat, FF)
+     - 0
+     - 0 router violations; 22 slew pins at SS in the routed report
+     - not read

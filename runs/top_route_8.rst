@@ -105,3 +105,112 @@ Global route
    * - at the end: setup, TNS, hold
      - -42.5 ps, -115.7 ps, +9.6 ps
      - -54.0 ps, -530.6 ps, +13.4 ps
+
+Detailed route
+==============
+
+The router took 1 h 33 min at a 40.9 GB peak and left no violation.
+
+::
+
+    iteration       top_route_7   top_route_8
+    0                    24,545        23,117
+    1                     3,302         3,541
+    2                     2,194         2,393
+    3                       110           128
+    4                         3            10
+    last                      0             0
+
+ECO
+===
+
+Routed and extracted, the top's own timing on the tile's views read setup
+-85.0 ps at SS (TNS -1,993.9 ps) and hold -5.2 ps. The Vt-only ECO swapped
+177 cells and took setup to -20.2 ps (TNS -82.7 ps); it found 9 hold paths
+under 2 ps and no cell on them to slow down. The global route's -54.0 ps
+became -85.0 ps once routed, where top_route_7 kept its -42.5 ps.
+
+Timing, routed and extracted
+============================
+
+The top's own timing on the tile's views (``make routed-report``):
+
+::
+
+    ss: setup worst slack -20.2 ps, tns -82.7 ps; hold worst slack 3.5 ps
+    tt: setup worst slack 101.2 ps, tns 0.0 ps; hold worst slack -4.5 ps
+    ff: setup worst slack 150.8 ps, tns 0.0 ps; hold worst slack -5.2 ps
+    ss: 22 pins over their slew or capacitance limit
+    tt: 19 pins over their slew or capacitance limit
+    ff: 19 pins over their slew or capacitance limit
+
+Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``,
+``func``; ``shift`` and TT were not run on this database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_7
+     - top_route_8
+   * - setup at SS
+     - -81.9 ps, TNS -3,564.5 ps, on the tap broadcast into T0
+     - -37.9 ps, TNS -747.9 ps, on a sample input of T7
+       (``u_tile_7/g_rail[2].g_lag[0].u_farrow.sample_b[4]``)
+   * - setup, tile to top, at SS
+     - +313.8 ps
+     - +297.8 ps
+   * - hold at SS, FF
+     - +2.2 ps, -5.2 ps
+     - +3.5 ps, -5.2 ps (TNS -9.1 ps)
+   * - the top's registers' clock at SS
+     - 544.2 to 607.7 ps, mean 579.3 ps
+     - 530.6 to 616.6 ps, mean 571.9 ps
+
+The tap broadcast no longer limits setup: ``u_tile_0/coef_taps[271]`` now
+has a buffer at its pin, 20.1 ps of slew there on the global route, and
++246.4 ps in the top's own timing at global route. The worst setup in flat
+timing is now 17.7 ps below the top's own (-37.9 ps against -20.2 ps),
+where top_route_7's was 87 ps below.
+
+What is left
+============
+
+- **Setup at SS**, -20.2 ps in the top's own timing and -37.9 ps flat, on
+  the sample inputs of T6 and T7. They come from the east half's sample
+  repeater registers, which the placer put about ten buffers and 700 ps of
+  path away from those tiles (``repeater_yq[110]`` to
+  ``u_tile_6/in_yq[30]`` at global route). The repeaters are not placed by
+  script, as the collectors are; placing them under the middle of their
+  half is the next change, and it needs the top again from its register
+  placement.
+- **Hold at FF and TT**, -5.2 and -4.5 ps, as in top_route_7, on scan shift
+  paths into ``tile_reset_n[4]`` and the like. The worst launches at
+  319.6 ps of clock and captures at 378.5 ps at FF: the capture register's
+  clock is 58.9 ps later than the launch's. The path has three hold
+  buffers from the global route's repair at a 15 ps margin; how much of
+  that skew the global route's parasitics showed was not read. The wider
+  margin did not reach it and cost 3,260 hold buffers against 772.
+- **Slew**, 22 pins at SS (top_route_7: 17), again at the ends of M3 wires
+  through a tile: ``net38330`` into ``wire25775`` runs on M3 from y = 28.7 to
+  202.5 um at x = 276.96 um, 4 um inside T3. Closing M2 to M4 to the global
+  router moved the guides but not the detailed router, which still takes
+  the gaps between the tile's shapes. The next change is an obstruction on
+  M2 to M4 over each tile in the database itself, ahead of the detailed
+  route.
+
+Sign-off
+========
+
+No ``signoff run`` was made on this database: a whole run takes about two
+hours, more than was left of the working session once the final database
+was written. The committed views under ``views/jizera_iqc/``
+stay those of top_route_7, whose whole sign-off run is recorded, so that a
+sign-off run of a top built by the flow at this commit fails its rebuilt
+check until the views are copied from the next whole run.
+
+The ``delay line 0`` SRAM's tied pins (``wmask_in``, ``wen_in`` and
+``ren_in``, constant in the RTL) carried 5.3 ns of slew at SS from one tie
+cell over a long wire in top_route_7 (not read on this run). The fakeram's Liberty sets no
+limit on them, so no check counts them, and being constant they time no
+path; they are listed here as a weakness found by reading the slews.

@@ -52,11 +52,23 @@ on the trunk (top_route_5), -85.0 ps in flat timing with the placed
 registers and the Vt ECO (top_route_6), and -81.9 ps in flat timing
 (top_route_7), which passes in the top's own timing on the tile's views at
 +5.2 ps. What
-limits it now is the tap broadcast into the tiles, a one-cycle path across
-the 900 um row whose repair buffers were built over the tiles and legalized
-into the bands. Hold misses by up to 5.2 ps at FF on scan shift paths with
-no SLVT cell to swap, which only added cells, and so routing again, can
-mend.
+limited it there was the tap broadcast into the tiles: the tile's view sets
+no slew limit on its inputs, so nets whose loads were all tile inputs kept
+up to 1.45 ns of slew, which flat timing charges to the tile's first cells.
+Hold misses by up to 5.2 ps at FF on scan shift paths with no SLVT cell to
+swap, which only added cells, and so routing again, can mend.
+
+The flow at the head of main builds top_route_8 (commit `1354ef0`): a
+buffer at every tile input still over 120 ps after the electrical repair,
+M2 to M4 closed to the global router over the tiles, and 5 ps more hold
+margin at global route (the record `runs/top_route_8.rst`). Flat setup at SS
+went from -81.9 to -37.9 ps (TNS -3,564.5 to -747.9 ps), while the top's own
+setup went from +5.2 to -20.2 ps, on the sample inputs of T6 and T7, hold
+stayed at -5.2 ps at FF and the routed slew misses went from 17 to 22. No
+sign-off run was made on it, and the committed views are still
+top_route_7's, so a top built at this commit fails the rebuilt check until
+the next whole run copies its views. Its figures are below where marked
+top_route_8; the others are top_route_7's.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, the IR sum of both levels
@@ -100,6 +112,9 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top detailed route | no violations | 0 violations after 4 iterations, 1 h 19 min, peak 41.1 GB (top_route_6: 7 at the tile pins, 2 h 1 min) | top_route_7 |
 | top setup at SS, routed and extracted | met | -81.9 ps, TNS -3,564.5 ps in flat timing, on the tap broadcast into the tiles (+5.2 ps in the top's own timing on the tile's views) after the Vt-only ECO; attempts before: -104.5 ps (top_route_3), -64.9 ps (top_route_5), -85.0 ps (top_route_6) | top_route_7 |
 | top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
+| top setup at SS, routed and extracted, flow at head | met | -37.9 ps, TNS -747.9 ps in flat timing, on a sample input of T7; -20.2 ps, TNS -82.7 ps in the top's own timing after the Vt-only ECO (177 swaps) | top_route_8 |
+| top hold, routed and extracted, flow at head | met | -5.2 ps at FF (flat and own), -4.5 ps at TT (own), +3.5 ps at SS (scan shift path into `tile_reset_n[4]`, 58.9 ps of clock skew at FF) | top_route_8 |
+| top slew, routed, flow at head | within Liberty's limits | 22 pins at SS (19 at TT and FF) in the routed report, on M3 wires through the tiles' gaps | top_route_8 |
 | top clocks check (clock-pin slew at TT, port skew) | pass | every item passes; the earliest port register is 35.1 ps ahead of the mean at SS (top_route_6: 65.5 ps, over the 50 ps port skew) | top_route_7 (whole run) |
 | top register sites, routed | 90% within 1 um | 99.8% (639 of 640, `scripts/check_figures.py`) | top_route_7 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
