@@ -437,8 +437,8 @@ Pins and layers
      - M1 to M6
      - M1 and M2 rails, M5 and M6 straps, pins on M6
    * - top
-     - M1 to M7; over the tiles M5 to M7 only (M2 to M4 closed to the
-       global router there, 1 um inside each tile's edge)
+     - M1 to M7; over the tiles the global router takes M5 to M7 only
+       (M2 to M4 closed to it 1 um inside each tile's edge)
      - M5 to M9, with M8 and M9 for supply only
 
 The tile's abstract obstructs only the tile's own shapes, so the top's
@@ -449,7 +449,12 @@ wires, 472 ps against the 221 ps that the global route's parasitics gave.
 From top_route_8 on, the global route stage closes M2 to M4 over each tile
 (``flow/block_layers.tcl``). M2 and M3 were already almost full of the
 tile's shapes there: the global router's M2 resources did not change and
-M3's fell by 0.6%, while M4's fell from 73% to 62% of its tracks.
+M3's fell by 0.6%, while M4's fell from 73% to 62% of its tracks. The
+detailed router still takes the gaps, though: top_route_8's routed report
+has 22 slew misses at SS, and ``net38330`` runs on M3 from y = 28.7 to
+202.5 um, 4 um inside T3. Closing the layers needs an obstruction over each
+tile in the database, ahead of the detailed route, which has not been built
+yet.
 
 Power
 =====
