@@ -145,7 +145,10 @@ The top's own timing on the tile's views (``make routed-report``):
     ff: 19 pins over their slew or capacitance limit
 
 Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``,
-``func``; ``shift`` and TT were not run on this database):
+``func``; ``shift`` was not run on this database). At TT it passes setup
+(+85.5 ps), pulse width and every clock slew item (48.4 ps at the top's
+registers, 42.5 ps at the tiles', 42.6 ps at the SRAMs), and misses hold by
+4.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +175,10 @@ has a buffer at its pin, 20.1 ps of slew there on the global route, and
 +246.4 ps in the top's own timing at global route. The worst setup in flat
 timing is now 17.7 ps below the top's own (-37.9 ps against -20.2 ps),
 where top_route_7's was 87 ps below.
+
+``scripts/check_top_floorplan.tcl`` passes on the final database
+(``make routed-check``): channels 4.00 to 4.16 um with no logic in them, the
+spine at 49.0% of its rows, 40 scan chains.
 
 What is left
 ============
