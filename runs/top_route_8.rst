@@ -221,3 +221,16 @@ The ``delay line 0`` SRAM's tied pins (``wmask_in``, ``wen_in`` and
 cell over a long wire in top_route_7 (not read on this run). The fakeram's Liberty sets no
 limit on them, so no check counts them, and being constant they time no
 path; they are listed here as a weakness found by reading the slews.
+
+Picture
+=======
+
+.. image:: top_route_8_paths.png
+
+The worst 10 setup paths at SS and hold paths at FF over the routed top
+(``make routed-paths``). Seven of the ten setup paths run from the east
+half's sample repeater registers to T7's sample inputs (-20.2 to +5.1 ps);
+one runs from ``master_active`` to a write register of delay line 0
+(-4.3 ps). The hold paths are scan shift paths, the worst into
+``tile_reset_n[4]``; the picture's own timing session reads it at -8.0 ps,
+2.8 ps worse than the routed report, as in top_route_7 (not traced).
