@@ -185,9 +185,10 @@ What is left
 
 - **Setup at SS**, -20.2 ps in the top's own timing and -37.9 ps flat, on
   the sample inputs of T6 and T7. They come from the east half's sample
-  repeater registers, which the placer put about ten buffers and 700 ps of
-  path away from those tiles (``repeater_yq[110]`` to
-  ``u_tile_6/in_yq[30]`` at global route). The repeaters are not placed by
+  repeater registers, which the placer put beside the input column at the
+  west edge (see the picture below), about ten buffers and 700 ps of path
+  away from those tiles (``repeater_yq[110]`` to ``u_tile_6/in_yq[30]`` at
+  global route). The repeaters are not placed by
   script, as the collectors are; placing them under the middle of their
   half is the next change, and it needs the top again from its register
   placement.
@@ -231,6 +232,9 @@ The worst 10 setup paths at SS and hold paths at FF over the routed top
 (``make routed-paths``). Seven of the ten setup paths run from the east
 half's sample repeater registers to T7's sample inputs (-20.2 to +5.1 ps);
 one runs from ``master_active`` to a write register of delay line 0
-(-4.3 ps). The hold paths are scan shift paths, the worst into
+(-4.3 ps). The picture shows where the sample paths start: the east
+half's repeater registers stand beside the input column at the west edge,
+so their words cross the whole row, about 880 um, to T7 in one cycle. The
+hold paths are scan shift paths, the worst into
 ``tile_reset_n[4]``; the picture's own timing session reads it at -8.0 ps,
 2.8 ps worse than the routed report, as in top_route_7 (not traced).
