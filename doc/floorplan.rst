@@ -261,12 +261,12 @@ The 21 um is the floorplan's least south band (``SOUTH_BAND``). The built
 band is 29.70 um (top_route_2). At ``TAPS`` = 3 both bands and the tile
 grow, and the outline is derived again.
 
-Collectors and write registers
-------------------------------
+Collectors, repeaters and write registers
+-----------------------------------------
 
-The register script (``flow/top_registers.tcl``) places two more groups of
-the top's registers before global placement, since the placer put both far
-from where the RTL's pipeline assumes them (top_route_5):
+The register script (``flow/top_registers.tcl``) places three more groups of
+the top's registers before global placement, since the placer put them far
+from where the RTL's pipeline assumes them (top_route_5, top_route_8):
 
 - The output collector of each half of the row stands in the south band,
   in the band's upper 10 um, one column a rail of the half's 32 bits. The
@@ -281,6 +281,18 @@ from where the RTL's pipeline assumes them (top_route_5):
   ran about 500 um to the output column and missed setup by 29.9 ps, and by
   59.9 ps through the output registers' reset gate, which the placer left
   by the collector, while the paths from its tiles into it had +230.6 ps.
+- The sample repeater of each half of the row (from top_route_9 on)
+  stands in the south band under the middle of its half, in nine columns
+  (each rail's 64 bits in two columns of 32, and the valid flop) over
+  40 um, ending 3 um below the tiles: the west half's under the channel
+  between T1 and T2, the east half's just west of the east collector. No
+  sample input of a tile is then more than two tiles from its repeater,
+  and the capture word's long path across the row ends at the repeater,
+  a register with the whole cycle, not at a tile input with its budget.
+  In top_route_8 the placer put both halves' repeaters beside the input
+  column at the west edge, and the east half's words crossed the whole
+  row, about 880 um, to T7 in one cycle (setup -20.2 ps in the top's own
+  timing, -37.9 ps flat).
 - A delay line's write register stands beside the west column, in the band
   nearest its rail's capture registers (rails ``xi`` and ``xq`` in the south
   band, ``yi`` and ``yq`` in the north band), in two columns of 26 bits. The
@@ -438,7 +450,7 @@ Pins and layers
      - M1 and M2 rails, M5 and M6 straps, pins on M6
    * - top
      - M1 to M7; over the tiles the global router takes M5 to M7 only
-       (M2 to M4 closed to it 1 um inside each tile's edge)
+       (M2 to M4 closed to both routers over each tile's outline)
      - M5 to M9, with M8 and M9 for supply only
 
 The tile's abstract obstructs only the tile's own shapes, so the top's
@@ -452,9 +464,11 @@ tile's shapes there: the global router's M2 resources did not change and
 M3's fell by 0.6%, while M4's fell from 73% to 62% of its tracks. The
 detailed router still takes the gaps, though: top_route_8's routed report
 has 22 slew misses at SS, and ``net38330`` runs on M3 from y = 28.7 to
-202.5 um, 4 um inside T3. Closing the layers needs an obstruction over each
-tile in the database, ahead of the detailed route, which has not been built
-yet.
+202.5 um at x = 276.96 um, 0.56 um inside T2's east edge, in the 1 um margin
+that the closure left open. From top_route_9 on, the closure covers each
+tile's whole outline, since the tile's pins are all on M5 and M6, and the
+global route stage also writes an obstruction on M2 to M4 over each tile
+into the database for the detailed router.
 
 Power
 =====

@@ -34,9 +34,81 @@ set hold_margin $::env(TREE_HOLD_MARGIN)
 if {[info exists ::env(TILE_CELL)]} {
     set hold_margin [expr {$hold_margin + 5}]
 }
+
+# Scan shift paths between branches of the tree, at a level with hardened
+# blocks. In top_route_8 the worst hold path once routed ran from
+# quadrature[7] in the error unit to tile_reset_n[4]/SI: +15.5 ps here at
+# FF, the launch's clock at 357.0 ps (early) and the capture's at 397.4 ps
+# (late), and -5.2 ps routed and extracted, at 319.6 and 378.5 ps. The
+# launch hangs on the spine's gated branch and the capture at the end of
+# the east trunk, and they share only the clock root (3.0 ps of pessimism
+# credit), so the derate's spread over both whole branches stands in the
+# check, and the estimate's error on either branch reaches the path whole:
+# once routed, the capture's clock came 18.5 ps later against the launch's.
+# The routed ECO had no SLVT cell on the path to slow down.
+#
+# The session's repair leaves about 7,700 scan inputs under 35 ps (on
+# top_route_8's database), nearly all between flops that share most of
+# their clock. So a scan input whose capture clock (late, less the
+# pessimism credit) is more than spread_limit after its launch clock
+# (early), and whose hold slack is under the shift margin, gets hold
+# buffers in front of it, one for each 10 ps that it lacks. The spread is
+# read as the check's required time less the launch clock and the 10 ps of
+# hold uncertainty of the constraints; tile_reset_n[4]'s was 42 ps. On
+# top_route_8's database a limit of 30 ps takes 649 inputs and 1,251
+# buffers. A shift path is one flop's output to the next flop's scan input,
+# with nearly the whole cycle of setup to spare. The inputs are chosen on
+# the global route's parasitics and the buffers inserted on the
+# placement's (inserting on the global route's routes the design again at
+# every buffer).
+set shift_margin 35.0
+set spread_limit 30.0
+proc delay_shift_paths {margin spread_limit step} {
+    set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    # names and figures first: reading a pin's arrival can update the
+    # timing and free the path ends (a trial crashed there)
+    set paths {}
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin lib_pin_name] ne "SI"} continue
+        set points [get_property $end points]
+        set start [get_full_name [get_property [lindex $points 0] pin]]
+        set slack [get_property $end slack]
+        set required [expr {[get_property [lindex $points end] arrival] - $slack}]
+        lappend paths [get_full_name $pin] $start $slack $required
+    }
+    set wanted {}
+    foreach {name start slack required} $paths {
+        set launch_clock [get_pins -quiet [file dirname $start]/CLK]
+        if {![llength $launch_clock]} continue
+        set spread [expr {$required - 10.0 - [get_property $launch_clock arrival_min_rise]}]
+        if {$spread <= $spread_limit} continue
+        lappend wanted $name [expr {int(ceil(($margin - $slack) / $step))}]
+    }
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffers 0
+    foreach {name count} $wanted {
+        lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $::env(HOLD_BUFFER_CELL) -load_pins [get_pins $name] \
+                -location $location -buffer_name shift_hold -net_name shift_hold_net
+            incr buffers
+        }
+    }
+    puts "shift paths: [expr {[llength $wanted] / 2}] scan inputs with over $spread_limit ps of clock spread\
+        and under $margin ps of hold at FF, $buffers hold buffers"
+}
+
 global_route -start_incremental
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
+    if {[info exists ::env(TILE_CELL)]} {
+        delay_shift_paths $shift_margin $spread_limit 10.0
+    }
 }
 detailed_placement {*}$reach
 global_connect
@@ -52,4 +124,8 @@ check_supplies
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+set obstructions [obstruct_block_layers]
+if {$obstructions} {
+    puts "$obstructions obstructions on M2 to M4 over the hardened blocks, for the detailed router"
+}
 write_db $::env(BUILD)/grt.odb

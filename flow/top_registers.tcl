@@ -5,7 +5,7 @@
 # then input rail j, and the tiers of the lags stack upward in the northern
 # half of the spine, towards the broadcast register and the north band.
 set query [concat {*tap_acc* master_taps*} $::env(WEST_REGISTERS) $::env(EAST_REGISTERS) $::env(NORTH_REGISTERS) \
-    {collected_x* collected_y* *u_delay_line.write_data*}]
+    {collected_x* collected_y* *u_delay_line.write_data* repeater_x* repeater_y* repeater_valid*}]
 set patterns {
     accumulator {^u_adaptation\.u_tap_unit\.g_out\[(\d+)\]\.g_in\[(\d+)\]\.g_lag\[(\d+)\]\.(tap_acc)\[(\d+)\]}
     input       {^capture_(xi|xq|yi|yq)\[(\d+)\]}
@@ -13,6 +13,7 @@ set patterns {
     link        {^(?:u_coefficient_link\.)?(link_out_data|received_data)\[(\d+)\]}
     collector   {^collector\[(\d+)\]\.(xi|xq|yi|yq)\[(\d+)\]}
     write       {^write_line\[(\d+)\]\.(lo|hi)\[(\d+)\]}
+    repeater    {^repeater\[(\d+)\]\.(\w+)\[(\d+)\]}
 }
 set levels(accumulator) {
     {0.00 tap_acc}
@@ -31,7 +32,7 @@ set levels(output) $levels(input)
 set levels(link) {
     {0.00 link_out_data received_data}
 }
-set unreported {input output link collector write}
+set unreported {input output link collector write repeater}
 
 # output collectors and delay-line write registers
 # The collector of each half of the row stands in the south band beside the
@@ -68,13 +69,40 @@ set levels(write) {
 set collector_bits 32
 set write_column_bits 26
 
+# sample repeaters
+# The repeater of each half of the row takes the capture words at the west
+# column and holds the samples that its four tiles read. It stands in the
+# south band under the middle of its half, beside the collectors' rows,
+# so that a tile's sample input is at most two tiles from it: each rail is
+# two columns of 32 bits (lo and hi), and the valid flop stands beside
+# them. The placer had put both halves' repeaters beside the input column
+# in top_route_8, and the east half's words crossed the whole row, about
+# 880 um, to T7 in one cycle and missed setup by 20.2 ps (37.9 ps in flat
+# timing), where the capture word's own path to the repeater ends at a
+# register with no tile input budget behind it. The east half's repeater
+# stands just west of that half's collector, which holds the middle.
+set levels(repeater) {
+    {0.00 xi_* xq_* yi_* yq_* valid}
+}
+set repeater_column_bits 32
+set repeater_bits [expr {[llength [get_cells repeater_xi*]] / 2}]
+
 # Synthesis names the upper ten bits of each accumulator after the taps
 # that they drive (master_taps, tap n in bits 10n to 10n+9), so those are
 # mapped back onto their accumulator before matching.
 set tap_count [expr {[llength [get_cells master_taps*]] / 10}]
 set lag_count [expr {$tap_count / 16}]
 proc register_name {name} {
-    global lag_count collector_bits write_column_bits
+    global lag_count collector_bits write_column_bits repeater_bits repeater_column_bits
+    if {[regexp {^repeater_(xi|xq|yi|yq)\[(\d+)\]} $name -> rail bit]} {
+        set h [expr {$bit / $repeater_bits}]
+        set within [expr {$bit % $repeater_bits}]
+        set column [expr {$within < $repeater_column_bits ? "lo" : "hi"}]
+        return "repeater\[$h\].${rail}_$column\[[expr {$within % $repeater_column_bits}]\]"
+    }
+    if {[regexp {^repeater_valid\[(\d+)\]} $name -> h]} {
+        return "repeater\[$h\].valid\[0\]"
+    }
     if {[regexp {^collected_(xi|xq|yi|yq)\[(\d+)\]} $name -> rail bit]} {
         return "collector\[[expr {$bit / $collector_bits}]\].$rail\[[expr {$bit % $collector_bits}]\]"
     }
@@ -119,6 +147,7 @@ set tile_bottom [lindex $tile_boxes 0 1]
 set tile_east_of_west_half [lindex $tile_boxes [expr {$half - 1}] 2]
 set tile_west_of_east_half [lindex $tile_boxes $half 0]
 set east_half_middle [expr {([lindex $tile_boxes $half 0] + [lindex $tile_boxes end 2]) / 2}]
+set west_half_middle [expr {([lindex $tile_boxes 0 0] + [lindex $tile_boxes [expr {$half - 1}] 2]) / 2}]
 set core_x1 [expr {$core_x + $core_width}]
 set core_y1 [expr {$core_y + $core_height}]
 set column $::env(EDGE_COLUMN_WIDTH)
@@ -128,6 +157,7 @@ proc slice_box {kind indices} {
     global accumulator_x0 accumulator_x1 accumulator_y0 tier_height core_x core_y core_width core_height
     global core_x1 core_y1 column strip spine_x0 spine_x1 tile_top tile_bottom
     global tile_east_of_west_half tile_west_of_east_half collector_bits write_column_bits east_half_middle
+    global west_half_middle repeater_column_bits
     switch $kind {
         accumulator {
             lassign $indices out in lag
@@ -154,6 +184,20 @@ proc slice_box {kind indices} {
                 set box [list [expr {$east_half_middle - $width / 2}] $y0 \
                     [expr {$east_half_middle + $width / 2}] $tile_bottom]
             }
+        }
+        repeater {
+            # nine columns (four rails of two, and valid), ending 1 um lower
+            # than the collectors' columns, clear of the tile-input buffers
+            # that the global route stage puts 1 um below each tile
+            set width 40.0
+            set y1 [expr {$tile_bottom - 3.0}]
+            set y0 [expr {$y1 - $repeater_column_bits * $::env(ROW_HEIGHT)}]
+            if {[lindex $indices 0] == 0} {
+                set x0 [expr {$west_half_middle - $width / 2}]
+            } else {
+                set x0 [expr {$east_half_middle - 16.0 - 2.0 - $width}]
+            }
+            set box [list $x0 $y0 [expr {$x0 + $width}] $y1]
         }
         write {
             set line [lindex $indices 0]

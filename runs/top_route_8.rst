@@ -201,11 +201,13 @@ What is left
   margin did not reach it and cost 3,260 hold buffers against 772.
 - **Slew**, 22 pins at SS (top_route_7: 17), again at the ends of M3 wires
   through a tile: ``net38330`` into ``wire25775`` runs on M3 from y = 28.7 to
-  202.5 um at x = 276.96 um, 4 um inside T3. Closing M2 to M4 to the global
-  router moved the guides but not the detailed router, which still takes
-  the gaps between the tile's shapes. The next change is an obstruction on
-  M2 to M4 over each tile in the database itself, ahead of the detailed
-  route.
+  202.5 um at x = 276.96 um, 0.56 um inside T2's east edge: in the 1 um
+  margin that the global router's closure left open at each tile's edge,
+  where the detailed router also takes the gaps between the tile's shapes.
+  The next change is to close the whole outline (the tile's pins are all
+  on M5 and M6), and an obstruction on M2 to M4 over each tile in the
+  database itself, ahead of the detailed route. (An earlier version of
+  this record put that wire 4 um inside T3; T3 begins at x = 281.68 um.)
 
 Sign-off
 ========
