@@ -44,7 +44,9 @@ proc close_block_layers {} {
     }
 }
 
-# obstructions for the detailed router, written into the database
+# obstructions for the detailed router, written into the database before
+# the pin access (the global route stage), so that no access point of a
+# block's pin leans on the closed layers
 proc obstruct_block_layers {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]

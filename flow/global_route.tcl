@@ -10,9 +10,15 @@ if {[info exists ::env(ROUTE_CLOCK_LAYERS)]} {
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_layers
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
-# the thin layers closed over hardened blocks (flow/block_layers.tcl)
+# the thin layers closed over hardened blocks (flow/block_layers.tcl), to
+# the global router and, by obstructions written into the database ahead of
+# the pin access and kept to the detailed route, to the detailed router
 source flow/block_layers.tcl
 close_block_layers
+set obstructions [obstruct_block_layers]
+if {$obstructions} {
+    puts "$obstructions obstructions on M2 to M4 over the hardened blocks"
+}
 set reports $::env(BUILD)/reports
 file mkdir $reports
 

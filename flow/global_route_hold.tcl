@@ -124,8 +124,4 @@ check_supplies
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-set obstructions [obstruct_block_layers]
-if {$obstructions} {
-    puts "$obstructions obstructions on M2 to M4 over the hardened blocks, for the detailed router"
-}
 write_db $::env(BUILD)/grt.odb
