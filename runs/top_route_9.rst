@@ -1,0 +1,111 @@
+=====================================================================
+top_route_9: sample repeaters placed, tiles closed to M2-M4, shift hold
+=====================================================================
+
+The top rebuilt from its register placement by ``make LEVEL=jizera_iqc
+THREADS=8 cts`` and then ``final``, in the main build folder, on
+tile_route_4's views, with the flow of commit cacc79b (every stage's inputs
+as at that commit). Synthesis,
+floorplan, scan insertion and the grid hash as in top_route_8 and were not
+run again. The global route scripts are shared with the tile; the tile's
+global route stage was run again in a clone of the build folder after each
+change to them and gave a database identical to tile_route_4's, so no later
+stage of the tile ran again.
+
+Causes read from top_route_8
+============================
+
+- **Setup on the sample inputs of T6 and T7** (-20.2 ps in the top's own
+  timing, -37.9 ps flat). The placer put both halves' sample repeater
+  registers beside the input column at the west edge, and the east half's
+  words crossed the whole row, about 880 um, to T7 in one cycle, with the
+  tile's input budget behind the pin (top_route_8's paths picture).
+- **Slew at the ends of M3 wires through a tile** (22 pins at SS in the
+  routed report). ``net38330`` ran on M3 from y = 28.7 to 202.5 um at
+  x = 276.96 um, 0.56 um inside T2's east edge: in the 1 um margin that the
+  global router's closure of M2 to M4 left open at each tile's edge, where
+  the detailed router also threads the gaps between the tile's shapes.
+- **Hold on a scan shift path** (-5.2 ps at FF). ``quadrature[7]`` in the
+  error unit to ``tile_reset_n[4]/SI`` had +15.5 ps at global route, the
+  launch's clock at 357.0 ps (early) and the capture's at 397.4 ps (late),
+  and -5.2 ps routed, at 319.6 and 378.5 ps: the launch hangs on the
+  spine's gated branch and the capture at the end of the east trunk, with
+  only the clock root in common (3.0 ps of pessimism credit), so the
+  estimate's error on either branch reaches the path whole. Read from
+  top_route_8's global route database: the session's hold repair leaves
+  about 7,700 scan inputs under 35 ps, nearly all between flops that share
+  most of their clock.
+
+Changes
+=======
+
+- ``flow/top_registers.tcl``: the sample repeater of each half stands in
+  the south band under the middle of its half, nine columns over 40 um
+  (each rail's 64 bits in two columns of 32, and the valid flop), ending
+  3 um below the tiles; the east half's just west of the east collector.
+- ``flow/block_layers.tcl``, ``flow/global_route.tcl``: M2 to M4 are closed
+  to the global router over each tile's whole outline (the tile's pins are
+  all on M5 and M6 at its north and south edges), and an obstruction on M2
+  to M4 over each tile is written into the database before the pin access
+  of the global route stage and kept to the detailed route (24
+  obstructions).
+- ``flow/global_route_hold.tcl``: after the hold repair, a scan input whose
+  capture clock (late, less the pessimism credit) is more than 30 ps after
+  its launch clock (early) and whose hold slack at FF is under 35 ps gets
+  one ``BUFx2`` hold buffer in front of it for each 10 ps that it lacks.
+  Tried first on top_route_8's global route database: 654 inputs, 1,260
+  buffers in 24 s, ``tile_reset_n[4]/SI`` from +15.5 to +35.1 ps, setup
+  unchanged.
+
+Placement and clock tree
+========================
+
+The register script placed 2,376 registers in 76 columns (top_route_8:
+1,862 in 58). Setup after global placement, on ideal clocks and placement
+parasitics, was -40.1 ps (top_route_8: -14.2 ps), on the register file's
+read path ``access_address[3]`` to ``core_read_data[10]``, inside the
+spine; the capture word to the east repeater (``capture_yq[83]`` to
+``repeater_yq[107]``) had +8.5 ps there, with one wire of 851 ps slew that
+the later repairs cut.
+
+After the tree, setup went from -70.1 to +0.7 ps. The hold repair stopped
+with RSZ-0064 ("unable to repair all hold checks within margin") after 950
+buffers, at -20.3 ps on ``u_sync_cfg_reset_to_core.meta/SI`` (top_route_8:
+6,071 buffers, +9.8 ps).
+
+Global route
+============
+
+0 overflow after 12 extra iterations (M2 38.8%, M3 23.1%, M4 31.2%, M5
+5.4%, M6 10.7%, M7 0.1% of their resources).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold
+   * - first global route
+     - -336.9 ps
+     - -33.6 ps
+   * - tree padded again on the route
+     - -304.1 ps
+     - -33.5 ps
+   * - after the electrical repair and 3,974 tile-input buffers
+     - -142.4 ps
+     - -45.5 ps
+   * - after the setup repair (top_route_8: -54.0 ps)
+     - +0.1 ps
+     - -45.5 ps
+   * - after the hold session (top_route_8: +13.4 ps)
+     - +0.2 ps
+     - +7.7 ps
+
+The hold session's repair stopped again with RSZ-0064 after 56 buffers, at
+-7.2 ps on ``u_sync_cfg_reset_to_core.meta/SI``, whose launch
+(``access_address[3]``) and capture share little of the tree; the
+shift-path step then took 653 scan inputs with 1,292 buffers, that input
+among them (+41.3 ps after). On the database that the stage wrote, at FF, 1
+endpoint has under 10 ps of hold and 13 under the 15 ps margin; none at SS.
+The top had 1,348 hold buffers from the global route stage against
+top_route_8's 3,260.
