@@ -1,13 +1,12 @@
-=====================================================================
+=======================================================================
 top_route_9: sample repeaters placed, tiles closed to M2-M4, shift hold
-=====================================================================
+=======================================================================
 
 The top rebuilt from its register placement by ``make LEVEL=jizera_iqc
 THREADS=8 cts`` and then ``final``, in the main build folder, on
 tile_route_4's views, with the flow of commit cacc79b (every stage's inputs
-as at that commit). Synthesis,
-floorplan, scan insertion and the grid hash as in top_route_8 and were not
-run again. The global route scripts are shared with the tile; the tile's
+as at that commit). Synthesis, floorplan, scan insertion and the grid hash
+as in top_route_8 and were not run again. The global route scripts are shared with the tile; the tile's
 global route stage was run again in a clone of the build folder after each
 change to them and gave a database identical to tile_route_4's, so no later
 stage of the tile ran again.
