@@ -604,6 +604,18 @@ The SRAM clock pins are taken off the tree before it is built. Each SRAM
 then gets a buffer of its own beside its pins, fed from the net above the
 register leaf nearest to it, so that it arrives with that leaf.
 
+Registers on different branches of the trunk share only the clock root, so
+a path between them carries the derate's spread over both whole branches,
+and whatever error the global route's estimate makes on either branch. Scan
+shift paths cross between branches wherever a chain does, with no logic to
+slow them. In top_route_8, ``quadrature[7]`` (the spine's gated branch) to
+``tile_reset_n[4]/SI`` (the east trunk's end) had +15.5 ps of hold at FF at
+global route and -5.2 ps routed. From top_route_9 on, the global route
+stage gives every scan input whose capture clock is more than 30 ps after
+its launch clock at FF a hold margin of 35 ps instead of 15 ps, by hold
+buffers in front of the scan input (``flow/global_route_hold.tcl``): 653
+inputs and 1,292 buffers in top_route_9.
+
 Link registers
 --------------
 
