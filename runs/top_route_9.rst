@@ -108,3 +108,29 @@ among them (+41.3 ps after). On the database that the stage wrote, at FF, 1
 endpoint has under 10 ps of hold and 13 under the 15 ps margin; none at SS.
 The top had 1,348 hold buffers from the global route stage against
 top_route_8's 3,260.
+
+Detailed route
+==============
+
+0 violations after the first pass's 25,336 (top_route_8: 23,117), in
+1 h 46 min at 42.0 GB peak (top_route_8: 1 h 33 min, 40.9 GB).
+
+ECO
+===
+
+Routed and extracted, the top's own timing on the tile's views read setup
+-98.2 ps at SS (TNS -1,009.8 ps; top_route_8: -85.0 ps) and hold -1.0 ps.
+The Vt-only ECO swapped 97 cells and took setup to -13.9 ps (TNS
+-13.9 ps): one endpoint fails, ``repeater_yq[91]/D``, and the next is
++5.2 ps. It found 2 hold paths under 2 ps and no cell on them to slow
+down. The global route's +0.2 ps became -98.2 ps once routed.
+
+The failing path runs from ``capture_yq[67]`` in the north quarter of the
+input column to the east half's repeater in the south band: about 175 um
+down and 600 um east in one cycle. Its worst stage is ``net42147``, which
+the router took down the 4 um channel between T0 and T1 as 176.5 um of M3
+at x = 97.03 um (0.09 um east of T0's edge, so outside the obstruction),
+from y = 203.0 to 28.3 um: 257.2 ps for one buffer and its wire at SS.
+Launch and capture share only the clock root (5.3 ps of pessimism credit),
+the launch on the west trunk's end (615.7 ps, late) and the capture on the
+east trunk's tap 4 (568.3 ps, early).
