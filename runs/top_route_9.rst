@@ -5,7 +5,9 @@ top_route_9: sample repeaters placed, tiles closed to M2-M4, shift hold
 The top rebuilt from its register placement by ``make LEVEL=jizera_iqc
 THREADS=8 cts`` and then ``final``, in the main build folder, on
 tile_route_4's views, with the flow of commit cacc79b (every stage's inputs
-as at that commit). Synthesis, floorplan, scan insertion and the grid hash
+as at that commit) up to the ECO, and the final stage of 9272b53, which
+drops the routing obstructions before the DEF (the first final stage
+stopped the GDS stage: no layer for M2 to M4 blockages). Synthesis, floorplan, scan insertion and the grid hash
 as in top_route_8 and were not run again. The global route scripts are shared with the tile; the tile's
 global route stage was run again in a clone of the build folder after each
 change to them and gave a database identical to tile_route_4's, so no later
@@ -134,3 +136,83 @@ from y = 203.0 to 28.3 um: 257.2 ps for one buffer and its wire at SS.
 Launch and capture share only the clock root (5.3 ps of pessimism credit),
 the launch on the west trunk's end (615.7 ps, late) and the capture on the
 east trunk's tap 4 (568.3 ps, early).
+
+Timing, routed and extracted
+============================
+
+The top's own timing on the tile's views (``make routed-report``, run by
+``make final``):
+
+::
+
+    ss: setup worst slack -13.9 ps, tns -16.7 ps; hold worst slack 12.4 ps
+    tt: setup worst slack 97.4 ps, tns 0.0 ps; hold worst slack 6.4 ps
+    ff: setup worst slack 151.2 ps, tns 0.0 ps; hold worst slack -1.0 ps
+    ss: 42 pins over their slew or capacitance limit
+    tt: 35 pins over their slew or capacitance limit
+    ff: 34 pins over their slew or capacitance limit
+    ss: clock latency at 8111 register pins 312.1 to 621.0 ps, mean 592.4 ps
+    tt: clock slew at register pins at most 147.0 ps (u_sync_core_rst_n.meta/CLK)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_8
+     - top_route_9
+   * - setup at SS at global route
+     - -54.0 ps
+     - +0.2 ps
+   * - hold at global route, hold buffers
+     - +13.4 ps, 3,260
+     - +7.7 ps, 1,348
+   * - setup at SS, routed, before and after the Vt ECO
+     - -85.0 ps, -20.2 ps
+     - -98.2 ps, -13.9 ps (one endpoint)
+   * - hold at FF and TT, routed
+     - -5.2 ps, -4.5 ps
+     - -1.0 ps, +6.4 ps
+   * - pins over the slew limit at SS
+     - 22
+     - 42
+   * - clock slew at register pins at TT
+     - 48.4 ps
+     - 147.0 ps (one net)
+
+What is left
+============
+
+- **Setup at SS**, -13.9 ps at ``repeater_yq[91]/D`` in the top's own
+  timing (the ECO section above): the sample word from the north quarter
+  of the input column to the east repeater crosses to the south band down
+  the channel between T0 and T1, where the router laid 176.5 um of M3
+  with no buffer on it.
+- **Slew**, 42 pins at SS. Every one of the worst 15 is the end of an
+  unbuffered wire of about 175 um that runs north to south down a 4 um
+  channel, between T0 and T1 (x = 97 to 101 um) or between T6 and T7
+  (x = 800 um), on M3 (up to 185 um of it) or on M5 (up to 187 um):
+  ``place23123/A`` at 605.0 ps (``net41187``, 177 um of M3 at
+  x = 100.85 um), ``place23305/A`` at 499.3 ps on the failing setup path.
+  With M2 to M4 obstructed over the tiles, the north-south traffic that
+  crossed the tiles through their gaps now takes the channels, where the
+  global route's repair did not buffer it. What the global route's
+  parasitics gave for these nets was not read. Placing the repeaters in
+  the south band added the north quarters' sample words to that traffic
+  (top_route_8's repeaters stood beside the input column, where the words
+  crossed in the column itself).
+- **Clock slew**, 147.0 ps at TT at the core reset synchroniser
+  (``u_sync_core_rst_n.meta/CLK``, limit 60 ps): its clock net
+  ``net27444`` (7 sinks at the south edge under the spine) is driven by
+  ``max_length27452``, a ``BUFx16f`` that the tree stage's
+  ``repair_clock_nets`` put in the spine at y = 121.8 um, and runs 118 um
+  down on M3, though the clock layers are M5 to M7. Why this net left the
+  clock layers was not traced; top_route_8 had 48.4 ps at most.
+- **Hold at FF**, -1.0 ps at the log SRAM's ``ren_in`` (its 50 ps hold
+  requirement). The scan shift path of top_route_8 is mended: no scan input
+  is among the worst hold paths.
+
+The next run needs the sample words from the north quarters brought down
+in the input column (or buffered in the channels), the channels' long
+vertical wires kept on M5 to M7 with buffers, and the synchroniser's clock
+net on the clock layers; each needs the top again from its global route or
+register placement, about 3.5 hours to GDS.

@@ -58,17 +58,20 @@ up to 1.45 ns of slew, which flat timing charges to the tile's first cells.
 Hold misses by up to 5.2 ps at FF on scan shift paths with no SLVT cell to
 swap, which only added cells, and so routing again, can mend.
 
-The flow at the head of main builds top_route_8 (commit `1354ef0`): a
-buffer at every tile input still over 120 ps after the electrical repair,
-M2 to M4 closed to the global router over the tiles, and 5 ps more hold
-margin at global route (the record `runs/top_route_8.rst`). Flat setup at SS
-went from -81.9 to -37.9 ps (TNS -3,564.5 to -747.9 ps), while the top's own
-setup went from +5.2 to -20.2 ps, on the sample inputs of T6 and T7, hold
-stayed at -5.2 ps at FF and the routed slew misses went from 17 to 22. No
-sign-off run was made on it, and the committed views are still
-top_route_7's, so a top built at this commit fails the rebuilt check until
-the next whole run copies its views. Its figures are below where marked
-top_route_8; the others are top_route_7's.
+The flow at the head of main builds top_route_9 (commit `cacc79b`, with the
+final stage of `9272b53`; the record `runs/top_route_9.rst`): the sample
+repeaters placed by script under the middle of each half, M2 to M4 closed
+over each tile's whole outline to both routers, and hold buffers on scan
+shift paths whose clocks share little of the tree. Setup at SS went from
+-54.0 to +0.2 ps at global route, and routed, after the Vt ECO, from -20.2
+to -13.9 ps in the top's own timing, at one endpoint; hold at FF from -5.2
+to -1.0 ps. The routed slew misses went from 22 to 42: with the tiles
+closed, long north-south wires now run unbuffered down the 4 um channels
+beside T0 and T7, and one of them carries the failing setup path. One
+clock net, to the core reset synchroniser, left the clock layers and has
+147.0 ps of slew at TT. The committed views under `views/jizera_iqc/` are
+top_route_9's. Its figures are below where marked top_route_9; the others
+are top_route_7's or earlier, as marked.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, the IR sum of both levels
@@ -112,9 +115,12 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top detailed route | no violations | 0 violations after 4 iterations, 1 h 19 min, peak 41.1 GB (top_route_6: 7 at the tile pins, 2 h 1 min) | top_route_7 |
 | top setup at SS, routed and extracted | met | -81.9 ps, TNS -3,564.5 ps in flat timing, on the tap broadcast into the tiles (+5.2 ps in the top's own timing on the tile's views) after the Vt-only ECO; attempts before: -104.5 ps (top_route_3), -64.9 ps (top_route_5), -85.0 ps (top_route_6) | top_route_7 |
 | top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
-| top setup at SS, routed and extracted, flow at head | met | -37.9 ps, TNS -747.9 ps in flat timing, on a sample input of T7; -20.2 ps, TNS -82.7 ps in the top's own timing after the Vt-only ECO (177 swaps) | top_route_8 |
-| top hold, routed and extracted, flow at head | met | -5.2 ps at FF (flat and own), -4.5 ps at TT (own), +3.5 ps at SS (scan shift path into `tile_reset_n[4]`, 58.9 ps of clock skew at FF) | top_route_8 |
-| top slew, routed, flow at head | within Liberty's limits | 22 pins at SS (19 at TT and FF) in the routed report, on M3 wires through the tiles' gaps | top_route_8 |
+| top setup at SS at global route, flow at head | met | +0.2 ps (top_route_8: -54.0 ps) | top_route_9 |
+| top hold at global route, flow at head | met | +7.7 ps after 1,348 hold buffers, 1,292 of them on scan shift paths across branches of the tree (top_route_8: +13.4 ps after 3,260) | top_route_9 |
+| top setup at SS, routed and extracted, flow at head | met | -13.9 ps, TNS -16.7 ps in the top's own timing after the Vt-only ECO (97 swaps), at one endpoint (`repeater_yq[91]`), on a 176.5 um M3 wire down the channel between T0 and T1 (top_route_8: -20.2 ps own, -37.9 ps flat) | top_route_9 |
+| top hold, routed and extracted, flow at head | met | -1.0 ps at FF at the log SRAM's `ren_in`, +6.4 ps at TT, +12.4 ps at SS in the top's own timing (top_route_8: -5.2 ps at FF on a scan shift path) | top_route_9 |
+| top slew, routed, flow at head | within Liberty's limits | 42 pins at SS (35 at TT, 34 at FF) in the routed report, at the ends of unbuffered wires of about 175 um down the channels beside T0 and T7 (top_route_8: 22) | top_route_9 |
+| top clock-pin slew at TT, routed, flow at head | at most 60 ps | 147.0 ps at the core reset synchroniser, whose clock net runs 118 um on M3 (the routed report gives the worst register only) | top_route_9 |
 | top clocks check (clock-pin slew at TT, port skew) | pass | every item passes; the earliest port register is 35.1 ps ahead of the mean at SS (top_route_6: 65.5 ps, over the 50 ps port skew) | top_route_7 (whole run) |
 | top register sites, routed | 90% within 1 um | 99.8% (639 of 640, `scripts/check_figures.py`) | top_route_7 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
