@@ -14,13 +14,19 @@ The slice is delivered as the hardened block ``jizera_iqc``, 898.56 by
 and five SRAM macros. Its signals use M1 to M7, and its M8 and M9 supply mesh
 covers the whole outline, so no chip signal can cross the block.
 
-The block is not signed off. The latest routed top is top_route_7, built on
+The block is not signed off. The latest routed top is top_route_9, built on
 the tile of tile_route_4, whose own sign-off passes. Its detailed route left
-no violation, and after its ECO the top's own timing gives +5.2 ps of
-setup at SS and -5.2 ps of hold at FF (run record of top_route_7). The
-top's abstract and Liberty views under ``views/jizera_iqc/`` come from
-top_route_7, and so do the figures of its whole sign-off run below. Every
-figure below names the run that gave it. Figures
+no violation, and after its ECO the top's own timing gives -13.9 ps of
+setup at SS (one endpoint) and -1.0 ps of hold at FF, with 42 pins over
+the slew limit at SS and one clock net over the clock-pin slew limit (run
+record of top_route_9). The top's abstract and Liberty views under
+``views/jizera_iqc/`` come from top_route_9. The tables below still give
+top_route_7's figures where they say so (pins, port timing, insertion
+delays, power and the link's margins were read on top_route_7 and not
+again on top_route_9), and those of top_route_7's whole sign-off run.
+Pin positions and edges did not change between the two runs (the same
+floorplan script and pin order). Every figure below names the run that
+gave it. Figures
 marked *read* were taken in OpenROAD sessions that only read the named run's
 saved final database and SPEF, one corner at a time, with the tile views of
 tile_route_4 and the func mode of the top's SDC. These figures are not part
