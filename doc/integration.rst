@@ -24,8 +24,8 @@ record of top_route_9). The top's abstract and Liberty views under
 top_route_7's figures where they say so (pins, port timing, insertion
 delays, power and the link's margins were read on top_route_7 and not
 again on top_route_9), and those of top_route_7's whole sign-off run.
-Pin positions and edges did not change between the two runs (the same
-floorplan script and pin order). Every figure below names the run that
+Both runs were built on the same floorplan database, so their pins are the
+same. Every figure below names the run that
 gave it. Figures
 marked *read* were taken in OpenROAD sessions that only read the named run's
 saved final database and SPEF, one corner at a time, with the tile views of
