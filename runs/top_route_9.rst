@@ -179,6 +179,34 @@ The top's own timing on the tile's views (``make routed-report``, run by
      - 48.4 ps
      - 147.0 ps (one net)
 
+Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``,
+``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - other items
+   * - SS
+     - -17.5 ps, TNS -255.2 ps (top_route_8: -37.9 ps, TNS -747.9 ps)
+     - +12.4 ps
+     - pass
+   * - FF
+     - +139.8 ps
+     - -1.0 ps, one endpoint (top_route_8: -5.2 ps)
+     - pass
+   * - TT
+     - +84.8 ps
+     - +6.4 ps (top_route_8: -4.5 ps)
+     - clock slew at the top's registers 147.0 ps at
+       ``u_sync_core_rst_n.meta/CLK`` fails its 60 ps; the tiles' 51.7 ps,
+       the gates' and SRAMs' pass
+
+The worst setup from the top into a tile is +16.9 ps (``u_tile_7``), from
+a tile to the top +308.7 ps; hold from the top into a tile +116.4 ps.
+
 What is left
 ============
 
