@@ -201,8 +201,9 @@ Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``,
      - +84.8 ps
      - +6.4 ps (top_route_8: -4.5 ps)
      - clock slew at the top's registers 147.0 ps at
-       ``u_sync_core_rst_n.meta/CLK`` fails its 60 ps; the tiles' 51.7 ps,
-       the gates' and SRAMs' pass
+       ``u_sync_core_rst_n.meta/CLK`` fails its 60 ps; the tiles' registers
+       42.5 ps, the top's gates 23.9 ps and SRAMs 45.4 ps pass (a clock
+       buffer's input, ``clock_pad_route_11634587/A``, has 171.6 ps)
 
 The worst setup from the top into a tile is +16.9 ps (``u_tile_7``), from
 a tile to the top +308.7 ps; hold from the top into a tile +116.4 ps.
