@@ -886,6 +886,18 @@ module jizera_iqc_tb;
     end
   endtask
 
+  // the slot must be complete, so that no snapshot write meets the reads
+  task automatic expect_logged_delays(input logic [3:0] slot, input logic [511:0] set, input string what);
+    logic [15:0] address;
+    logic [31:0] data;
+    address = LOG + 16'(2 * (8 * int'(slot) + DELAY_BASE / 64));
+    read_register(address, data);
+    if (DELAY_BASE % 64 != 0) read_register(address + 16'd1, data);
+    if (data !== set[DELAY_BASE +: 32]) begin
+      fail($sformatf("%s: log slot %0d holds delays %h, expected %h", what, slot, data, set[DELAY_BASE +: 32]));
+    end
+  endtask
+
   task automatic load_initial(input logic [511:0] set);
     for (int index = 0; index < TAP_COUNT; index++) begin
       write_register(INITIAL_TAP + 16'(index), 32'(arithmetic::tap_of(set, index)) & 32'h3ff);
@@ -1154,6 +1166,7 @@ module jizera_iqc_tb;
     expect_delays(set, "delays with CONTROL.SKEW clear");
     read_register(LOG_POINTER, pointer_after);
     if (pointer_after[3:0] == pointer_before[3:0]) fail("the log did not advance with CONTROL.SKEW clear");
+    expect_logged_delays(pointer_after[3:0] - 4'd1, set, "logged delays with CONTROL.SKEW clear");
 
     // the update count stays at 0 while slave, so the first step after
     // master mode is entered again needs 256 new updates
