@@ -54,7 +54,8 @@
       "+test=log +seed=7",
       "+test=resets +seed=8",
       "+test=transfer_resets +seed=9",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=drift +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1566,6 +1566,21 @@ module jizera_iqc_tb;
     wait_drained();
   endtask
 
+  // test: back-to-back register traffic at a drifting clock phase
+  task automatic test_drift();
+    logic [31:0] data;
+    logic [15:0] address;
+    start_source(CONTENT_RANDOM, 50);
+    host_rest = 0;
+    for (int access = 0; access < 200 && host_timeouts == 0; access++) begin
+      address = 16'(main_range(0, 80));
+      if (main_random() % 2 == 1) write_register(address, main_random());
+      else read_register(address, data);
+    end
+    host_rest = 3;
+    wait_drained();
+  endtask
+
   // test: log reads during snapshot writes and a full dump
   task automatic test_log();
     logic [31:0] data;
@@ -1803,7 +1818,10 @@ module jizera_iqc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    cfg_period_ns = 4.0 * period_ns;
+    // the drift test runs cfg_clk 1% fast so that its edges walk over every
+    // phase of core_clk, because at exactly 4:1 the two clocks keep one phase
+    // for the whole run
+    cfg_period_ns = (test_name == "drift" ? 3.96 : 4.0) * period_ns;
     cfg_phase_ns = (0.13 + 0.25 * real'(seed % 4)) * period_ns;
     watchdog_ns = 200000.0 * period_ns;
     errors = 0;
@@ -1906,6 +1924,7 @@ module jizera_iqc_tb;
       "log": test_log();
       "resets": test_resets();
       "transfer_resets": test_transfer_resets();
+      "drift": test_drift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
