@@ -85,7 +85,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | latency, input to output port | at most 16 cycles | 13 | bench `test=workload` |
 | adaptation loop latency | at most 12 cycles | 10 | `scripts/loop_latency.sh` |
 | bit-exact against the model | every output, every cycle | 10 of 10 runs pass | `signoff run --only bench` |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30, 18 of 20; tile passes | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20 with the skew-log check and the drift run (survivor 21 judged equivalent at the ports, `runs/mutant_tests.rst`); tile passes | `signoff run --only mutants` |
 | coverage | 90% lines and branches | pass at both levels | `signoff run --only coverage` |
 | tile setup at SS, placed | WNS no worse than -50 ps | +113 ps | tile_place_2 |
 | tile hold, placed | met | +10 ps at FF | tile_place_2 |
