@@ -245,3 +245,39 @@ in the input column (or buffered in the channels), the channels' long
 vertical wires kept on M5 to M7 with buffers, and the synchroniser's clock
 net on the clock layers; each needs the top again from its global route or
 register placement, about 3.5 hours to GDS.
+
+Sign-off
+========
+
+A whole ``signoff run signoff/jizera_iqc.toml -j 12 --record`` was made on
+this run's final database at commit 7f3d60f, with the top's views copied
+from this run and the pending rows for slack and electrical set from the
+routed report before it started. Its items:
+
+- lock, rebuilt, size, design, equiv, structure, bench, coverage, gatesim,
+  rtl, mutants, crossings, placement, grid, power, parasitics, corners,
+  lvs, constrained, exceptions, sdc and macros pass.
+- slack is open: setup -13.9 ps at SS in ``func`` (4 of 21,046 endpoints,
+  ``capture_yq[67]`` to ``repeater_yq[91]``), hold -1.0 ps at FF in both
+  modes (``log_slot[0]`` to the log SRAM's ``ren_in``).
+- electrical is open: 42 pins over the 0.32 ns slew limit at SS, 35 at TT
+  and 34 at FF, worst ``place23123/A`` at 0.605 ns, as in the routed
+  report.
+- clocks fails: 17 of 8,176 clock pins over 60 ps at TT, worst
+  ``u_sync_core_rst_n.meta/CLK`` at 146.96 ps. No pending row covered it,
+  since the routed report's figure was read only after the run had
+  started.
+
+The project's other checks on this run:
+
+- ``scripts/check_top_floorplan.tcl`` on the final database passes, with
+  40 scan chains.
+- ``scripts/check_figures.py`` passes (10 items; the top's register sites
+  639 of 640 within 1 um, SLVT share 11.1%).
+- The top's scan shift (``scripts/scan_shift.sh jizera_iqc``) passes: 40
+  chains return their patterns.
+- Flat timing in ``shift``: SS passes, FF misses hold by 1.0 ps, and TT
+  fails only on the synchroniser's clock slew.
+- ``scripts/check_top_views.py`` fails on 8 of its 42 items, all at the
+  scan ports, within 5.4 to 7.2 ps against its 5 ps tolerance (top_route_7:
+  9 items, up to 51.4 ps). Every other port group agrees.
