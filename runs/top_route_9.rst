@@ -250,7 +250,7 @@ Sign-off
 ========
 
 A whole ``signoff run signoff/jizera_iqc.toml -j 12 --record`` was made on
-this run's final database at commit 7f3d60f, with the top's views copied
+this run's final database at commit 7f3d60f (2 h 21 min), with the top's views copied
 from this run and the pending rows for slack and electrical set from the
 routed report before it started. Its items:
 
@@ -263,6 +263,8 @@ routed report before it started. Its items:
 - electrical is open: 42 pins over the 0.32 ns slew limit at SS, 35 at TT
   and 34 at FF, worst ``place23123/A`` at 0.605 ns, as in the routed
   report.
+- ir, drc (no marker in a judged rule on the 414 of 2,070 windows that the
+  deck ran on), routing, levels and goals pass as well.
 - clocks fails: 17 of 8,176 clock pins over 60 ps at TT, worst
   ``u_sync_core_rst_n.meta/CLK`` at 146.96 ps. No pending row covered it,
   since the routed report's figure was read only after the run had
@@ -281,3 +283,15 @@ The project's other checks on this run:
 - ``scripts/check_top_views.py`` fails on 8 of its 42 items, all at the
   scan ports, within 5.4 to 7.2 ps against its 5 ps tolerance (top_route_7:
   9 items, up to 51.4 ps). Every other port group agrees.
+- ``scripts/ir_sum.py`` on the run's report passes (9 items): the top's
+  drop at the tiles is 1.108% on VDD (``u_tile_6``) and 1.056% on VSS
+  (``u_tile_2``), 1.508% and 1.469% with the tile's, against 3%.
+
+The run ended::
+
+    SIGNOFF FAIL jizera_iqc (not signed off): 27 passed; failed: clocks;
+    open: slack, electrical; not applicable: frozen, antenna, faults, record
+
+Its figures are in ``runs/signoff.csv`` (setup -13.9 ps, 379.19 mW). A
+pending row for the clocks check, with its figure and cause, was added
+after the run.

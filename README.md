@@ -70,7 +70,10 @@ closed, long north-south wires now run unbuffered down the 4 um channels
 beside T0 and T7, and one of them carries the failing setup path. One
 clock net, to the core reset synchroniser, left the clock layers and has
 147.0 ps of slew at TT. The committed views under `views/jizera_iqc/` are
-top_route_9's. Its figures are below where marked top_route_9; the others
+top_route_9's. Its whole `signoff run` (at commit `7f3d60f`, recorded in
+`runs/signoff.csv`) ended with SIGNOFF FAIL: 27 checks pass, including
+lvs, drc, routing and ir; clocks fails on that net; slack and electrical
+are open. Its figures are below where marked top_route_9; the others
 are top_route_7's or earlier, as marked.
 
 The project's own checks across the hierarchy (flat timing in sta over both
@@ -121,10 +124,10 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top hold, routed and extracted, flow at head | met | -1.0 ps at FF at the log SRAM's `ren_in`, +6.4 ps at TT, +12.4 ps at SS in the top's own timing (top_route_8: -5.2 ps at FF on a scan shift path) | top_route_9 |
 | top slew, routed, flow at head | within Liberty's limits | 42 pins at SS (35 at TT, 34 at FF) in the routed report, at the ends of unbuffered wires of about 175 um down the channels beside T0 and T7 (top_route_8: 22) | top_route_9 |
 | top clock-pin slew at TT, routed, flow at head | at most 60 ps | 147.0 ps at the core reset synchroniser, whose clock net runs 118 um on M3 (the routed report gives the worst register only) | top_route_9 |
-| top clocks check (clock-pin slew at TT, port skew) | pass | every item passes; the earliest port register is 35.1 ps ahead of the mean at SS (top_route_6: 65.5 ps, over the 50 ps port skew) | top_route_7 (whole run) |
+| top clocks check (clock-pin slew at TT, port skew) | pass | fails: 17 of 8,176 clock pins over 60 ps at TT, worst 146.96 ps at the core reset synchroniser (top_route_7: every item passed) | top_route_9 (whole run) |
 | top register sites, routed | 90% within 1 um | 99.8% (639 of 640, `scripts/check_figures.py`) | top_route_7 |
 | top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; routing, drc, lvs and clocks fail only on stale top_route_6 rows of the pending list (removed since); slack and electrical open | top_route_7 (commit d1d0796) |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; clocks fails (one clock net off the clock layers, 146.96 ps at TT); slack and electrical open (top_route_7, commit d1d0796: 24 pass) | top_route_9 (commit 7f3d60f) |
 | top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on (top_route_6: 1 V5 spacing marker at a tile pin) | top_route_7 (whole run) |
 | top LVS | clean | no short and no open (whole sign-off run; top_route_6 had 1 short through the router's M7 shorts at the tile pins) | top_route_7 |
 | top slew, routed and extracted | within Liberty's and the SDC's limits | 17 pins over 0.32 ns at SS, worst 0.474 ns, on long nets across the row (top_route_6: 25) | top_route_7 (whole run) |
