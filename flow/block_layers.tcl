@@ -36,10 +36,50 @@ proc block_outlines {} {
     return $outlines
 }
 
-proc close_block_layers {} {
+# The channels between blocks that stand side by side, in um: the gap
+# between two outlines that overlap in y and lie at most max_gap apart in x,
+# over the height that they share. No cell may stand in a channel (the
+# floorplan document), so a wire down a channel can have no buffer on it.
+proc block_channels {{max_gap 10.0}} {
+    set outlines [lsort -real -index 0 [block_outlines]]
+    set channels {}
+    foreach a $outlines {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $outlines {
+            lassign $b bx0 by0 bx1 by1
+            set gap [expr {$bx0 - $ax1}]
+            if {$gap <= 0 || $gap > $max_gap} continue
+            set y0 [expr {max($ay0, $by0)}]
+            set y1 [expr {min($ay1, $by1)}]
+            if {$y1 <= $y0} continue
+            lappend channels [list $ax1 $y0 $bx0 $y1]
+        }
+    }
+    return $channels
+}
+
+# M2 to M4 are closed over each block's whole outline. Over a block's
+# interior, clear of its pin edges by pin_clear um, M5 is closed too, and
+# in the channels M2 to M5: a wire from one band to the other then crosses
+# on M7 (or M6 to M7 with a jog), whose resistance per um is a third of
+# M3's and two thirds of M5's. In top_route_9, with M5 open, the global
+# router's layer assignment (M7 0.06% used) laid every such wire low: the
+# 42 slew misses at SS once routed were each about 175 um of M3 down a
+# channel or of M5 over a tile, from a buffer in one band to a buffer in the
+# other (net41187: 177 um of M3, 6.4 kOhm and 48 fF extracted, 0.605 ns of
+# slew at its end, against 0.322 ns on the global route's parasitics).
+proc close_block_layers {{pin_clear 4.0}} {
     foreach region [block_outlines] {
         foreach layer {M2 M3 M4} {
             set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+        lassign $region x0 y0 x1 y1
+        set interior [list $x0 [expr {$y0 + $pin_clear}] $x1 [expr {$y1 - $pin_clear}]]
+        set_global_routing_region_adjustment $interior -layer M5 -adjustment 1.0
+    }
+    foreach channel [block_channels] {
+        foreach layer {M2 M3 M4 M5} {
+            set_global_routing_region_adjustment $channel -layer $layer -adjustment 1.0
         }
     }
 }
@@ -58,6 +98,14 @@ proc obstruct_block_layers {} {
             odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
             incr count
         }
+    }
+    # M3 in the channels, which carries no grid; M2 and M5 carry the
+    # grid's rails and straps there, and the global router's closure
+    # keeps signals off them
+    foreach channel [block_channels] {
+        lassign [lmap value $channel {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        odb::dbObstruction_create $block [$tech findLayer M3] $x0 $y0 $x1 $y1
+        incr count
     }
     return $count
 }

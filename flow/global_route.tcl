@@ -92,6 +92,86 @@ proc buffer_block_inputs {master_name buffer_cell threshold} {
     return $count
 }
 
+# Leaf clock nets that reach far. The tree's clusters at the top are built
+# on placement parasitics, and a leaf whose sinks stand far from its driver
+# is then routed as a signal (the router keeps the clock layers for the
+# nets that drive the tree's own buffers): in top_route_9 the core reset
+# synchroniser's leaf, net27444, ran 118 um down from a buffer in the
+# middle of the spine to its 7 registers at the south edge, on M3, and
+# gave 147.0 ps of clock slew at TT against a limit of 60 ps. Each leaf whose
+# farthest register or SRAM clock pin lies more than max_reach um from its
+# driver gets a clock buffer at the centre of its sinks, before the tree is
+# padded below, so that the padding counts the new stage.
+proc split_far_clock_leaves {buffer_cell max_reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            # a sink that is a block or a sequential cell's clock pin ends the
+            # tree; any other (a buffer, an inverter, a clock gate) continues it
+            if {[$master isBlock] || [[$iterm getMTerm] getName] in {CLK clk}} {
+                lappend sinks $iterm
+            } else {
+                set leaf 0
+            }
+        }
+        if {!$leaf || $driver eq "" || ![llength $sinks]} continue
+        lassign [$driver getAvgXY] found dx dy
+        set reach 0
+        set sx 0.0
+        set sy 0.0
+        foreach sink $sinks {
+            lassign [$sink getAvgXY] found x y
+            set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        if {$reach <= $max_reach * $dbu} continue
+        set count [llength $sinks]
+        lappend leaves [$net getName] [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}] \
+            [llength $sinks] [expr {$reach / double($dbu)}]
+    }
+    foreach {name x y count reach} $leaves {
+        set pins [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+        if {[llength $pins] != $count} {
+            error "clock leaf $name: [llength $pins] loads in the timing graph, $count in the database"
+        }
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_leaf -net_name clock_leaf_net
+        puts [format "clock leaf %s: %d sinks up to %.1f um from its driver, a %s at (%.1f, %.1f)" \
+            $name [llength $pins] $reach $buffer_cell $x $y]
+    }
+    # the new nets belong to the tree
+    foreach net [$block getNets] {
+        if {[string match clock_leaf_net* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    return [expr {[llength $leaves] / 5}]
+}
+if {[info exists ::env(TILE_CELL)]} {
+    # insert_buffer needs the detailed placer to have run once in the
+    # session (see below); the database is legal, so this moves nothing
+    detailed_placement {*}$reach
+    # The tree's own leaves reach up to 58 um on top_route_9's database;
+    # the two that reach further, 104 and 118 um, both end at the south
+    # edge under the spine.
+    set split [split_far_clock_leaves $::env(CLOCK_LEAF_BUFFER) 80.0]
+    puts "$split clock leaves split"
+    detailed_placement {*}$reach
+    check_placement -verbose
+}
+
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -192,6 +272,19 @@ if {[info exists ::env(TILE_CELL)]} {
     check_placement -verbose
     estimate_parasitics -global_routing
     report_check_types -max_slew -max_capacitance -violators > $reports/electrical_tile_inputs.rpt
+    # The buffers' own repair ran on placement parasitics, and in
+    # top_route_9 it left 9 pins over the slew limit on the global route's
+    # (electrical_tile_inputs.rpt), among them place23123/A at 321.9 ps and
+    # the repeaters' nets to their tile input buffers (repeater_yi[31],
+    # 362.4 ps once routed), so one more round repairs on the global route's.
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    global_route -start_incremental
+    detailed_placement {*}$reach
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/congestion_electrical_3.rpt
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical_tile_inputs_repaired.rpt
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }

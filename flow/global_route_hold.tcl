@@ -61,9 +61,17 @@ if {[info exists ::env(TILE_CELL)]} {
 # the global route's parasitics and the buffers inserted on the
 # placement's (inserting on the global route's routes the design again at
 # every buffer).
+#
+# The SRAMs' inputs take the same margin, where setup allows. In top_route_9
+# the one hold miss once routed was -1.0 ps at FF at the log SRAM's ren_in
+# (log_slot[0] to u_log.u_log_memory.u_macro, against the SRAM's 50 ps hold
+# requirement), +7.7 ps at worst here, with no SLVT cell on the path for the
+# routed ECO to slow down. An SRAM input under the margin at FF whose setup
+# slack at SS is over sram_setup_keep ps gets the same buffers.
 set shift_margin 35.0
 set spread_limit 30.0
-proc delay_shift_paths {margin spread_limit step} {
+set sram_setup_keep 100.0
+proc delay_shift_paths {margin spread_limit step sram_setup_keep} {
     set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin \
         -group_path_count 1000000 -endpoint_path_count 1]
     # names and figures first: reading a pin's arrival can update the
@@ -78,7 +86,20 @@ proc delay_shift_paths {margin spread_limit step} {
         set required [expr {[get_property [lindex $points end] arrival] - $slack}]
         lappend paths [get_full_name $pin] $start $slack $required
     }
+    # the SRAMs' inputs under the margin
+    set sram_paths {}
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::env(SRAM_CELLS)} continue
+        lappend sram_paths [get_full_name $pin] [get_property $end slack]
+    }
     set wanted {}
+    set sram_inputs 0
+    foreach {name slack} $sram_paths {
+        if {[get_property [get_pins $name] slack_max] <= $sram_setup_keep} continue
+        lappend wanted $name [expr {int(ceil(($margin - $slack) / $step))}]
+        incr sram_inputs
+    }
     foreach {name start slack required} $paths {
         set launch_clock [get_pins -quiet [file dirname $start]/CLK]
         if {![llength $launch_clock]} continue
@@ -99,15 +120,15 @@ proc delay_shift_paths {margin spread_limit step} {
             incr buffers
         }
     }
-    puts "shift paths: [expr {[llength $wanted] / 2}] scan inputs with over $spread_limit ps of clock spread\
-        and under $margin ps of hold at FF, $buffers hold buffers"
+    puts "shift paths: [expr {[llength $wanted] / 2 - $sram_inputs}] scan inputs with over $spread_limit ps of clock spread\
+        and under $margin ps of hold at FF, and $sram_inputs SRAM inputs under it; $buffers hold buffers"
 }
 
 global_route -start_incremental
 if {![info exists ::env(SKIP_TIMING_REPAIR)]} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
     if {[info exists ::env(TILE_CELL)]} {
-        delay_shift_paths $shift_margin $spread_limit 10.0
+        delay_shift_paths $shift_margin $spread_limit 10.0 $sram_setup_keep
     }
 }
 detailed_placement {*}$reach
