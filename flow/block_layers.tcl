@@ -77,9 +77,18 @@ proc close_block_layers {{pin_clear 4.0}} {
         set interior [list $x0 [expr {$y0 + $pin_clear}] $x1 [expr {$y1 - $pin_clear}]]
         set_global_routing_region_adjustment $interior -layer M5 -adjustment 1.0
     }
+    # The router reduces only the gcells that lie wholly inside a region,
+    # and a gcell (0.57 um at the top) that straddles a block's edge and a
+    # channel lies in neither: with the channels closed edge to edge, 35
+    # wires of over 120 um still ran down a channel on M5 in those columns
+    # (top_route_10's first global route, x = 97.185 um beside T0's edge at
+    # 96.942 um). So each channel's closure reaches 1 um into the blocks on
+    # either side.
     foreach channel [block_channels] {
+        lassign $channel x0 y0 x1 y1
+        set region [list [expr {$x0 - 1.0}] $y0 [expr {$x1 + 1.0}] $y1]
         foreach layer {M2 M3 M4 M5} {
-            set_global_routing_region_adjustment $channel -layer $layer -adjustment 1.0
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
         }
     }
 }
