@@ -470,6 +470,23 @@ tile's whole outline, since the tile's pins are all on M5 and M6, and the
 global route stage also writes an obstruction on M2 to M4 over each tile
 into the database for the detailed router.
 
+No cell may stand in a channel, and none can stand over a tile, so a wire
+from the north band to the south band between the columns and the spine
+has no site for a buffer along its 175 um. In top_route_9 the global
+router's layer assignment laid such wires low, as it lays all wires (M7
+held 0.06% of its resources): M3 down the 4 um channels and M5 over the
+tiles. The 42 slew misses of its routed report were each the end of one of
+them, ``net41187`` with 177 um of M3 at 6.4 kOhm and 48 fF extracted, and
+0.605 ns of slew against the 0.322 ns that the global route's parasitics
+gave. From top_route_11 on, the global route closes M5 too over each
+tile's interior (clear of its pin edges by 4 um) and M2 to M5 in each
+channel, reaching 1 um into the tiles on either side, since the router
+reduces only the gcells that lie wholly inside a region, and the detailed
+router has an obstruction on M3 in each channel. Such a wire then crosses
+on M7, at a third of M3's resistance per um. (top_route_10 closed the
+channels edge to edge and left the straddling gcell columns open on M5;
+it was stopped at the start of its detailed route.)
+
 Power
 =====
 
@@ -614,7 +631,21 @@ global route and -5.2 ps routed. From top_route_9 on, the global route
 stage gives every scan input whose capture clock is more than 30 ps after
 its launch clock at FF a hold margin of 35 ps instead of 15 ps, by hold
 buffers in front of the scan input (``flow/global_route_hold.tcl``): 653
-inputs and 1,292 buffers in top_route_9.
+inputs and 1,292 buffers in top_route_9. From top_route_11 on, the SRAMs'
+inputs take the same 35 ps margin where their setup slack at SS is over
+100 ps: top_route_9's one hold miss once routed was -1.0 ps at FF at the
+log SRAM's ``ren_in``, whose hold requirement is 50 ps.
+
+A register leaf of the tree whose farthest sink lies more than 80 um from
+its driver gets a clock buffer at the centre of its sinks at the start of
+the global route stage, before the tree is padded on the route. In
+top_route_9 the core reset synchroniser's leaf, a clock net by its type,
+had global route guides on M2 and M3 only: the global router tests each
+clock net for being a non-leaf net and gives the clock layers only to
+those, so a leaf is routed on the signal layers. It ran 118 um of M3 from a buffer in the
+middle of the spine down to its 7 registers at the south edge, which gave
+147.0 ps of clock slew at TT against 60 ps. Two leaves reach that far, both ending at the south edge under the
+spine.
 
 Link registers
 --------------
