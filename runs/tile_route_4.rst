@@ -72,6 +72,26 @@ and weight enables).
 The tile's flat hold inside the top is not measured on this layout yet: the
 routed top of top_route_5 carries tile_route_2's layout (its record).
 
+Rebuilt at commit b84ebe8
+-------------------------
+
+On a new machine with an empty build folder, ``make LEVEL=iqc_tile
+THREADS=8 final`` at commit b84ebe8 (the flow that top_route_11 uses,
+with the global route scripts changed since 7d6eb81) rebuilt the tile from
+synthesis to GDS and views in about 1 h 27 min (18:31 to 19:58). The
+routed report gives the figures above: setup +94.2 ps at SS, hold +36.9 ps
+at SS, +20.9 ps at TT and +9.7 ps at FF. A whole ``signoff run
+signoff/iqc_tile.toml -j 5`` on that build (signoff 1.6d, 19:58 to
+20:35)::
+
+    SIGNOFF PASS iqc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures line: 63,309 cells from synthesis, cell area 8,343.3 um2,
+wire length 268,100 um, power 32.587 mW, setup slack 94.2 ps and hold
+slack 9.7 ps on 13,496 timed endpoints. The run was made without
+``--record``, so ``runs/signoff.csv`` keeps the earlier tile figures
+(cell area 8,343.74 um2).
+
 Layout
 ======
 
