@@ -775,9 +775,11 @@ Known limits
 ============
 
 The sign-off command's open items for the top stand on the pending list with
-their figures and causes. The figures are those of top_route_7, from its run
-record and its whole sign-off run. In that run the LVS and DRC checks find
-nothing, and the detailed route left no violation.
+their figures and causes. The figures are those of top_route_9, from its run
+record and its whole sign-off run (commit 7f3d60f). In that run the LVS,
+DRC, routing and IR checks pass, and the detailed route left no violation.
+top_route_11 changes the global route for each of the three items (its run
+record); until its routed figures are recorded, these stand.
 
 .. list-table::
    :header-rows: 1
@@ -786,22 +788,27 @@ nothing, and the detailed route left no violation.
      - what stands
      - run
    * - slack
-     - Setup at SS misses in flat timing over both netlists by 81.9 ps
-       (TNS -3,564.5 ps), on the tap broadcast into the tiles, a one-cycle
-       path across the 900 um row with 646 ps of wire from its last buffer
-       to T0's pin. The top's own timing on the tile's views meets setup at
-       +5.2 ps, so the tile's view and flat timing disagree by about 87 ps
-       on these paths. Hold misses by 5.2 ps at FF and 2.6 ps at TT on scan
-       shift paths, from one flip-flop to the next one's scan input. Four
-       attempts have missed setup: -104.5 ps (top_route_3), -64.9 ps
-       (top_route_5), -85.0 ps (top_route_6) and -81.9 ps (top_route_7).
-     - top_route_7
+     - Setup at SS misses by 13.9 ps in the top's own timing on the tile's
+       views after the Vt ECO, at one endpoint (``repeater_yq[91]/D``),
+       on a 176.5 um M3 wire down the 4 um channel between T0 and T1.
+       Hold misses by 1.0 ps at FF at the log SRAM's ``ren_in``, whose
+       hold requirement is 50 ps. Six routed attempts have missed setup:
+       -104.5 ps (top_route_3, flat), -64.9 ps (top_route_5), -85.0 ps
+       (top_route_6), -81.9 ps (top_route_7, flat), -37.9 ps (top_route_8,
+       flat) and -13.9 ps (top_route_9, own timing).
+     - top_route_9
    * - electrical
-     - 17 pins over the 0.32 ns slew limit at SS (14 at TT, 15 at FF), the
-       worst ``place18486/A`` at 0.474 ns, on the long nets of the one-cycle
-       paths across the row, whose repair buffers were legalized from over
-       the tiles into the bands. top_route_6 had 25.
-     - top_route_7
+     - 42 pins over the 0.32 ns slew limit at SS (35 at TT, 34 at FF), the
+       worst ``place23123/A`` at 0.605 ns, each at the end of an
+       unbuffered wire of about 175 um from the north band to the south
+       band, down a channel on M3 or over a tile on M5.
+     - top_route_9
+   * - clocks
+     - 17 of 8,176 clock pins over 60 ps of slew at TT, the worst
+       ``u_sync_core_rst_n.meta/CLK`` at 146.96 ps: that leaf of the tree
+       runs 118 um on M3 from a buffer in the spine to its 7 registers at
+       the south edge.
+     - top_route_9
 
 Further limits that the chip must know:
 
@@ -813,11 +820,11 @@ Further limits that the chip must know:
 - The link's internal margin at SS is only +9.6 ps on its input side in
   top_route_7, read, against -31.9 ps in top_route_3 (Coefficient link).
 - The top's Liberty views agree with flat timing within 5 ps at every port
-  group except ``scan_*``. There flat timing is worse by up to 49.5 ps of
-  setup at ``scan_in[30]`` at SS and TT (41.0 ps at FF) and by 10.8 ps of
-  clock-to-output at ``scan_out[1]``, because unbuffered scan wires reach the
-  tiles at a high slew (``scripts/check_top_views.py``, run record of
-  top_route_6). The scan ports have 4.0 ns budgets in the shift mode.
+  group except ``scan_*``, where 8 of the check's 42 items differ by 5.4 to
+  7.2 ps (``scripts/check_top_views.py``, run record of top_route_9;
+  top_route_7: 9 items, up to 51.4 ps, from unbuffered scan wires that
+  reached the tiles at a high slew). The scan ports have 4.0 ns budgets in
+  the shift mode.
 - Sample 0 of each rail word (bits 7:0 of ``in_xi``, ``in_xq``, ``in_yi``,
   ``in_yq``) is read only at ``TAPS`` = 3, so most of these 32 inputs have no
   load. Bits 31:16 of ``reg_wdata`` are not stored.
