@@ -252,3 +252,12 @@ tree is built.
      - 0
      - 0 router violations; 42 slew pins at SS in the routed report; one clock net off the clock layers
      - not read
+   * - `top_route_11 <top_route_11.rst>`_
+     - jizera_iqc
+     - long north-south crossings on M7 (M5 closed over the tiles, M2 to M5 in the channels), far clock leaves split, SRAM inputs' hold margin: global route (second start, from synthesis at b84ebe8; the first start's machine was lost in its detailed route)
+     - +0.2 (global route)
+     - not read
+     - +7.4 (global route)
+     - 0
+     - not routed yet
+     - not read

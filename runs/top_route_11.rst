@@ -2,14 +2,27 @@
 top_route_11: long crossings on M7, far clock leaves split, SRAM hold
 =====================================================================
 
-The top rebuilt from its clock tree database by ``make LEVEL=jizera_iqc
-THREADS=8 final``, in the main build folder, on tile_route_4's views, with
-the flow of commit faabdfa. Synthesis, floorplan, scan insertion, grid,
-register placement, placement and clock tree are top_route_9's and were
-not run again (their inputs did not change). The global route scripts are
-shared with the tile; the tile's global route stage was run again in a
-clone of the build folder after each change to them and gave a database
-identical to tile_route_4's, so no later stage of the tile ran again.
+The first start rebuilt the top from its clock tree database by ``make
+LEVEL=jizera_iqc THREADS=8 final`` at commit faabdfa, on tile_route_4's
+views, with synthesis, floorplan, scan insertion, grid, register placement,
+placement and clock tree as in top_route_9 (their inputs did not change).
+Its machine was shut down during the detailed route, and the build folder
+was lost with it. The run was then made again on a new machine from an
+empty build folder at commit b84ebe8 (the same flow; only records
+changed): the tile first (``make LEVEL=iqc_tile THREADS=8 final``, 18:31
+to 19:58, which gave tile_route_4's figures again, that run's record), then
+``make LEVEL=jizera_iqc THREADS=8 final`` from synthesis (19:59 on). Its
+global route stage printed the same lines as the first start's, figure for
+figure, down to the hold session's; the figures below are from both. The
+global route scripts are shared with the tile; the tile's global route
+stage was run again in a clone of the build folder after each change to
+them and gave a database identical to tile_route_4's.
+
+Stage times of the second start: synthesis 1 min, floorplan to grid 9 min,
+global placement 56 min (20:09 to 21:05, most of it in the timing-driven
+repair), detailed placement 11 min, clock tree 21 min, global route and
+repair 1 h 14 min (21:37 to 22:51) and the hold session 21 min (to
+23:12); the detailed route began at 23:12.
 
 Causes read from top_route_9
 ============================

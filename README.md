@@ -98,7 +98,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | tile cells | at most 84,000 (1.5 x 56,000), about 63,000 planned | 63,309 | first_synthesis |
 | tile utilization | 58% routed | 55.2% placed | tile_place_2 |
 | tile after routing | setup and hold met, no router violations | +94.2 ps at SS, +9.7 ps hold at FF, 0 violations | tile_route_4 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | tile_route_4 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | tile_route_4 (commit 7d6eb81; rebuilt from synthesis at b84ebe8, same figures, SIGNOFF PASS again) |
 | tile IR drop | at most 0.6% (of 3% a rail with the top) | 0.40% (VDD) and 0.41% (VSS) at 32.6 mW | tile_route_4 |
 | top setup at SS, placed | WNS no worse than -50 ps | +0.8 ps, TNS 0, with the SRAMs on the M4 tracks (top_route_3); -200.9 ps before (top_route_2) | top_route_3 |
 | top hold, placed | met | +9.5 ps | top_route_3 |
@@ -118,8 +118,8 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top detailed route | no violations | 0 violations after 4 iterations, 1 h 19 min, peak 41.1 GB (top_route_6: 7 at the tile pins, 2 h 1 min) | top_route_7 |
 | top setup at SS, routed and extracted | met | -81.9 ps, TNS -3,564.5 ps in flat timing, on the tap broadcast into the tiles (+5.2 ps in the top's own timing on the tile's views) after the Vt-only ECO; attempts before: -104.5 ps (top_route_3), -64.9 ps (top_route_5), -85.0 ps (top_route_6) | top_route_7 |
 | top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
-| top setup at SS at global route, flow at head | met | +0.2 ps (top_route_8: -54.0 ps) | top_route_9 |
-| top hold at global route, flow at head | met | +7.7 ps after 1,348 hold buffers, 1,292 of them on scan shift paths across branches of the tree (top_route_8: +13.4 ps after 3,260) | top_route_9 |
+| top setup at SS at global route, flow at head | met | +0.2 ps, with no pin over the slew limit on the global route's parasitics (top_route_9: +0.2 ps with 9 pins over it) | top_route_11 (second start, commit b84ebe8) |
+| top hold at global route, flow at head | met | +7.4 ps after 1,488 hold buffers, 1,466 of them on 661 scan inputs and 109 SRAM inputs (top_route_9: +7.7 ps after 1,348) | top_route_11 (second start, commit b84ebe8) |
 | top setup at SS, routed and extracted, flow at head | met | -13.9 ps, TNS -16.7 ps in the top's own timing after the Vt-only ECO (97 swaps), at one endpoint (`repeater_yq[91]`), on a 176.5 um M3 wire down the channel between T0 and T1 (top_route_8: -20.2 ps own, -37.9 ps flat) | top_route_9 |
 | top hold, routed and extracted, flow at head | met | -1.0 ps at FF at the log SRAM's `ren_in`, +6.4 ps at TT, +12.4 ps at SS in the top's own timing (top_route_8: -5.2 ps at FF on a scan shift path) | top_route_9 |
 | top slew, routed, flow at head | within Liberty's limits | 42 pins at SS (35 at TT, 34 at FF) in the routed report, at the ends of unbuffered wires of about 175 um down the channels beside T0 and T7 (top_route_8: 22) | top_route_9 |
