@@ -76,6 +76,19 @@ lvs, drc, routing and ir; clocks fails on that net; slack and electrical
 are open. Its figures are below where marked top_route_9; the others
 are top_route_7's or earlier, as marked.
 
+The flow at the head of main (commit `faabdfa`'s flow) builds top_route_11
+(record `runs/top_route_11.rst`): the global route closes M5 over the
+tiles and M2 to M5 in the channels, so that the long north-south wires
+between the bands cross on M7, splits the two clock leaves that reached
+over 80 um from their drivers, and gives the SRAMs' inputs the shift
+paths' hold margin. Its global route meets setup at SS (+0.2 ps) and hold
+(+7.4 ps) with no pin over the slew limit on the global route's
+parasitics. Its first start lost its machine in the detailed route; the
+second, from an empty build folder at commit `b84ebe8`, rebuilt the tile
+(whose whole `signoff run` passes again) and the top from synthesis and
+repeated the global route figure for figure. Its routed figures are not
+recorded yet, so the routed rows below stay top_route_9's.
+
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, the IR sum of both levels
 against their shares of 3% a rail, the floorplan and scan checks on the
