@@ -254,10 +254,10 @@ tree is built.
      - not read
    * - `top_route_11 <top_route_11.rst>`_
      - jizera_iqc
-     - long north-south crossings on M7 (M5 closed over the tiles, M2 to M5 in the channels), far clock leaves split, SRAM inputs' hold margin: global route (second start, from synthesis at b84ebe8; the first start's machine was lost in its detailed route)
+     - long north-south crossings on M7 (M5 closed over the tiles, M2 to M5 in the channels), far clock leaves split, SRAM inputs' hold margin: global route (second start, from synthesis at b84ebe8; the first start's machine was lost in its detailed route, and the second's detailed route was stopped in its second iteration)
      - +0.2 (global route)
      - not read
      - +7.4 (global route)
      - 0
-     - not routed yet
+     - not routed (first pass 24,971 violations)
      - not read

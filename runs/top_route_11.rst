@@ -138,3 +138,24 @@ The hold session's repair stopped with RSZ-0064 after 22 buffers at
 -1.6 ps on ``u_sync_cfg_reset_to_core.meta/SI`` (top_route_9: 56 buffers,
 -7.2 ps); the shift-path step then took 661 scan inputs and 109 SRAM
 inputs, with 1,466 buffers.
+
+Detailed route (second start, stopped)
+======================================
+
+The detailed route of the second start began at 23:12 on ``grt.odb``. Its
+first pass ended with 24,971 violations, as the first start's did, after
+about 80 minutes (the pass alone; the first start on the earlier machine
+was in its second iteration 55 minutes after its route began). The second
+iteration had reached 20% with 18,887 violations after 20 minutes, at
+39.3 GB, when it was stopped at 01:02 for the end of the working session,
+since at that pace the route would have ended after it. No routed figure
+of top_route_11 exists: the ECO, final stage, views, routed report, flat
+timing and sign-off run were not made. The build folder of this start
+holds its databases up to ``grt.odb``.
+
+On this machine a rebuild from an empty build folder took 1 h 27 min for
+the tile and 3 h 13 min for the top from synthesis to ``grt.odb``, and the
+top's detailed route runs longer than on the earlier machine, so the next
+attempt starts from this start's ``grt.odb`` where the build folder is
+kept, and otherwise needs a working session for the rebuild and the route
+alone.

@@ -86,8 +86,10 @@ paths' hold margin. Its global route meets setup at SS (+0.2 ps) and hold
 parasitics. Its first start lost its machine in the detailed route; the
 second, from an empty build folder at commit `b84ebe8`, rebuilt the tile
 (whose whole `signoff run` passes again) and the top from synthesis and
-repeated the global route figure for figure. Its routed figures are not
-recorded yet, so the routed rows below stay top_route_9's.
+repeated the global route figure for figure. Its detailed route was
+stopped in its second iteration at the end of the working session (first
+pass 24,971 violations, as in the first start), so no routed figure of
+top_route_11 exists and the routed rows below stay top_route_9's.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, the IR sum of both levels
