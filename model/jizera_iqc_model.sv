@@ -280,6 +280,7 @@ module jizera_iqc_model (
   logic [SNAPSHOT_BITS-1:0] received_snapshot;
   logic                     link_complete;
   logic                     link_apply;
+  logic                     apply_initial;
   logic                     snapshot_applied;
 
   assign link_next_own = link_count == 3'd7 ? master_active : link_own;
@@ -337,7 +338,7 @@ module jizera_iqc_model (
         assembly_count <= 3'd0;
       end
 
-      if (link_apply)
+      if (link_apply && !apply_initial)
         snapshot_applied <= 1'b1;
     end
   end
@@ -371,7 +372,6 @@ module jizera_iqc_model (
   logic        access_log_upper;
   logic        log_retry;
   logic        register_write;
-  logic        apply_initial;
   logic [31:0] register_value;
   int          tap_index;
 
@@ -565,12 +565,12 @@ module jizera_iqc_model (
           end
 
         CFG_DONE:
-          if (core_in_reset) begin
-            reg_ack <= 1'b0;
-            cfg_state <= CFG_WAIT_LOW;
-          end else if (!reg_req) begin
+          if (!reg_req) begin
             reg_ack <= 1'b0;
             cfg_state <= CFG_DRAIN;
+          end else if (core_in_reset) begin
+            reg_ack <= 1'b0;
+            cfg_state <= CFG_WAIT_LOW;
           end
 
         CFG_WAIT_LOW:

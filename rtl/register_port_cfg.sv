@@ -56,12 +56,12 @@ module register_port_cfg (
           end
         end
         DONE: begin
-          if (!core_rst_n) begin
-            reg_ack <= 1'b0;
-            state <= WAIT_LOW;
-          end else if (!reg_req) begin
+          if (!reg_req) begin
             reg_ack <= 1'b0;
             state <= DRAIN;
+          end else if (!core_rst_n) begin
+            reg_ack <= 1'b0;
+            state <= WAIT_LOW;
           end
         end
         WAIT_LOW: begin

@@ -90,7 +90,7 @@ module tap_broadcast
     end
   end
 
-  assign snapshot_applied = rst_n & snapshot_apply;
+  assign snapshot_applied = rst_n & snapshot_apply & ~apply_initial;
 
   // master state loads
   logic load_initial;

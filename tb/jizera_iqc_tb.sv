@@ -1724,6 +1724,20 @@ module jizera_iqc_tb;
     wait_drained();
   endtask
 
+  // situations that the transfer_resets test must reach
+  int late_resets;
+  int snapshot_meets;
+  bit snapshot_alone;
+
+  always @(posedge cfg_clk) begin
+    if (model.cfg_state == 3'd2 && model.core_in_reset && !reg_req) late_resets = late_resets + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (model.link_apply && model.apply_initial) snapshot_meets = snapshot_meets + 1;
+    if (model.link_apply && !model.apply_initial) snapshot_alone = 1;
+  end
+
   // test: resets in every cfg cycle of a transfer
   task automatic test_transfer_resets();
     logic [31:0] data;
@@ -1791,6 +1805,47 @@ module jizera_iqc_tb;
       join
       expect_register(RADIUS, 32'hffffffff, value, "write made during a core reset");
     end
+
+    // a core reset that reaches the cfg domain as reg_req falls after
+    // reg_ack, with the next request raised as soon as reg_ack is low
+    host_rest = 0;
+    late_resets = 0;
+    for (int step = 0; step < 24; step++) begin
+      int ticket;
+      ticket = host_issued;
+      host_issued = host_issued + 2;
+      host_requests.push_back({1'b0, CONTROL, 32'd0});
+      host_requests.push_back({1'b0, RADIUS, 32'd0});
+      wait (reg_req);
+      @(posedge cfg_clk);
+      #(real'(step) * 0.5 * period_ns);
+      core_reset_pulse(40.0 * period_ns);
+      wait (host_served > ticket + 1);
+      if (!host_done) fail($sformatf("no reg_ack for the request after a late core reset, step %0d", step));
+      else if (host_read_data !== 32'd0) fail($sformatf("RADIUS reads %h after a late core reset, expected 0", host_read_data));
+    end
+    host_rest = 3;
+    if (late_resets == 0) fail("no core reset reached the cfg domain as reg_req fell after reg_ack");
+
+    // a link snapshot that meets APPLY_INITIAL on one edge, the only
+    // snapshot since the reset
+    snapshot_meets = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      core_reset_pulse(32.0 * period_ns);
+      wait_ready();
+      wait_cfg(2);
+      snapshot_alone = 0;
+      @(negedge cfg_clk);
+      queue_idle(delay);
+      queue_words(arithmetic::random_set(30, main_state), 0, 7);
+      repeat (2) @(negedge cfg_clk);
+      write_register(COMMAND, APPLY_INITIAL);
+      wait (link_words.size() == 0);
+      wait_core(4);
+      read_register(STATUS, data);
+      if (data[2] !== snapshot_alone) fail($sformatf("STATUS[2] reads %b after a snapshot %s, delay %0d", data[2], snapshot_alone ? "applied alone" : "that lost to APPLY_INITIAL", delay));
+    end
+    if (snapshot_meets == 0) fail("no link snapshot met APPLY_INITIAL on one edge");
 
     // a master that adapts from the first words after a core reset, whose
     // delay-line reads follow the write only 8 cycles behind
