@@ -16,10 +16,13 @@ covers the whole outline, so no chip signal can cross the block.
 
 The block is not signed off. The latest routed top is top_route_9, built on
 the tile of tile_route_4, whose own sign-off passes. Its detailed route left
-no violation, and after its ECO the top's own timing gives -13.9 ps of
-setup at SS (one endpoint) and -1.0 ps of hold at FF, with 42 pins over
-the slew limit at SS and one clock net over the clock-pin slew limit (run
-record of top_route_9). The top's abstract and Liberty views under
+no violation. After its ECO, setup at SS misses by 13.9 ps (TNS -16.7 ps)
+in the top's own timing, where 4 of 21,046 endpoints fail in its whole
+sign-off run, and by 17.5 ps (TNS -255.2 ps) in flat timing over both
+netlists and SPEF files (failing endpoints in flat timing not counted by
+that run). Hold misses by 1.0 ps at FF, 42 pins are over the slew limit at
+SS and one clock net is over the clock-pin slew limit (run record of
+top_route_9). The top's abstract and Liberty views under
 ``views/jizera_iqc/`` come from top_route_9. The tables below still give
 top_route_7's figures where they say so (pins, port timing, insertion
 delays, power and the link's margins were read on top_route_7 and not
@@ -459,7 +462,8 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each may be asserted and
 released asynchronously to either clock, and is synchronized inside by two
 flip-flops. Every flip-flop of the block is reset synchronously, so both
-clocks must run while either reset is asserted.
+clocks must run while either reset is asserted. Outside a reset either clock
+may stop between register transfers.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +478,8 @@ clocks must run while either reset is asserted.
        sets (to the pass-through set), link and log control, skew unit, core
        half of the register port
      - input words ignored, ``out_*`` 0 until the first valid word,
-       ``link_out_*`` 0, ``reg_ack`` low
+       ``link_out_*`` 0, ``reg_ack`` low from at most 2 core and 3 cfg
+       cycles after ``core_rst_n`` falls
    * - ``cfg_rst_n``
      - 32 ns
      - both halves of the register port
@@ -788,14 +793,17 @@ record); until its routed figures are recorded, these stand.
      - what stands
      - run
    * - slack
-     - Setup at SS misses by 13.9 ps in the top's own timing on the tile's
-       views after the Vt ECO, at one endpoint (``repeater_yq[91]/D``),
-       on a 176.5 um M3 wire down the 4 um channel between T0 and T1.
-       Hold misses by 1.0 ps at FF at the log SRAM's ``ren_in``, whose
-       hold requirement is 50 ps. Six routed attempts have missed setup:
-       -104.5 ps (top_route_3, flat), -64.9 ps (top_route_5), -85.0 ps
-       (top_route_6), -81.9 ps (top_route_7, flat), -37.9 ps (top_route_8,
-       flat) and -13.9 ps (top_route_9, own timing).
+     - Setup at SS misses by 13.9 ps (TNS -16.7 ps) in the top's own
+       timing on the tile's views after the Vt ECO, with 4 of 21,046
+       endpoints failing in the whole sign-off run, and by 17.5 ps (TNS
+       -255.2 ps) in flat timing (failing endpoints in flat timing not
+       counted by that run). The worst path in the top's own timing ends
+       at ``repeater_yq[91]/D`` after a 176.5 um M3 wire down the 4 um
+       channel between T0 and T1. Hold misses by 1.0 ps at FF at the log
+       SRAM's ``ren_in``, whose hold requirement is 50 ps. Six routed
+       attempts have missed setup: -104.5 ps (top_route_3, flat), -64.9 ps
+       (top_route_5), -85.0 ps (top_route_6), -81.9 ps (top_route_7, flat),
+       -37.9 ps (top_route_8, flat) and -17.5 ps (top_route_9, flat).
      - top_route_9
    * - electrical
      - 42 pins over the 0.32 ns slew limit at SS (35 at TT, 34 at FF), the

@@ -151,20 +151,19 @@ incremented by 1 modulo 8 at every edge):
 
 A snapshot is applied when the registered ``link_in`` shows 8 valid words
 with indices 0 to 7 in 8 consecutive cycles. The applied set loads at the
-edge that takes registered word 7, and only if ``master_active`` is clear at
-that edge. A word with index 0 always starts a new snapshot; a cycle without
-valid, an index other than the next one, or a core reset drops the partial
-one.
+edge that takes registered word 7, and only if ``master_active`` was clear
+before that edge. A word with index 0 always starts a new snapshot; a cycle
+without valid, an index other than the next one, or a core reset drops the
+partial one.
 
 Register port
 =============
 
 The host holds ``reg_req`` and its fields stable from the rise of ``reg_req``
-until ``reg_ack`` rises, then lowers ``reg_req``; ``reg_ack`` falls after
-that. One request is in flight at a time. ``reg_rdata`` is loaded when
-``reg_ack`` rises (with 0 after a write) and holds until the next
-acknowledged transfer. The host must hold ``reg_req`` low while ``cfg_rst_n``
-is low.
+until ``reg_ack`` rises, then lowers ``reg_req``, and ``reg_ack`` falls after
+that. A cfg reset is the one exception (Requests and resets). One request
+is in flight at a time. ``reg_rdata`` is loaded when ``reg_ack`` rises (with
+0 after a write) and holds until the next acknowledged transfer.
 
 The handshake is built as follows; the reference model follows the same
 register-level structure, so its timing is exact.
@@ -185,8 +184,8 @@ register-level structure, so its timing is exact.
        not in reset: load ``reg_rdata`` from the core's read data, raise
        ``reg_ack``, lower the internal request, go to DONE
    * - DONE
-     - if the core domain is in reset: lower ``reg_ack``, go to WAIT_LOW;
-       else if ``reg_req`` is low: lower ``reg_ack``, go to DRAIN
+     - if ``reg_req`` is low: lower ``reg_ack``, go to DRAIN; else if the
+       core domain is in reset: lower ``reg_ack``, go to WAIT_LOW
    * - WAIT_LOW
      - if ``reg_req`` is low: go to DRAIN
    * - DRAIN
@@ -228,13 +227,16 @@ Requests and resets
 - A request taken before a core reset and not yet acknowledged stays in BUSY
   and is executed after the reset. A write can then take effect twice, and
   the second time is the one that holds after the reset.
-- An acknowledged request is never executed again: after a core reset the
-  controller waits in WAIT_LOW until ``reg_req`` has been low.
-- A host may raise its next request in the cycle after ``reg_ack`` falls. The
-  controller holds it in DRAIN until the core's acknowledge has returned low,
-  then takes it.
-- A cfg reset clears both halves. The host must then start again with
-  ``reg_req`` low.
+- An acknowledged request is never executed again. The controller takes a
+  new request only after ``reg_req`` has been low. If it sees a core reset
+  in DONE while ``reg_req`` is still high, it waits in WAIT_LOW until
+  ``reg_req`` falls.
+- A host may raise its next request as soon as it sees ``reg_ack`` low. The
+  controller holds it in DRAIN until the core domain is out of reset and the
+  core's acknowledge has returned low, then takes it.
+- A cfg reset clears both halves and aborts a transfer in progress, whose
+  request may or may not have been executed. The host lowers ``reg_req`` as
+  it asserts ``cfg_rst_n`` and holds it low until ``cfg_rst_n`` rises.
 
 Registers
 =========
@@ -264,7 +266,7 @@ and writes to read-only registers are ignored. Fields not listed read 0.
      - ``RADIUS``
      - rw
      - 0
-     - [15:0] constant-modulus radius ``R``
+     - [15:0] constant-modulus radius ``R``, unsigned
    * - 0x0003
      - ``SHIFTS``
      - rw
@@ -275,7 +277,10 @@ and writes to read-only registers are ignored. Fields not listed read 0.
      - r
      - 0
      - [0] ``master_active``, [1] link source is own, [2] a link snapshot
-       has been applied since reset, [15:8] skew steps completed modulo 256
+       has loaded the applied set since reset (one that loses to
+       ``APPLY_INITIAL`` on its edge does not set it), [15:8] skew steps
+       completed modulo 256, counted at edge ``U+129`` with ``SKEW`` set or
+       clear
    * - 0x0005
      - ``LOG_POINTER``
      - r
@@ -306,7 +311,8 @@ and writes to read-only registers are ignored. Fields not listed read 0.
 
 Log word ``w`` is word ``w mod 8`` of the snapshot in slot ``w / 8``, in the
 link's snapshot layout. The log is not reset, so a slot reads unknown data
-until it has been written.
+until it has been written. The upper-half register is not reset, so an
+upper-half read before any lower-half read returns unknown data.
 
 Where requests meet
 ===================
@@ -321,7 +327,9 @@ Where requests meet
      - no conflict: the initial set is separate from the master state and
        takes effect only through ``APPLY_INITIAL``
    * - ``APPLY_INITIAL`` on the edge of a tap update or skew step
-     - the load wins; the update or step of that edge is lost
+     - the load wins and the update or step of that edge is lost, but a lost
+       step still counts in ``STATUS[15:8]`` and is logged with the loaded
+       delays
    * - ``APPLY_INITIAL``, leaving master mode and a link snapshot on one edge
      - the command wins, then leaving master mode, then the snapshot
    * - ``CONTROL.MASTER`` cleared
@@ -336,6 +344,8 @@ Where requests meet
        drops any snapshot whose indices break off
    * - log read of the word written in the same cycle
      - made one cycle later, returns the new word
+   * - log read one cycle before the write of that word
+     - returns the old word
    * - lower and upper half of a log word read far apart
      - the upper half comes from the register latched at the lower half's
        read, so the two halves are of one write

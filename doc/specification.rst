@@ -326,6 +326,8 @@ For each polarization, from the word's outputs at position ``p``::
     e_Y = RADIUS - (y_2[p]^2 + y_3[p]^2)
     q   = sat_4(e >>> ERROR_SHIFT)
 
+``RADIUS`` and ``ERROR_SHIFT`` are taken as they stand before edge ``n+14``.
+
 Tap update
 ----------
 
@@ -339,16 +341,18 @@ the tiles exactly. Then, for every ``i``, ``j`` and ``t``::
 
 The update takes place at edge ``n+18`` when all of these hold in the cycle
 before it: the stored valid bit of the word is set, the slice is master
-(``master_active``) and ``CONTROL.ADAPT`` is set. The tap ``h_ij[t]`` of a
-master is ``acc_ijt[19:10]``.
+(``master_active``) and ``CONTROL.ADAPT`` is set. ``STEP_SHIFT`` is taken as
+it stands before edge ``n+18``. The tap ``h_ij[t]`` of a master is
+``acc_ijt[19:10]``.
 
 Skew unit
 =========
 
-The skew unit counts tap updates modulo 256. The edge that makes the 256th
-update (the count wraps from 255 to 0) is called ``U``. At edge ``U+1`` the
-skew unit latches a copy ``L`` of all taps (``acc[19:10]`` as they stand after
-edge ``U``). For each rail ``j``, from ``L``::
+The skew unit counts tap updates modulo 256. An update lost to a load still
+counts. The edge that makes the 256th update (the count wraps from 255 to 0)
+is called ``U``. At edge ``U+1`` the skew unit latches a copy ``L`` of all
+taps (``acc[19:10]`` as they stand after edge ``U``). For each rail ``j``,
+from ``L``::
 
     E_j = sum over i, t of L_ij[t]^2
     M_j = sum over i, t of t * L_ij[t]^2
@@ -362,10 +366,12 @@ into the Farrow interpolator. Where ``E_j`` is 0 the rail's step is skipped.
 ``|step_j|`` is at most ``128*(TAPS-1)``.
 
 The computation is sequential and the new delays are written at exactly edge
-``U+1+128``, all four rails at once, only when ``CONTROL.SKEW`` is set; with it
-clear the delays stay. Either way a log snapshot follows (see Log). A step in
-progress is abandoned, with no delay write and no log snapshot, in any cycle
-in which the slice is not master, and the update count is held at 0 then.
+``U+1+128``, all four rails at once, only when ``CONTROL.SKEW`` is set.
+``CONTROL.SKEW`` and ``SKEW_SHIFT`` are taken as they stand before that edge.
+With ``SKEW`` clear the delays stay. Either way a log snapshot follows (see
+Log). A step in progress is abandoned, with no delay write and no log
+snapshot, in any cycle in which the slice is not master, and the update count
+is held at 0 then.
 
 Coefficient sets
 ================
@@ -434,9 +440,11 @@ Log
 The log is a 128 x 64 two-port SRAM of 16 snapshot slots of 8 words. After
 each skew step the 8 words of the snapshot of ``L`` and the new ``D`` are
 written at edges ``U+130`` to ``U+137`` to addresses ``8*slot`` to
-``8*slot+7``, and ``slot`` then advances modulo 16. ``CONTROL.LOG_FREEZE`` is
-sampled at edge ``U+129``: when set, the snapshot is not written and the slot
-stays, so logging stops after the snapshot in progress.
+``8*slot+7``. ``slot`` advances modulo 16 at edge ``U+137``, and the writes
+go on if the slice leaves master mode after edge ``U+129``.
+``CONTROL.LOG_FREEZE`` is sampled at edge ``U+129``: when set, the snapshot
+is not written and the slot stays, so logging stops after the snapshot in
+progress.
 
 The host reads the log 32 bits at a time. Reading the lower half of a word
 latches its upper half, which a later read of the upper half returns. A read
@@ -502,7 +510,9 @@ A core reset clears the sample pipeline's valid bits, the output registers,
 the register file, the applied and initial sets, the link and log control,
 the skew unit and the core half of the register handshake. A cfg reset clears
 the cfg half of the handshake, and the core half as well. ``reg_ack`` is low
-while either domain is in reset.
+while either domain is in reset as the cfg domain sees it. After
+``core_rst_n`` falls, a transfer executed before the reset can still be
+acknowledged for up to 2 core and 3 cfg cycles.
 
 A request made while the core domain is in reset waits and is executed after
 the reset ends. A request that is acknowledged before a core reset is never

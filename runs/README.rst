@@ -246,8 +246,8 @@ tree is built.
    * - `top_route_9 <top_route_9.rst>`_
      - jizera_iqc
      - sample repeaters placed by script, M2 to M4 closed over the tiles to both routers, hold buffers on shift paths across branches of the tree: routed (0 violations), filled, GDS, views, own timing, whole sign-off run
-     - -13.9 (top's own timing, extracted)
-     - -16.7 (top's own timing)
+     - -13.9 (top's own timing, extracted); -17.5 (flat)
+     - -16.7 (top's own timing, 4 of 21,046 endpoints in its sign-off run); -255.2 (flat, failing endpoints not counted)
      - -1.0 (own, FF)
      - 0
      - 0 router violations; 42 slew pins at SS in the routed report; one clock net off the clock layers

@@ -40,8 +40,9 @@ Causes read from top_route_9
   limit on the global route's parasitics after the tile-input buffers,
   whose own repair runs on placement parasitics
   (``electrical_tile_inputs.rpt``), and nothing repaired them there.
-- **Setup at SS**, -13.9 ps after the Vt ECO at ``repeater_yq[91]``: the
-  same kind of wire, 176.5 um of M3 down the channel between T0 and T1,
+- **Setup at SS**, -13.9 ps (TNS -16.7 ps) in the top's own timing after
+  the Vt ECO, -17.5 ps (TNS -255.2 ps) in flat timing, worst at
+  ``repeater_yq[91]``: the same kind of wire, 176.5 um of M3 down the channel between T0 and T1,
   257.2 ps for one stage.
 - **Clock slew at TT**, 147.0 ps at ``u_sync_core_rst_n.meta/CLK``. The
   leaf net ``net27444`` (7 registers at the south edge under the spine)

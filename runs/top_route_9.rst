@@ -122,16 +122,20 @@ ECO
 
 Routed and extracted, the top's own timing on the tile's views read setup
 -98.2 ps at SS (TNS -1,009.8 ps; top_route_8: -85.0 ps) and hold -1.0 ps.
-The Vt-only ECO swapped 97 cells and took setup to -13.9 ps (TNS
--13.9 ps): one endpoint fails, ``repeater_yq[91]/D``, and the next is
-+5.2 ps. It found 2 hold paths under 2 ps and no cell on them to slow
-down. The global route's +0.2 ps became -98.2 ps once routed.
+The Vt-only ECO swapped 97 cells. Its own reading, taken before the swaps
+were written, gave -13.9 ps with TNS -13.9 ps at ``repeater_yq[91]/D``. It
+found 2 hold paths under 2 ps and no cell on them to slow down. On the
+final database the routed report gives -13.9 ps with TNS -16.7 ps in the
+top's own timing, the whole sign-off run's slack item finds 4 of 21,046
+endpoints failing, and flat timing gives -17.5 ps with TNS -255.2 ps
+(failing endpoints in flat timing not counted by this run). The global
+route's +0.2 ps became -98.2 ps once routed.
 
-The failing path runs from ``capture_yq[67]`` in the north quarter of the
-input column to the east half's repeater in the south band: about 175 um
-down and 600 um east in one cycle. Its worst stage is ``net42147``, which
-the router took down the 4 um channel between T0 and T1 as 176.5 um of M3
-at x = 97.03 um (0.09 um east of T0's edge, so outside the obstruction),
+The worst path in the top's own timing runs from ``capture_yq[67]`` in the
+north quarter of the input column to the east half's repeater in the south
+band: about 175 um down and 600 um east in one cycle. Its worst stage is
+``net42147``, which the router took down the 4 um channel between T0 and T1
+as 176.5 um of M3 at x = 97.03 um (0.09 um east of T0's edge, so outside the obstruction),
 from y = 203.0 to 28.3 um: 257.2 ps for one buffer and its wire at SS.
 Launch and capture share only the clock root (5.3 ps of pessimism credit),
 the launch on the west trunk's end (615.7 ps, late) and the capture on the
@@ -168,7 +172,7 @@ The top's own timing on the tile's views (``make routed-report``, run by
      - +7.7 ps, 1,348
    * - setup at SS, routed, before and after the Vt ECO
      - -85.0 ps, -20.2 ps
-     - -98.2 ps, -13.9 ps (one endpoint)
+     - -98.2 ps, -13.9 ps (TNS -16.7 ps)
    * - hold at FF and TT, routed
      - -5.2 ps, -4.5 ps
      - -1.0 ps, +6.4 ps
@@ -190,7 +194,8 @@ Flat timing over both netlists and SPEF files (``scripts/flat_timing.sh``,
      - hold
      - other items
    * - SS
-     - -17.5 ps, TNS -255.2 ps (top_route_8: -37.9 ps, TNS -747.9 ps)
+     - -17.5 ps, TNS -255.2 ps, failing endpoints not counted (top_route_8:
+       -37.9 ps, TNS -747.9 ps)
      - +12.4 ps
      - pass
    * - FF
@@ -211,17 +216,18 @@ a tile to the top +308.7 ps; hold from the top into a tile +116.4 ps.
 What is left
 ============
 
-- **Setup at SS**, -13.9 ps at ``repeater_yq[91]/D`` in the top's own
-  timing (the ECO section above): the sample word from the north quarter
-  of the input column to the east repeater crosses to the south band down
-  the channel between T0 and T1, where the router laid 176.5 um of M3
-  with no buffer on it.
+- **Setup at SS**, -13.9 ps in the top's own timing, worst at
+  ``repeater_yq[91]/D`` (4 of 21,046 endpoints fail in the sign-off run),
+  and -17.5 ps in flat timing (the ECO section above). In the top's own
+  timing the sample word from the north quarter of the input column to the
+  east repeater crosses to the south band down the channel between T0 and
+  T1, where the router laid 176.5 um of M3 with no buffer on it.
 - **Slew**, 42 pins at SS. Every one of the worst 15 is the end of an
   unbuffered wire of about 175 um that runs north to south down a 4 um
   channel, between T0 and T1 (x = 97 to 101 um) or between T6 and T7
   (x = 800 um), on M3 (up to 185 um of it) or on M5 (up to 187 um):
   ``place23123/A`` at 605.0 ps (``net41187``, 177 um of M3 at
-  x = 100.85 um), ``place23305/A`` at 499.3 ps on the failing setup path.
+  x = 100.85 um), ``place23305/A`` at 499.3 ps on the worst setup path.
   With M2 to M4 obstructed over the tiles, the north-south traffic that
   crossed the tiles through their gaps now takes the channels, where the
   global route's repair did not buffer it. What the global route's

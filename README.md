@@ -63,17 +63,19 @@ final stage of `9272b53`; the record `runs/top_route_9.rst`): the sample
 repeaters placed by script under the middle of each half, M2 to M4 closed
 over each tile's whole outline to both routers, and hold buffers on scan
 shift paths whose clocks share little of the tree. Setup at SS went from
--54.0 to +0.2 ps at global route, and routed, after the Vt ECO, from -20.2
-to -13.9 ps in the top's own timing, at one endpoint; hold at FF from -5.2
-to -1.0 ps. The routed slew misses went from 22 to 42: with the tiles
-closed, long north-south wires now run unbuffered down the 4 um channels
-beside T0 and T7, and one of them carries the failing setup path. One
-clock net, to the core reset synchroniser, left the clock layers and has
-147.0 ps of slew at TT. The committed views under `views/jizera_iqc/` are
-top_route_9's. Its whole `signoff run` (at commit `7f3d60f`, recorded in
-`runs/signoff.csv`) ended with SIGNOFF FAIL: 27 checks pass, including
-lvs, drc, routing and ir; clocks fails on that net; slack and electrical
-are open. Its figures are below where marked top_route_9; the others
+-54.0 to +0.2 ps at global route. Routed, after the Vt ECO, it went from
+-20.2 to -13.9 ps (TNS -16.7 ps) in the top's own timing, where 4 of 21,046
+endpoints fail in its whole `signoff run`, and from -37.9 to -17.5 ps (TNS
+-255.2 ps) in flat timing (failing endpoints in flat timing not counted by
+that run). Hold at FF went from -5.2 to -1.0 ps. The routed slew misses went
+from 22 to 42: with the tiles closed, long north-south wires now run
+unbuffered down the 4 um channels beside T0 and T7, and one of them carries
+the worst setup path. One clock net, to the core reset synchroniser, left
+the clock layers and has 147.0 ps of slew at TT. The committed views under
+`views/jizera_iqc/` are top_route_9's. Its whole `signoff run` (at commit
+`7f3d60f`, recorded in `runs/signoff.csv`) ended with SIGNOFF FAIL: 27
+checks pass, including lvs, drc, routing and ir; clocks fails on that net;
+slack and electrical are open. Its figures are below where marked top_route_9; the others
 are top_route_7's or earlier, as marked.
 
 The flow at the head of main (commit `faabdfa`'s flow) builds top_route_11
@@ -135,7 +137,7 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
 | top setup at SS at global route, flow at head | met | +0.2 ps, with no pin over the slew limit on the global route's parasitics (top_route_9: +0.2 ps with 9 pins over it) | top_route_11 (second start, commit b84ebe8) |
 | top hold at global route, flow at head | met | +7.4 ps after 1,488 hold buffers, 1,466 of them on 661 scan inputs and 109 SRAM inputs (top_route_9: +7.7 ps after 1,348) | top_route_11 (second start, commit b84ebe8) |
-| top setup at SS, routed and extracted, flow at head | met | -13.9 ps, TNS -16.7 ps in the top's own timing after the Vt-only ECO (97 swaps), at one endpoint (`repeater_yq[91]`), on a 176.5 um M3 wire down the channel between T0 and T1 (top_route_8: -20.2 ps own, -37.9 ps flat) | top_route_9 |
+| top setup at SS, routed and extracted, flow at head | met | -13.9 ps, TNS -16.7 ps in the top's own timing after the Vt-only ECO (97 swaps), with 4 of 21,046 endpoints failing in the whole sign-off run and the worst at `repeater_yq[91]` after a 176.5 um M3 wire down the channel between T0 and T1. In flat timing -17.5 ps, TNS -255.2 ps, failing endpoints in flat timing not counted by that run (top_route_8: -20.2 ps own, -37.9 ps flat) | top_route_9 |
 | top hold, routed and extracted, flow at head | met | -1.0 ps at FF at the log SRAM's `ren_in`, +6.4 ps at TT, +12.4 ps at SS in the top's own timing (top_route_8: -5.2 ps at FF on a scan shift path) | top_route_9 |
 | top slew, routed, flow at head | within Liberty's limits | 42 pins at SS (35 at TT, 34 at FF) in the routed report, at the ends of unbuffered wires of about 175 um down the channels beside T0 and T7 (top_route_8: 22) | top_route_9 |
 | top clock-pin slew at TT, routed, flow at head | at most 60 ps | 147.0 ps at the core reset synchroniser, whose clock net runs 118 um on M3 (the routed report gives the worst register only) | top_route_9 |
