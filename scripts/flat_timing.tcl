@@ -180,7 +180,9 @@ record [expr {$setup_text eq ""}] "check_setup" [expr {$setup_text eq "" ? "clea
 foreach {side check} {max setup min hold} {
     set worst [sta::worst_slack -$side]
     set total [sta::total_negative_slack -$side]
-    record [expr {$worst >= 0}] "$check worst slack" [format "%.1f ps, total negative %.1f ps" $worst $total] "at least 0"
+    set failing [sta::endpoint_violation_count $side]
+    record [expr {$worst >= 0}] "$check worst slack" [format "%.1f ps, total negative %.1f ps, %d of %d endpoints failing" \
+        $worst $total $failing [sta::endpoint_count]] "at least 0"
 }
 
 sta::redirect_string_begin
