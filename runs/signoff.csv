@@ -3,18 +3,18 @@ iqc_tile,bench_latency_cycles,13
 iqc_tile,bench_rail_samples_per_cycle,8
 iqc_tile,bench_sustained_end_ns,5118.5
 iqc_tile,bench_sustained_start_ns,1405.5
-iqc_tile,cell_area_um2,8343.74
+iqc_tile,cell_area_um2,8343.3
 iqc_tile,core_area_um2,14558.9
 iqc_tile,die_area_um2,14836.8
 iqc_tile,excepted_endpoints,0
 iqc_tile,exceptions,2
-iqc_tile,hold_slack_ns,0.007953
+iqc_tile,hold_slack_ns,0.009675
 iqc_tile,period_ns,1
-iqc_tile,power_mw,32.5954
-iqc_tile,setup_slack_ns,0.089603
+iqc_tile,power_mw,32.5869
+iqc_tile,setup_slack_ns,0.094178
 iqc_tile,synth_cells,63309
 iqc_tile,timed_endpoints,13496
-iqc_tile,wire_length_um,267827
+iqc_tile,wire_length_um,268101
 jizera_iqc,bench_latency_cycles,13
 jizera_iqc,bench_rail_samples_per_cycle,8
 jizera_iqc,bench_sustained_end_ns,5118.5
