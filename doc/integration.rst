@@ -23,7 +23,8 @@ netlists and SPEF files (failing endpoints in flat timing not counted by
 that run). Hold misses by 1.0 ps at FF, 42 pins are over the slew limit at
 SS and one clock net is over the clock-pin slew limit (run record of
 top_route_9). The top's abstract and Liberty views under
-``views/jizera_iqc/`` come from top_route_9. The tables below still give
+``views/jizera_iqc/`` come from top_route_12, whose flat timing and
+sign-off run have not been made. The tables below still give
 top_route_7's figures where they say so (pins, port timing, insertion
 delays, power and the link's margins were read on top_route_7 and not
 again on top_route_9), and those of top_route_7's whole sign-off run.

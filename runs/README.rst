@@ -261,3 +261,12 @@ tree is built.
      - 0
      - not routed (first pass 24,971 violations)
      - not read
+   * - `top_route_12 <top_route_12.rst>`_
+     - jizera_iqc
+     - the register port and STATUS[2] mends in the RTL, on top_route_11's flow: routed (0 violations), ECO (16 Vt swaps), final, GDS, views, routed report; no flat timing or sign-off run
+     - +5.7 (top's own timing, extracted)
+     - 0.0 (top's own timing)
+     - -5.0 (own, FF)
+     - 0
+     - 0 router violations; 3 slew pins at SS in the routed report; clock slew at most 59.4 ps at SS
+     - not read

@@ -32,8 +32,7 @@ one commit (`66690c7`, whose flow every stage hashes to), and its whole
 `signoff run` (at commit `c901a6a`) ended
 with SIGNOFF FAIL: 24 checks pass, drc and clocks fail, and routing, lvs,
 slack and electrical are open on the pending list. top_route_7 rebuilt the
-top from its floorplan at commit `21f48fd`, and the top's LEF and Liberty
-views under `views/jizera_iqc/` are its. Its whole `signoff run` (at commit
+top from its floorplan at commit `21f48fd`. Its whole `signoff run` (at commit
 `d1d0796`, recorded in `runs/signoff.csv`) ended with SIGNOFF FAIL, but
 routing, drc, lvs and clocks fail only on the top_route_6 rows of the
 pending list that it read, which are removed now. Slack (hold at TT and FF)
@@ -71,12 +70,20 @@ that run). Hold at FF went from -5.2 to -1.0 ps. The routed slew misses went
 from 22 to 42: with the tiles closed, long north-south wires now run
 unbuffered down the 4 um channels beside T0 and T7, and one of them carries
 the worst setup path. One clock net, to the core reset synchroniser, left
-the clock layers and has 147.0 ps of slew at TT. The committed views under
-`views/jizera_iqc/` are top_route_9's. Its whole `signoff run` (at commit
+the clock layers and has 147.0 ps of slew at TT. Its whole `signoff run` (at commit
 `7f3d60f`, recorded in `runs/signoff.csv`) ended with SIGNOFF FAIL: 27
 checks pass, including lvs, drc, routing and ir; clocks fails on that net;
 slack and electrical are open. Its figures are below where marked top_route_9; the others
 are top_route_7's or earlier, as marked.
+
+The latest top, top_route_12 (record `runs/top_route_12.rst`), carries the
+RTL of the register port and `STATUS[2]` mends on top_route_11's flow. It
+routed with no violation, and its routed report gives setup +5.7 ps at SS
+and hold -5.0 ps at FF in the top's own timing after a 16-cell Vt ECO, with
+3 pins over the slew limit at SS and clock-pin slew at most 59.4 ps. Its
+flat timing and sign-off run have not been made, so the sign-off rows below
+and the pending list still give top_route_9's figures. The committed views
+under `views/jizera_iqc/` are top_route_12's.
 
 The flow at the head of main (commit `faabdfa`'s flow) builds top_route_11
 (record `runs/top_route_11.rst`): the global route closes M5 over the
