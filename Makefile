@@ -8,6 +8,7 @@ THREADS ?= 8
 
 include flow/asap7.mk
 include flow/$(LEVEL).mk
+include flow/eco_vt.mk
 
 BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
@@ -36,6 +37,7 @@ export SIGNAL_LAYERS CLOCK_LAYERS TOP_LAYER MACRO_ORIENTATION REGISTER_GROUPS PL
 export SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION SCAN_CHAINS SCAN_NOT_LAST
 export CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_BUFFER_DISTANCE CLOCK_CLUSTER_SIZE
 export CLOCK_CLUSTER_DIAMETER CLOCK_MAX_WIRE TREE_HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
+export ECO_VT_LEF ECO_VT_SS_LIB_FILES ECO_VT_FF_LIB_FILES ECO_VT_TT_LIB_FILES
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -c
@@ -66,7 +68,8 @@ all: place
 # stage repairs only with ECO_REPAIR=1 (flow/eco.tcl says why). The stages
 # that they change record them in their hashes.
 $(BUILD)/cts.hash: private STAGE_OPTIONS = $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR))
-$(BUILD)/eco.hash: private STAGE_OPTIONS = $(if $(ECO_REPAIR),eco_repair=$(ECO_REPAIR))
+$(BUILD)/eco.hash: private STAGE_OPTIONS = $(strip $(if $(ECO_REPAIR),eco_repair=$(ECO_REPAIR)) $(ECO_VT_SETTINGS))
+$(BUILD)/final.hash: private STAGE_OPTIONS = $(if $(ECO_VT),eco_vt_fill=$(ECO_VT_FILL_CELLS))
 $(BUILD)/grt.hash $(BUILD)/routed.hash: private STAGE_OPTIONS = $(strip \
     $(if $(SKIP_TIMING_REPAIR),skip_timing_repair=$(SKIP_TIMING_REPAIR)) \
     $(if $(ROUTE_CLOCK_LAYERS),route_clock_layers=$(ROUTE_CLOCK_LAYERS)))
@@ -157,11 +160,23 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # timing ECO on the routed database, passed on unchanged when timing is met
+# At the top, flow/eco_vt.tcl follows (ECO_VT=1 in flow/eco_vt.mk): port
+# skew and hold, each corner timed in a session of its own, mended by RVT
+# twins that leave every wire as it is.
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl flow/route_stub.tcl flow/extract.tcl flow/common.tcl $(SDC_FILE) FORCE
+ECO_VT_FILES := $(if $(ECO_VT),flow/eco_vt.tcl $(ECO_VT_LEF) $(ECO_VT_SS_LIB_FILES) $(ECO_VT_FF_LIB_FILES))
+$(BUILD)/eco.hash: $(BUILD)/routed.odb flow/eco.tcl flow/route_stub.tcl flow/extract.tcl flow/common.tcl $(SDC_FILE) \
+    $(ECO_VT_FILES) FORCE
 	$(stage_hash)
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+ifneq ($(ECO_VT),)
+	rm -f $(BUILD)/eco_skew_swaps.txt $(BUILD)/eco_hold_swaps.txt $(BUILD)/eco_hold_barred.txt
+	@for step in skew choose_1 check_1 choose_2 check_2 choose_3 check_3 apply report_ff report_ss report_tt; do \
+	  ECO_VT_STEP=$${step%_*} ECO_VT_CORNER=$${step#*_} $(ECO_VT_SETTINGS) \
+	    $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/eco_vt_$$step.log || exit 1; \
+	done
+endif
 
 # fill, then the final database, DEF and netlist
 $(BUILD)/final.hash: $(BUILD)/eco.odb flow/final.tcl flow/common.tcl FORCE
@@ -183,13 +198,19 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 MACRO_GDS_FILES := $(if $(TILE_CELL),build/$(TILE_CELL)/final.gds)
 GDS_EMPTY_CELLS := $(if $(SRAM_CELLS),^($(subst $(eval) ,|,$(strip $(SRAM_CELLS))))$$)
 gds: $(BUILD)/final.gds
-$(BUILD)/gds.hash: $(BUILD)/final.odb $(KLAYOUT_TECH) $(GDS_FILES) $(MACRO_GDS_FILES) $(MACRO_LEF_FILES) FORCE
+# The top's Vt ECO brings RVT cells (ECO_VT), so their layout and LEF go
+# in, and the sessions that time its database read their Liberty too.
+ECO_VT_ENV := $(if $(ECO_VT),SS_LIB_FILES='$(SS_LIB_FILES) $(ECO_VT_SS_LIB_FILES)' \
+    FF_LIB_FILES='$(FF_LIB_FILES) $(ECO_VT_FF_LIB_FILES)' TT_LIB_FILES='$(TT_LIB_FILES) $(ECO_VT_TT_LIB_FILES)')
+LEVEL_GDS_FILES := $(GDS_FILES) $(if $(ECO_VT),$(ECO_VT_GDS))
+LEVEL_LEF_FILES := $(SC_LEF_FILES) $(if $(ECO_VT),$(ECO_VT_LEF))
+$(BUILD)/gds.hash: $(BUILD)/final.odb $(KLAYOUT_TECH) $(LEVEL_GDS_FILES) $(MACRO_GDS_FILES) $(MACRO_LEF_FILES) FORCE
 	$(stage_hash)
 $(BUILD)/final.gds: $(BUILD)/gds.hash
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(LEVEL_LEF_FILES) $(MACRO_LEF_FILES)
 	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/final.def \
-	    -rd in_files="$(GDS_FILES) $(MACRO_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd in_files="$(LEVEL_GDS_FILES) $(MACRO_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 	@! grep -i 'warn\|error' $(LOGS)/gds.log | grep -v 'DEF UNITS does not match' \
 	    | grep -v "^\\[WARNING\\] LEF Cell '[^']*' ignored. Matches GDS_ALLOW_EMPTY.$$"
@@ -205,7 +226,7 @@ $(BUILD)/views/$(DESIGN).spef: $(BUILD)/spef.hash
 routed-report: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef
 	REPORT_ODB=$< $(OPENROAD) scripts/register_sites.tcl 2>&1 | tee $(LOGS)/register_sites_final.log
 	for corner in ss tt ff; do \
-	  REPORT_CORNER=$$corner $(OPENROAD) $(ROUTED_REPORT_TCL) 2>&1 | tee $(LOGS)/report_routed_$$corner.log || exit 1; \
+	  REPORT_CORNER=$$corner $(ECO_VT_ENV) $(OPENROAD) $(ROUTED_REPORT_TCL) 2>&1 | tee $(LOGS)/report_routed_$$corner.log || exit 1; \
 	done
 
 # the hand-off views and reports of the routed level
@@ -217,12 +238,13 @@ ifeq ($(LEVEL),jizera_iqc)
 # The top's views are for the chip. Its Liberty is timed on the tile's, and
 # its abstract takes its supply pins from the bump sites of BUMP_FILE.
 $(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/top_views.tcl scripts/top_abstract.py \
-    scripts/abstract_pins.py $(BUMP_FILE) $(SDC_FILE) $(SS_LIB_FILES) $(FF_LIB_FILES) $(TT_LIB_FILES) FORCE
+    scripts/abstract_pins.py $(BUMP_FILE) $(SDC_FILE) $(SS_LIB_FILES) $(FF_LIB_FILES) $(TT_LIB_FILES) \
+    $(if $(ECO_VT),$(ECO_VT_SS_LIB_FILES) $(ECO_VT_FF_LIB_FILES) $(ECO_VT_TT_LIB_FILES)) FORCE
 	$(stage_hash)
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.hash
-	VIEW_CORNER=ss $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_ss.log
-	VIEW_CORNER=ff $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_ff.log
-	VIEW_CORNER=tt $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_tt.log
+	VIEW_CORNER=ss $(ECO_VT_ENV) $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_ss.log
+	VIEW_CORNER=ff $(ECO_VT_ENV) $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_ff.log
+	VIEW_CORNER=tt $(ECO_VT_ENV) $(OPENROAD) flow/top_views.tcl 2>&1 | tee $(LOGS)/views_tt.log
 	python3 scripts/top_abstract.py $(BUILD)/views/$(DESIGN)_cover.lef $(BUILD)/views/$(DESIGN)_exact.lef $(BUMP_FILE) $@
 else
 $(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/views/$(DESIGN).spef flow/views.tcl scripts/abstract_pins.py $(SDC_FILE) FORCE

@@ -295,8 +295,9 @@ def run_flat(corner, folder):
         if shutil.which(tool) is None:
             raise Unread("%s not found" % tool)
     variable = corner.upper() + "_LIB_FILES"
-    libraries = subprocess.run(["make", "-s", "--no-print-directory", "-f", "flow/asap7.mk", "--eval",
-                                "libraries: ; @echo $(%s)" % variable, "libraries"],
+    # the flow's flavors and the RVT one of the top's hold ECO (flow/eco_vt.mk)
+    libraries = subprocess.run(["make", "-s", "--no-print-directory", "-f", "flow/asap7.mk", "-f", "flow/eco_vt.mk",
+                                "--eval", "libraries: ; @echo $(%s) $(ECO_VT_%s)" % (variable, variable), "libraries"],
                                cwd=ROOT, capture_output=True, text=True).stdout.strip()
     if not libraries:
         raise Unread("flow/asap7.mk lists no %s libraries" % corner)

@@ -20,10 +20,12 @@ for tool in sta make timeout; do
 done
 [ -d "${FLOW_HOME:-}/platforms/asap7" ] || fail "no ASAP7 platform under \$FLOW_HOME"
 
-# the corner's cell libraries, as the flow lists them
+# the corner's cell libraries, as the flow lists them, with the RVT flavor
+# that the top's hold ECO takes (flow/eco_vt.mk)
 variable="$(tr a-z A-Z <<< "$corner")_LIB_FILES"
-libraries=$(make -s --no-print-directory -f flow/asap7.mk --eval "libraries: ; @echo \$($variable)" libraries) ||
-  fail "no library list from flow/asap7.mk"
+libraries=$(make -s --no-print-directory -f flow/asap7.mk -f flow/eco_vt.mk \
+  --eval "libraries: ; @echo \$($variable) \$(ECO_VT_$variable)" libraries) ||
+  fail "no library list from flow/asap7.mk and flow/eco_vt.mk"
 [ -n "$libraries" ] || fail "flow/asap7.mk lists no $corner libraries"
 
 folder="${FLAT_FOLDER:-build/scripts/flat_timing}"
