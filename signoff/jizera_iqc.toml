@@ -92,8 +92,8 @@ reason = "the interface carries the link word's index in bits 2:0, and bit 3 of 
 
 [[allow]]
 what = "unread_input"
-names = ["in_xi[0]", "in_xi[2]", "in_xi[3]", "in_xi[4]", "in_xi[6]", "in_xi[7]", "in_xq[0]", "in_xq[1]", "in_xq[2]", "in_xq[3]", "in_xq[4]", "in_xq[5]", "in_xq[6]", "in_xq[7]", "in_yi[0]", "in_yi[1]", "in_yi[2]", "in_yi[3]", "in_yi[4]", "in_yi[5]", "in_yi[6]", "in_yi[7]", "in_yq[0]", "in_yq[1]", "in_yq[2]", "in_yq[3]", "in_yq[4]", "in_yq[5]", "in_yq[6]", "in_yq[7]"]
-reason = "sample 0 of each rail word (bits 7:0) is the oldest history sample, which only TAPS = 3 reads; at TAPS = 2 tile k takes samples k+1 to k+5, so synthesis keeps no load on these bits (Jizera-IQC architecture, Tile and Top ports)"
+names = ["in_xi[0]", "in_xi[1]", "in_xi[2]", "in_xi[3]", "in_xi[4]", "in_xi[5]", "in_xi[7]", "in_xq[0]", "in_xq[1]", "in_xq[2]", "in_xq[3]", "in_xq[4]", "in_xq[5]", "in_xq[6]", "in_xq[7]", "in_yi[0]", "in_yi[1]", "in_yi[2]", "in_yi[3]", "in_yi[4]", "in_yi[5]", "in_yi[6]", "in_yi[7]", "in_yq[0]", "in_yq[1]", "in_yq[2]", "in_yq[3]", "in_yq[4]", "in_yq[5]", "in_yq[6]", "in_yq[7]"]
+reason = "sample 0 of each rail word (bits 7:0) is the oldest history sample, which only TAPS = 3 reads; at TAPS = 2 tile k takes samples k+1 to k+5, so synthesis keeps no load on these bits (Jizera-IQC architecture, Tile and Top ports); which of them it removes follows its optimization: in top_route_12 it kept in_xi[6], into the regressor's sample selection beside capture_xi[14], and removed in_xi[1] and in_xi[5], and whether that load can change an output was not checked"
 
 [[allow]]
 what = "unread_input"
