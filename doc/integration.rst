@@ -14,22 +14,28 @@ The slice is delivered as the hardened block ``jizera_iqc``, 898.56 by
 and five SRAM macros. Its signals use M1 to M7, and its M8 and M9 supply mesh
 covers the whole outline, so no chip signal can cross the block.
 
-The block is not signed off. The latest routed top is top_route_9, built on
-the tile of tile_route_4, whose own sign-off passes. Its detailed route left
-no violation. After its ECO, setup at SS misses by 13.9 ps (TNS -16.7 ps)
-in the top's own timing, where 4 of 21,046 endpoints fail in its whole
-sign-off run, and by 17.5 ps (TNS -255.2 ps) in flat timing over both
-netlists and SPEF files (failing endpoints in flat timing not counted by
-that run). Hold misses by 1.0 ps at FF, 42 pins are over the slew limit at
-SS and one clock net is over the clock-pin slew limit (run record of
-top_route_9). The top's abstract and Liberty views under
-``views/jizera_iqc/`` come from top_route_12, whose flat timing and
-sign-off run have not been made. The tables below still give
-top_route_7's figures where they say so (pins, port timing, insertion
-delays, power and the link's margins were read on top_route_7 and not
-again on top_route_9), and those of top_route_7's whole sign-off run.
-Both runs were built on the same floorplan database, so their pins are the
-same. Every figure below names the run that
+The block is not signed off. The routed top is top_route_12, built on the
+tile of tile_route_4, whose own sign-off passes. Its detailed route left no
+violation, and its ECO changed cells between Vt flavors only, with no wire
+changed (run record of top_route_12). Its whole sign-off run (commit
+c867fbd) passes 28 checks, among them slack, clocks, routing, DRC and LVS;
+electrical is open on the pending list (Known limits), and levels failed
+because no run of the tile's own was on record when the top's run read it.
+With the tile's run made again, a run of the power, IR and levels checks
+alone passes all three: 379.1 mW at TT for the slice, with each tile at
+the 32.59 mW of its own run, and a static IR drop of 1.28% (VDD) and 1.36%
+(VSS) at worst.
+The project's flat timing over both netlists and SPEF files misses setup
+at SS in the functional mode by 13.8 ps (TNS -85.7 ps, 18 of 71,054
+endpoints) on the link input, because it counts the port budgets from the
+mean clock arrival over the tiles' registers too (Known limits). The top's
+abstract and Liberty views under ``views/jizera_iqc/`` are top_route_12's;
+the first shape of each of its 982 pins is the same as in top_route_9's
+abstract. The tables below give top_route_7's figures where
+they say so (pins, port timing, insertion delays, power and the link's
+margins were read on top_route_7 and not again on top_route_9 or
+top_route_12), and those of top_route_7's whole sign-off run.
+Every figure below names the run that
 gave it. Figures
 marked *read* were taken in OpenROAD sessions that only read the named run's
 saved final database and SPEF, one corner at a time, with the tile views of
@@ -781,11 +787,8 @@ Known limits
 ============
 
 The sign-off command's open items for the top stand on the pending list with
-their figures and causes. The figures are those of top_route_9, from its run
-record and its whole sign-off run (commit 7f3d60f). In that run the LVS,
-DRC, routing and IR checks pass, and the detailed route left no violation.
-top_route_11 changes the global route for each of the three items (its run
-record); until its routed figures are recorded, these stand.
+their figures and causes. The figures are those of top_route_12 and its
+whole sign-off run (commit c867fbd).
 
 .. list-table::
    :header-rows: 1
@@ -793,31 +796,32 @@ record); until its routed figures are recorded, these stand.
    * - item
      - what stands
      - run
-   * - slack
-     - Setup at SS misses by 13.9 ps (TNS -16.7 ps) in the top's own
-       timing on the tile's views after the Vt ECO, with 4 of 21,046
-       endpoints failing in the whole sign-off run, and by 17.5 ps (TNS
-       -255.2 ps) in flat timing (failing endpoints in flat timing not
-       counted by that run). The worst path in the top's own timing ends
-       at ``repeater_yq[91]/D`` after a 176.5 um M3 wire down the 4 um
-       channel between T0 and T1. Hold misses by 1.0 ps at FF at the log
-       SRAM's ``ren_in``, whose hold requirement is 50 ps. Six routed
-       attempts have missed setup: -104.5 ps (top_route_3, flat), -64.9 ps
-       (top_route_5), -85.0 ps (top_route_6), -81.9 ps (top_route_7, flat),
-       -37.9 ps (top_route_8, flat) and -17.5 ps (top_route_9, flat).
-     - top_route_9
    * - electrical
-     - 42 pins over the 0.32 ns slew limit at SS (35 at TT, 34 at FF), the
-       worst ``place23123/A`` at 0.605 ns, each at the end of an
-       unbuffered wire of about 175 um from the north band to the south
-       band, down a channel on M3 or over a tile on M5.
-     - top_route_9
-   * - clocks
-     - 17 of 8,176 clock pins over 60 ps of slew at TT, the worst
-       ``u_sync_core_rst_n.meta/CLK`` at 146.96 ps: that leaf of the tree
-       runs 118 um on M3 from a buffer in the spine to its 7 registers at
-       the south edge.
-     - top_route_9
+     - 3 pins over the 0.32 ns slew limit at SS (2 at TT and FF), the
+       worst ``place24072/A`` at 0.3525 ns. Each is the far end of an
+       east-west net of 145 to 175 um in the south band, whose wire sets
+       the slew; each needs a repeater near its middle, and so the router
+       again.
+     - top_route_12
+
+The project's own checks that miss on top_route_12:
+
+- Flat timing, functional mode at SS: setup -13.8 ps (TNS -85.7 ps, 18 of
+  71,054 endpoints), the worst from ``link_in_data[30]`` to
+  ``link_out_data[30]``. The sign-off command times the top on the tile's
+  views and counts the port budgets from the mean clock arrival at the
+  top's own registers (595.9 ps at SS in flat timing); flat timing counts them from the
+  mean over the tiles' registers too (614.1 ps), 18.2 ps later, which the
+  650 ps budget of the link input does not absorb. Every other mode and
+  corner of flat timing meets setup and hold.
+- The check of the top's Liberty views against flat timing
+  (``scripts/check_top_views.py``): 9 of its 42 items miss, all on the scan
+  ports. The views' setup and hold arcs of ``scan_in[27]`` differ from
+  flat timing by up to 23.7 ps at SS (22.4 ps at TT, 19.6 ps at FF), and
+  the clock-to-output arcs of ``scan_out`` by up to 11.4 ps at SS, against
+  5 ps; top_route_9 had 8 such items, up to 7.2 ps. The cause was not
+  traced. Every other port group agrees within 0.8 ps. The scan ports have
+  4.0 ns budgets in the shift mode.
 
 Further limits that the chip must know:
 
@@ -828,12 +832,6 @@ Further limits that the chip must know:
   them.
 - The link's internal margin at SS is only +9.6 ps on its input side in
   top_route_7, read, against -31.9 ps in top_route_3 (Coefficient link).
-- The top's Liberty views agree with flat timing within 5 ps at every port
-  group except ``scan_*``, where 8 of the check's 42 items differ by 5.4 to
-  7.2 ps (``scripts/check_top_views.py``, run record of top_route_9;
-  top_route_7: 9 items, up to 51.4 ps, from unbuffered scan wires that
-  reached the tiles at a high slew). The scan ports have 4.0 ns budgets in
-  the shift mode.
 - Sample 0 of each rail word (bits 7:0 of ``in_xi``, ``in_xq``, ``in_yi``,
   ``in_yq``) is read only at ``TAPS`` = 3, so most of these 32 inputs have no
   load. Bits 31:16 of ``reg_wdata`` are not stored.

@@ -263,10 +263,10 @@ tree is built.
      - not read
    * - `top_route_12 <top_route_12.rst>`_
      - jizera_iqc
-     - the register port and STATUS[2] mends in the RTL, on top_route_11's flow: routed (0 violations), ECO (16 Vt swaps), final, GDS, views, routed report; no flat timing or sign-off run
-     - +5.7 (top's own timing, extracted)
-     - 0.0 (top's own timing)
-     - -5.0 (own, FF)
+     - the register port and STATUS[2] mends in the RTL, on top_route_11's flow: routed (0 violations), ECO (16 Vt swaps for setup, then 40 RVT swaps for port skew at SS and hold at FF by flow/eco_vt.tcl), final, GDS, views, routed report, flat timing, whole sign-off run (commit c867fbd)
+     - +5.7 (top's own timing, extracted); -13.8 (flat, 18 of 71,054 endpoints)
+     - 0.0 (top's own timing); -85.7 (flat)
+     - +3.1 (own, FF); +3.3 (flat, FF)
      - 0
-     - 0 router violations; 3 slew pins at SS in the routed report; clock slew at most 59.4 ps at SS
+     - 0 router violations; 3 slew pins at SS (on the pending list); routing, DRC and LVS pass in the whole sign-off run
      - not read

@@ -19,16 +19,16 @@ jizera_iqc,bench_latency_cycles,13
 jizera_iqc,bench_rail_samples_per_cycle,8
 jizera_iqc,bench_sustained_end_ns,5118.5
 jizera_iqc,bench_sustained_start_ns,1405.5
-jizera_iqc,cell_area_um2,14873.1
+jizera_iqc,cell_area_um2,14900.3
 jizera_iqc,core_area_um2,200641
 jizera_iqc,die_area_um2,201853
 jizera_iqc,excepted_endpoints,284
 jizera_iqc,exceptions,14
-jizera_iqc,hold_slack_ns,-0.001008
+jizera_iqc,hold_slack_ns,0.003087
 jizera_iqc,max_delays_ns,8.8
 jizera_iqc,period_ns,1
-jizera_iqc,power_mw,379.19
-jizera_iqc,setup_slack_ns,-0.01393
-jizera_iqc,synth_cells,87599
-jizera_iqc,timed_endpoints,42888
-jizera_iqc,wire_length_um,1.56691e+06
+jizera_iqc,power_mw,118.43
+jizera_iqc,setup_slack_ns,0.005666
+jizera_iqc,synth_cells,87620
+jizera_iqc,timed_endpoints,42884
+jizera_iqc,wire_length_um,1.5811e+06

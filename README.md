@@ -22,83 +22,71 @@ coefficients at the north edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model and testbench are
-complete and pass bit-exact, and the RTL is frozen at commit `b51c5b4` (see
-the specification's RTL freeze section). The tile, rebuilt on the shared
-flow and the corrected abstract at commit `7d6eb81`, is routed to GDS and
-its whole `signoff run` gives SIGNOFF PASS (run tile_route_4). The top is
-not closed. top_route_6 rebuilt the top from synthesis on tile_route_4 at
-one commit (`66690c7`, whose flow every stage hashes to), and its whole
-`signoff run` (at commit `c901a6a`) ended
-with SIGNOFF FAIL: 24 checks pass, drc and clocks fail, and routing, lvs,
-slack and electrical are open on the pending list. top_route_7 rebuilt the
-top from its floorplan at commit `21f48fd`. Its whole `signoff run` (at commit
-`d1d0796`, recorded in `runs/signoff.csv`) ended with SIGNOFF FAIL, but
-routing, drc, lvs and clocks fail only on the top_route_6 rows of the
-pending list that it read, which are removed now. Slack (hold at TT and FF)
-and electrical stay open.
+The design is **not signed off**. What stands, with the run that gave it:
+
+- Function: the RTL, reference model and testbench are complete and pass
+  bit-exact. The RTL was frozen at commit `b51c5b4` (the specification's RTL
+  freeze section) and changed since only at commit `4ab4411`, which mends
+  the register port's DONE state and `STATUS[2]`; each mend has a bench test
+  that failed before it.
+- Tile: routed to GDS; its whole `signoff run` gives SIGNOFF PASS
+  (tile_route_4, rebuilt from an empty build folder at commit `f3bbbbe`
+  with the same figures; its whole run at commit `c867fbd` gives SIGNOFF
+  PASS again, 27 passed, recorded in `runs/signoff.csv`).
+- Top: top_route_12 (record `runs/top_route_12.rst`), built from synthesis
+  at commit `f3bbbbe` and routed with no violation, then repaired on its
+  extracted parasitics by the ECO at the head of main: Vt swaps for setup
+  at SS (`flow/eco.tcl`), then `flow/eco_vt.tcl`, which times each corner
+  in a session of its own and moves 40 cells to their RVT twins, 22 clock
+  buffers of the input column for port skew at SS and 18 data-path cells
+  for hold at FF, with no wire changed. Its whole `signoff run`
+  (at commit `c867fbd`, recorded in `runs/signoff.csv`) ended with SIGNOFF
+  FAIL: 28 checks pass, among them slack (setup +5.7 ps at SS, hold +3.1 ps
+  at FF), clocks, routing, drc and lvs; electrical is open on the pending
+  list (3 pins over the slew limit at SS, on three long east-west nets in
+  the south band that need a repeater each, and so the router again); and
+  levels fails, because the tile's own run folder had been emptied by a
+  start of the tile's run that was stopped, so the top's run found no tile
+  run on the same GDS and counted the tiles' power by their Liberty views
+  alone. After the tile's whole run was made again at the same commit (SIGNOFF
+  PASS), `signoff run signoff/jizera_iqc.toml --only power,ir,levels`
+  (its own folder) passes all three: levels finds a tile run that passes on
+  the same GDS, the slice takes 379.1 mW at TT with each tile at the
+  32.59 mW of its own run, and the static IR drop is 1.28% (VDD) and 1.36%
+  (VSS) at worst, within 2.4%. The whole run was not made again, so its
+  recorded verdict and its power figure (118.4 mW, in `runs/signoff.csv`)
+  stand as they were.
+- The project's flat timing over both netlists and SPEF files misses
+  setup at SS in the functional mode by 13.8 ps (TNS -85.7 ps, 18 of 71,054
+  endpoints), the worst from `link_in_data[30]` to `link_out_data[30]`;
+  every other mode and corner meets setup and hold (hold at FF +3.3 ps).
+  The sign-off command times the top on the tile's Liberty views and
+  counts port budgets from the mean clock arrival at the top's own
+  registers (595.9 ps at SS in flat timing); flat timing counts them from the mean over
+  the tiles' registers too (614.1 ps), which takes 18.2 ps from each input
+  path, and the failing endpoints are on the 650 ps budget of the link
+  input.
+- The project's check of the top's Liberty views against flat timing
+  (`scripts/check_top_views.py`) fails on the scan ports alone: 9 of 42
+  items, `scan_in[27]`'s setup and hold up to 23.7 ps and `scan_out`'s
+  clock-to-output up to 11.4 ps from flat timing, against 5 ps (not
+  traced). The project's other checks on top_route_12 pass: the scan shift
+  of both levels, the IR sum, the four-state run, the figures, the loop
+  latency and the routed floorplan checks of both levels.
+- `make signoff-checks` (`scripts/run_signoff.sh`) did not complete on
+  this machine: with all its lanes at once, the kernel's out-of-memory
+  killer stopped the top's sign-off run (13.5 GB in that process). The
+  same checks were then run by hand, the top's sign-off run beside two
+  lanes of the project's checks, and the tile's run after them; the
+  script itself was not changed.
 
 The top's clock runs on a trunk: a root buffer at the pin, a tap for the
 spine and a chain to each edge column, with the tiles and the band registers
-on the chain (the floorplan document, Clocking). The output collectors and
-the delay lines' write registers are placed by script (the floorplan
-document, Collectors and write registers), and the ECO repairs by Vt swaps
-alone, which leave every wire. top_route_7 (commit `21f48fd`) placed the
-tiles on the top's M5 tracks, which left the detailed route with no
-violation, and clocked the output column later. Setup at SS has missed in
-four routed attempts: -104.5 ps with the stock tree (top_route_3), -64.9 ps
-on the trunk (top_route_5), -85.0 ps in flat timing with the placed
-registers and the Vt ECO (top_route_6), and -81.9 ps in flat timing
-(top_route_7), which passes in the top's own timing on the tile's views at
-+5.2 ps. What
-limited it there was the tap broadcast into the tiles: the tile's view sets
-no slew limit on its inputs, so nets whose loads were all tile inputs kept
-up to 1.45 ns of slew, which flat timing charges to the tile's first cells.
-Hold misses by up to 5.2 ps at FF on scan shift paths with no SLVT cell to
-swap, which only added cells, and so routing again, can mend.
-
-The flow at the head of main builds top_route_9 (commit `cacc79b`, with the
-final stage of `9272b53`; the record `runs/top_route_9.rst`): the sample
-repeaters placed by script under the middle of each half, M2 to M4 closed
-over each tile's whole outline to both routers, and hold buffers on scan
-shift paths whose clocks share little of the tree. Setup at SS went from
--54.0 to +0.2 ps at global route. Routed, after the Vt ECO, it went from
--20.2 to -13.9 ps (TNS -16.7 ps) in the top's own timing, where 4 of 21,046
-endpoints fail in its whole `signoff run`, and from -37.9 to -17.5 ps (TNS
--255.2 ps) in flat timing (failing endpoints in flat timing not counted by
-that run). Hold at FF went from -5.2 to -1.0 ps. The routed slew misses went
-from 22 to 42: with the tiles closed, long north-south wires now run
-unbuffered down the 4 um channels beside T0 and T7, and one of them carries
-the worst setup path. One clock net, to the core reset synchroniser, left
-the clock layers and has 147.0 ps of slew at TT. Its whole `signoff run` (at commit
-`7f3d60f`, recorded in `runs/signoff.csv`) ended with SIGNOFF FAIL: 27
-checks pass, including lvs, drc, routing and ir; clocks fails on that net;
-slack and electrical are open. Its figures are below where marked top_route_9; the others
-are top_route_7's or earlier, as marked.
-
-The latest top, top_route_12 (record `runs/top_route_12.rst`), carries the
-RTL of the register port and `STATUS[2]` mends on top_route_11's flow. It
-routed with no violation, and its routed report gives setup +5.7 ps at SS
-and hold -5.0 ps at FF in the top's own timing after a 16-cell Vt ECO, with
-3 pins over the slew limit at SS and clock-pin slew at most 59.4 ps. Its
-flat timing and sign-off run have not been made, so the sign-off rows below
-and the pending list still give top_route_9's figures. The committed views
-under `views/jizera_iqc/` are top_route_12's.
-
-The flow at the head of main (commit `faabdfa`'s flow) builds top_route_11
-(record `runs/top_route_11.rst`): the global route closes M5 over the
-tiles and M2 to M5 in the channels, so that the long north-south wires
-between the bands cross on M7, splits the two clock leaves that reached
-over 80 um from their drivers, and gives the SRAMs' inputs the shift
-paths' hold margin. Its global route meets setup at SS (+0.2 ps) and hold
-(+7.4 ps) with no pin over the slew limit on the global route's
-parasitics. Its first start lost its machine in the detailed route; the
-second, from an empty build folder at commit `b84ebe8`, rebuilt the tile
-(whose whole `signoff run` passes again) and the top from synthesis and
-repeated the global route figure for figure. Its detailed route was
-stopped in its second iteration at the end of the working session (first
-pass 24,971 violations, as in the first start), so no routed figure of
-top_route_11 exists and the routed rows below stay top_route_9's.
+on the chain (the floorplan document, Clocking). The output collectors,
+the delay lines' write registers and the sample repeaters are placed by
+script (the floorplan document), M2 to M5 are closed over the tiles and in
+the channels, so that long north-south wires cross on M7, and the ECO
+changes no wire.
 
 The project's own checks across the hierarchy (flat timing in sta over both
 netlists and SPEF files at each corner and mode, the IR sum of both levels
@@ -134,30 +122,24 @@ were seen to fail on bad inputs (`runs/own_checks.rst`).
 | tile layout and timing sign-off | every check | placement, grid, routing, drc, lvs, parasitics, slack, clocks, electrical, power and ir pass | tile_route_1 |
 | tile clock slew at registers, TT | at most 60 ps | 42.5 ps | tile_route_4 |
 | tile routed utilization | 58% | 57.8% | tile_route_4 |
-| top clock tree, SS | tiles balanced to the tile's internal latency | on the trunk: group means 607.6 to 682.8 ps after the tree; routed, the top's registers 510.8 to 614.4 ps (mean 576.3 ps) and the tiles' 602.6 ps mean in flat timing | top_route_6 |
-| top clock-pin slew at TT, flat | at most 60 ps | 50.6 ps at the top's registers, 42.5 ps at the tiles', 45.5 ps at the SRAMs | top_route_6 |
-| top setup at SS at global route | met | -42.5 ps, TNS -115.7 ps (top_route_6: -73.8 ps, TNS -162.4 ps) | top_route_7 |
-| top hold at global route | met | +9.6 ps after 772 hold buffers | top_route_7 |
-| top global route | no overflow | 0 overflow, 14.8% of the resources | top_route_3 |
-| top detailed route | no violations | 0 violations after 4 iterations, 1 h 19 min, peak 41.1 GB (top_route_6: 7 at the tile pins, 2 h 1 min) | top_route_7 |
-| top setup at SS, routed and extracted | met | -81.9 ps, TNS -3,564.5 ps in flat timing, on the tap broadcast into the tiles (+5.2 ps in the top's own timing on the tile's views) after the Vt-only ECO; attempts before: -104.5 ps (top_route_3), -64.9 ps (top_route_5), -85.0 ps (top_route_6) | top_route_7 |
-| top hold, routed and extracted | met | -5.2 ps at FF, -2.6 ps at TT, +2.2 ps at SS (scan shift paths in the regressor) | top_route_7 |
-| top setup at SS at global route, flow at head | met | +0.2 ps, with no pin over the slew limit on the global route's parasitics (top_route_9: +0.2 ps with 9 pins over it) | top_route_11 (second start, commit b84ebe8) |
-| top hold at global route, flow at head | met | +7.4 ps after 1,488 hold buffers, 1,466 of them on 661 scan inputs and 109 SRAM inputs (top_route_9: +7.7 ps after 1,348) | top_route_11 (second start, commit b84ebe8) |
-| top setup at SS, routed and extracted, flow at head | met | -13.9 ps, TNS -16.7 ps in the top's own timing after the Vt-only ECO (97 swaps), with 4 of 21,046 endpoints failing in the whole sign-off run and the worst at `repeater_yq[91]` after a 176.5 um M3 wire down the channel between T0 and T1. In flat timing -17.5 ps, TNS -255.2 ps, failing endpoints in flat timing not counted by that run (top_route_8: -20.2 ps own, -37.9 ps flat) | top_route_9 |
-| top hold, routed and extracted, flow at head | met | -1.0 ps at FF at the log SRAM's `ren_in`, +6.4 ps at TT, +12.4 ps at SS in the top's own timing (top_route_8: -5.2 ps at FF on a scan shift path) | top_route_9 |
-| top slew, routed, flow at head | within Liberty's limits | 42 pins at SS (35 at TT, 34 at FF) in the routed report, at the ends of unbuffered wires of about 175 um down the channels beside T0 and T7 (top_route_8: 22) | top_route_9 |
-| top clock-pin slew at TT, routed, flow at head | at most 60 ps | 147.0 ps at the core reset synchroniser, whose clock net runs 118 um on M3 (the routed report gives the worst register only) | top_route_9 |
-| top clocks check (clock-pin slew at TT, port skew) | pass | fails: 17 of 8,176 clock pins over 60 ps at TT, worst 146.96 ps at the core reset synchroniser (top_route_7: every item passed) | top_route_9 (whole run) |
-| top register sites, routed | 90% within 1 um | 99.8% (639 of 640, `scripts/check_figures.py`) | top_route_7 |
-| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_7 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; clocks fails (one clock net off the clock layers, 146.96 ps at TT); slack and electrical open (top_route_7, commit d1d0796: 24 pass) | top_route_9 (commit 7f3d60f) |
-| top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on (top_route_6: 1 V5 spacing marker at a tile pin) | top_route_7 (whole run) |
-| top LVS | clean | no short and no open (whole sign-off run; top_route_6 had 1 short through the router's M7 shorts at the tile pins) | top_route_7 |
-| top slew, routed and extracted | within Liberty's and the SDC's limits | 17 pins over 0.32 ns at SS, worst 0.474 ns, on long nets across the row (top_route_6: 25) | top_route_7 (whole run) |
-| top power | measured | power check passes: 376.06 mW at TT for the slice, of which the top's cells 72.73 mW, the SRAMs 27.63 mW and the eight tiles 260.70 mW (32.59 mW each, from the tile's own run) | top_route_6 (whole run) |
-| top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.34%, VSS 1.35% worst, 1.106% and 1.054% at the tiles, with each tile at the 32.59 mW of its own run; with the tile's, 1.506% and 1.467% (`scripts/ir_sum.py` passes) | top_route_7 (whole run) |
-| top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc` passes) | top_route_7 |
+| top clock tree, SS, routed | tiles balanced to the tile's internal latency | the top's registers 548.8 to 633.2 ps (mean 595.9 ps), the tiles' 560.4 to 701.3 ps (mean 619.7 ps) in flat timing after the ECO | top_route_12 |
+| top clock-pin slew at TT, routed | at most 60 ps | 55.0 ps at the top's registers, 42.5 ps at the tiles', 45.4 ps at the SRAMs (flat timing) | top_route_12 |
+| top setup at SS at global route | met | -1.2 ps after repair | top_route_12 |
+| top hold at global route | met | +14.9 ps after the hold session (2,751 hold buffers, 1,254 of them on 566 scan inputs and 99 SRAM inputs) | top_route_12 |
+| top global route | no overflow | 0 overflow, 18.2% of the resources | top_route_12 |
+| top detailed route | no violations | 0 violations after 5 passes (18,090, 2,854, 2,064, 9, 0), 2 h 15 min on 14 threads, peak 41.7 GB | top_route_12 |
+| top setup at SS, routed and extracted | met | +5.7 ps in the top's own timing after the ECO (+5.7 ps in the whole sign-off run, on `step_shift[0]` to a tap accumulator in the whole sign-off run); in flat timing -13.8 ps, TNS -85.7 ps, 18 of 71,054 endpoints, on the link input (Status) | top_route_12 |
+| top hold, routed and extracted | met | +3.1 ps at FF, +9.0 ps at TT, +16.1 ps at SS in the top's own timing after the ECO (+3.1 ps at FF in the whole sign-off run, on `link_in_data[7]` in the whole sign-off run); +3.3 ps at FF in flat timing | top_route_12 |
+| top slew, routed and extracted | within Liberty's and the SDC's limits | 3 pins over 0.32 ns at SS (2 at TT and FF), worst 0.3525 ns, at the far ends of three east-west nets of 145 to 175 um in the south band (on the pending list) | top_route_12 (whole run) |
+| top clocks check (clock-pin slew at TT, port skew) | pass | passes: clock-pin slew at TT at most 54.97 ps; port skew at most 47.1 ps at SS, 26.4 ps at TT and 17.5 ps at FF for `core_clk`, 0 of 791 port registers over 50 ps, after the Vt ECO moved the input column later (before it: 56.1 ps at SS, 110 over) | top_route_12 (whole run) |
+| top register sites, routed | 90% within 1 um | 99.1% (634 of 640, `scripts/check_figures.py`) | top_route_12 |
+| top channels, routed | at most 12 um, buffers only | 4.00 to 4.16 um, no logic in them (`scripts/check_top_floorplan.tcl` passes on the final database) | top_route_12 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 28 pass; electrical open (3 slew pins); levels fails (no tile run on record when the top's run read it, Status) | top_route_12 (commit c867fbd) |
+| top DRC beyond the stock classes | none | none on the 414 of 2,070 windows that the deck ran on; 387,931 markers in the 17 stock classes | top_route_12 (whole run) |
+| top LVS | clean | no short and no open of 116,544 nets; every n-well reaches a tap; every port labelled | top_route_12 (whole run) |
+| top power | measured | 379.1 mW at TT for the slice on the bench's workload, of which the macros 303.3 mW (the eight tiles 260.7 mW, 32.59 mW each from the tile's own run, and the SRAMs) and the top's cells 75.8 mW (`--only power,ir,levels` after the tile's run; the whole run, which found no tile run, gave 118.4 mW) | top_route_12 (whole run) |
+| top IR drop | at most 2.4% (3% a rail with the tile) | VDD 1.28%, VSS 1.36% at worst, 1.107% and 1.057% at the tiles; with the tile's own drop, 1.507% and 1.469% (`scripts/ir_sum.py` passes on the `--only power,ir,levels` run) | top_route_12 (whole run) |
+| top scan shift, routed | every chain returns its pattern | 40 of 40 chains (`scripts/scan_shift.sh jizera_iqc` passes) | top_route_12 |
 | top early sign-off | lock, placement, constrained, exceptions, sdc | all five pass | top_route_1 |
 
 ## Layout of the repository
