@@ -2,6 +2,12 @@
 top_route_12: the register port and STATUS[2] mends, routed
 ===========================================================
 
+.. image:: top_route_12.png
+
+The final database (``make LEVEL=jizera_iqc routed-picture``). The verdict
+lines of its sign-off runs and the Vt ECO's summary are in
+``top_route_12_signoff.txt``.
+
 The top was built from synthesis by ``make LEVEL=jizera_iqc THREADS=8
 final`` at commit f3bbbbe, with the RTL of commit 4ab4411 (the cfg-domain
 controller's DONE state takes a low ``reg_req`` before a core reset, and

@@ -20,6 +20,13 @@ The placed tile (run tile_place_2): the scripted Farrow and FIR pipeline
 registers stand in bit-ordered columns, samples enter at the south edge and
 coefficients at the north edge.
 
+![routed top](runs/top_route_12.png)
+
+The routed top (run top_route_12): the eight tiles in a row, the spine with
+the SRAMs and the tap accumulators between T3 and T4, the input column at
+the west edge, the output column at the east edge and the clock trunk in the
+south band.
+
 ## Status
 
 The design is **not signed off**. What stands, with the run that gave it:
